@@ -2,7 +2,9 @@ Design review
 =============
 
 Each row is a fault shown on a concrete case, either in the architecture before design work
-(R1 to R12) or in a later change to it (R13 onward). The fix is the one now in the
+(R1 to R12), in a later change to it (R13 to R26), or in the re-plan of the main path to the
+second release's stage count (S1 to S5 from the first reading of it, T1 to T15 from the
+reading of the re-plan itself). The fix is the one now in the
 specification, or the reason why there is none. Tests named "planned" do not exist yet.
 
 .. list-table::
@@ -231,3 +233,146 @@ specification, or the reason why there is none. Tests named "planned" do not exi
      - ``fragment_fifo.m`` and ``fragment_pipeline.m`` in their default configuration. RTL
        test planned (proc reset during a readout datagram, fragment built at once after the
        release).
+   * - S1
+     - The seeds wait for tower column 31 (word 67, read in cycle 75), not for the CRC verdict.
+       Word 67 of the latest link is read at about 638 ns in release 2, and with 32 stages to
+       the record tick 0 reaches the transmit register at 958 ns, not at the 951.7 ns counted
+       from word 71.
+     - serious risk
+     - The release-2 budget is counted from word 67 and only changes on the column path or the
+       chain after the seeds count (specification, Second release).
+     - the budget in the specification, with the stage figures of the full-size and grade-7
+       out-of-context runs
+   * - S2
+     - All candidates in columns 28 to 1. Pair 28-29 merges in cycles 79 and 80, pair 30-31
+       after it in 81 and 82, pair 0-1 in 83 and 84, and the seeds leave in 86. Evaluating
+       columns 30, 31, 0 and 1 earlier moves none of these.
+     - serious risk
+     - The block sums of the wrap columns are formed in one cycle and the three last pairs
+       are merged without waiting for each other, so the seeds are due in cycle 83.
+     - ``wrap_columns_seeds.case`` in the seed finder testbench and at the top level, seed
+       finder out-of-context runs
+   * - S3
+     - A merged density-times-area, subtraction and clamp stage measured at 9.7 ns on grade 7
+       needs about 8.5 ns on grade 8, because the cycle ratio is 1.20 and the carry ratio only
+       1.13, so it misses 120 MHz.
+     - serious risk
+     - A shared stage is timed at grade 8 and 120 MHz in the full design first, and grade 7
+       out of context confirms it. The record unit keeps the product, the subtraction and
+       the rank in stages of their own.
+     - grade-8 full-size runs and grade-7 out-of-context runs of every unit
+   * - S4
+     - 14 candidates c0 to c13, row 8 fails late and c1 is at eta 9. The specification gives
+       seeds c0 and c2 to c12. A drop at the gather entry leaves c0 to c11 in the seed
+       registers, drops c1 there, and never gathers c12.
+     - breaks the bit-exact record
+     - The drop stays at the seed finder's exit.
+     - ``late_fail_second_candidate.case`` in the seed finder testbench and at the top level
+   * - S5
+     - Release 1 reads one word per link per cycle, 72 cycles per event. Release 2 has 60
+       cycles per event, so each tower FIFO would gain 12 words per event and a 32-word FIFO
+       overflows in the third event.
+     - serious risk
+     - The column stream is driven by ``column_valid``, every unit advances on it and on the
+       strobe of the unit before it, and release 2 reads six words in five cycles.
+     - unit testbenches with the six-in-five column pattern
+   * - T1
+     - The unit plan stated the wrap comparison backwards. Two towers of ET 100 at (10, 31)
+       and (10, 0) seed at (10, 31) by the specification and at (10, 0) by the plan.
+     - breaks the bit-exact record
+     - The plan follows the specification's ring rule.
+     - seed finder testbench with the two-tower case
+   * - T2
+     - A late-failed row is in the store as received, because its last chunk is written in
+       cycle 79 and the verdict comes in 81. A tower of 255 in failed row 7 inside the disc
+       of a kept seed at (11, 10) would set the jet saturated.
+     - breaks "a CRC error zeroes that row"
+     - The disc clear bits include ``row_good``, which is known two cycles before the first
+       request.
+     - ``crc_beside_jet.case`` and ``tb_crc_rows`` at the top level
+   * - T3
+     - The handover was budgeted from the end of the write to the transmit register. The tx
+       side reads one tick earlier, at a fixed edge, so the margin of tick 1 is 11.7 ns and not
+       15.0, and 3.3 ns with the output register on.
+     - serious risk
+     - The budget compares the write edge with the read edge, less an assumed 1.0 ns
+       write-to-read time, and the handover block RAM reads without its output register.
+     - release-2 budget in the specification; release-2 closure run planned
+   * - T4
+     - Reads fixed to ``event_tick`` at six words in five cycles read word 67 at 640 or
+       650 ns, depending on where the double reads fall, and leave tick 1 with 10.0 or 0.0 ns.
+     - breaks the latency in release 2
+     - Release 2 reads a word as soon as the synchronized write pointer has passed it, up to
+       two per cycle, so word 67 is read by 638.3 ns.
+     - release-2 budget in the specification; release-2 testbench assertion planned
+   * - T5
+     - Rank counting over 16 list entries and 30 new candidates takes 915 comparisons of 20
+       bits against 205 today, 7,000 to 14,000 more LUTs.
+     - serious risk
+     - The merge structure is chosen within the seed finder's LUT count and measured.
+     - seed finder out-of-context runs and LUT count in the run record
+   * - T6
+     - A disc tree on the whole-row read can sum 176 x 255 = 44,880. A uniform event of 255
+       gives tree sums of 36,975 and 38,760, above 15 bits.
+     - serious risk
+     - The trees give 16-bit sums and ``U`` has 18 bits.
+     - ``uniform.case`` with ET 255 in the gather testbench
+   * - T7
+     - The last stage of ``U`` holds tree levels 7 and 8, the four-way sum and the route to
+       the multiplier, four ripple adders in series.
+     - serious risk
+     - The whole-row read may go before the last seed group, which leaves the four-way sum
+       alone in that stage and the jets one cycle later, still before the subtraction.
+     - gather out-of-context runs
+   * - T8
+     - In release 2 column 29 arrives three cycles before column 31 instead of four, so the
+       list has one cycle less to take pair 26-27 before the last merge.
+     - serious risk
+     - The seed finder is tested with columns in consecutive cycles at the end of the event.
+     - seed finder testbench with the six-in-five pattern
+   * - T9
+     - After a proc reset between cycles 75 and 99, the tx side of release 2 reads the
+       previous record from the handover block RAM and sends it again with a good CRC.
+     - serious risk
+     - The tx side compares the header's bunch crossing number with the expected one and sends
+       idle on a mismatch (specification, Budget).
+     - release-2 testbench planned
+   * - T10
+     - The requirement gives each jet a position, an area and flags. The ten-tick record
+       carries the area only as the seed eta.
+     - breaks the requirement's wording
+     - None within the latency. An area field needs an eleventh tick, which leaves release 2
+       below its 10 ns margin. Listed as a known deviation (specification, Area in the
+       record).
+     - README known issues
+   * - T11
+     - Dropping late-failed candidates before the list is cut to 16 promotes a seventeenth
+       candidate when five of the first 16 are dropped.
+     - breaks the bit-exact record if built so
+     - The list is cut to 16 before the drop.
+     - seed finder testbench with 17 candidates and five dropped
+   * - T12
+     - The record CRC left the bit order of the header and payload open.
+     - minor
+     - Header bits 39 to 0, then payload bits 359 to 16, most significant first, with the CRC
+       of the links (specification, Output record).
+     - ``tests/model/test_record.py``
+   * - T13
+     - A tick defined as a proc cycle is 400 Mb/s per lane in release 2, and an output start
+       taken from proc through a synchronizer moves the last bit by 8.3 ns.
+     - minor
+     - A tick is a cycle of the lanes' 120 MHz clock, and in release 2 the tx side starts the
+       record from its own tick count.
+     - specification, Output record and Budget
+   * - T14
+     - Banks 9 and 10 have no row index 1, so 64 inputs of the whole-row read carry whatever
+       the RAM holds there.
+     - minor
+     - Those inputs are always cleared.
+     - gather testbench with non-zero data written to the unused addresses
+   * - T15
+     - The known deviation claimed that every kept candidate is a seed of the zeroed event. A
+       new seed of the zeroed event at (10, 10) pushes a kept candidate out of its twelve.
+     - minor
+     - The claim is reworded (specification, CRC errors found after the seed search).
+     - model study of late CRC errors (``runs/2026-12-20-model-physics``)

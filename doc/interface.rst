@@ -150,6 +150,29 @@ the record, the lane order, the idle word and the forwarded clock pattern in Out
 The lanes send the idle word between records, before the frames are aligned and while proc is
 in reset. While the main PLL is unlocked the lanes carry no defined pattern.
 
+A record has ten ticks, and its last bit leaves the pins exactly 1000 ns after the bunch-clock
+edge of the event's first crossing. A jet word carries no area field. The receiver takes the
+area from the seed eta:
+
+.. list-table:: Area of a jet from its eta field
+   :header-rows: 1
+
+   * - Seed eta
+     - Area (towers)
+   * - 0, 19
+     - 46
+   * - 1, 18
+     - 55
+   * - 2, 17
+     - 64
+   * - 3, 16
+     - 73
+   * - 4, 15
+     - 80
+   * - 5 to 14
+     - 81
+
+
 Ethernet and register bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -37,33 +37,60 @@ that cycle.
      - Event
    * - 0
      - first header bit at the input pins (nominal)
+   * - 8 + k
+     - word ``k`` (0 to 71) of every link read from the tower FIFOs
    * - 9 + k
-     - word ``k`` (0 to 71) of every link on the proc side of the tower FIFOs
+     - word ``k`` on the proc side of the tower FIFOs
    * - 13
      - header verdict of every row, rows that are down or mismatched are zeroed from here
    * - 15 + 2p
      - tower column ``p`` (0 to 31), 20 towers, presented to the seed finder and the store
    * - 81
      - CRC verdict of every row (``row_good``, ``row_late_fail``)
-   * - 86
+   * - 83
      - the twelve seeds in seed order
-   * - 87 to 92
-     - gather issue, seeds ``2i`` and ``2i + 1`` in cycle ``87 + i``
-   * - 95
+   * - 83 to 85
+     - gather requests, seeds ``4i`` to ``4i + 3`` in cycle ``83 + i``
+   * - 86
+     - whole-row request for the uncovered sum
+   * - 91
      - uncovered tower count ``n``
-   * - 99
+   * - 92
      - disc sums and saturation flags of all twelve jets
-   * - 100
-     - uncovered ET sum ``U``
-   * - 107
+   * - 93
+     - uncovered ET sum ``U`` in the multiplier input register, ``1/n`` beside it
+   * - 95
+     - density ``rho``
+   * - 96
+     - record header complete
+   * - 97
+     - subtracted ET of every jet
+   * - 98
+     - rank of every jet
+   * - 99
+     - record payload complete, held until its output cycle
+   * - 108
      - record tick 0 (header) in the transmit output register
-   * - 109 + t
-     - record tick ``t`` (0 to 10) at the output pins
+   * - 110 + t
+     - record tick ``t`` (0 to 9) at the output pins
    * - 120
      - end of the last output bit, ``T0 + 1000 ns``
 
+The chain that the latency depends on starts with the read of word 67, the last tower column,
+in cycle 75. The seeds wait for that column and not for the CRC verdict, which only selects
+among candidates found already. From cycle 75 the header is complete after 21 stages and the
+whole record after 24. Release 1 holds the finished record for nine cycles, because the second
+release runs the same stages at 10 ns and needs that room (see Second release).
+
 Events overlap, so every unit acts on the event phase ``event_tick = c mod 72`` given by the
 event scheduler. No unit holds more than one event in any one stage.
+
+The column stream is driven by ``column_valid``, and every unit of the main path advances on it
+and on the completion strobes of the unit before it, not on fixed cycles. In release 1 a column
+arrives every second cycle as listed above. The second release reads six words in five cycles,
+so it delivers three columns in every five cycles, two of them sometimes in consecutive
+cycles. Every unit must accept that pattern. Only the first read of a frame (cycle 8), the CRC
+verdict and the record's output cycle are fixed to ``event_tick``.
 
 The second release runs proc at 100 MHz and keeps the link rates, the record and the 1000 ns
 latency. Its budget is given in nanoseconds in the section on the second release.
@@ -367,13 +394,13 @@ are therefore 0 to ``count - 1`` and distinct. Empty slots follow the jets.
 Output record
 -------------
 
-The record leaves on ten lanes at 480 Mb/s, which carry 40 bits per proc cycle. One proc cycle
-of the record is a tick. Lane ``l`` carries bits ``4l + 3`` to ``4l`` of the 40-bit tick word,
+The record leaves on ten lanes at 480 Mb/s, which carry 40 bits in every cycle of the lanes'
+120 MHz clock. One such cycle is a tick. In release 1 the lane clock is the proc clock. Lane ``l`` carries bits ``4l + 3`` to ``4l`` of the 40-bit tick word,
 bit ``4l + 3`` first. The two forwarded clocks run at 240 MHz with their edges on the bit
 boundaries (pattern 1010 per tick). Lanes 0 to 4 and clock 0 form output group 0, lanes 5 to 9
 and clock 1 group 1.
 
-A record has eleven ticks, a header tick and ten payload ticks. Between records every tick is
+A record has ten ticks, a header tick and nine payload ticks. Between records every tick is
 the idle word 0xCCCCCCCCCC, so every lane repeats ``1100`` and a receiver can find the nibble
 boundary on idle.
 
@@ -399,30 +426,34 @@ boundary on idle.
    * - 1 to 0
      - event sequence, the low 2 bits of the board's event count since reset
 
-The payload is 400 bits, sent in ticks 1 to 10, bits 399 to 360 in tick 1 and bits 39 to 0 in
-tick 10. Jet slot ``i`` (0 to 11) holds the jet of rank ``i`` in bits ``399 - 31i`` to
-``369 - 31i``. Bits 27 to 16 are zero and bits 15 to 0 are the CRC-16 (same polynomial and
-initial value as the links) over the 40 header bits followed by payload bits 399 to 16.
+The payload is 360 bits, sent in ticks 1 to 9, bits 359 to 320 in tick 1 and bits 39 to 0 in
+tick 9. Jet slot ``i`` (0 to 11) holds the jet of rank ``i`` in bits ``359 - 28i`` to
+``332 - 28i``. Bits 23 to 16 are zero and bits 15 to 0 are the CRC-16 of the links (section
+Tower links) over header bits 39 to 0 followed by payload bits 359 to 16, most significant bit
+first.
 
-.. list-table:: Jet word (31 bits)
+.. list-table:: Jet word (28 bits)
    :header-rows: 1
 
    * - Bits
      - Field
-   * - 30
+   * - 27
      - valid
-   * - 29
+   * - 26
      - saturated
-   * - 28
+   * - 25
      - clipped at an eta edge (area class below 5)
-   * - 27 to 25
-     - area class (0 to 5)
    * - 24 to 20
      - seed eta
    * - 19 to 15
      - seed phi
    * - 14 to 0
      - ``E_sub``
+
+The jet's area is given by its seed eta through the table of area classes (section Disc and
+area), so the record carries it as the eta and sends no area field. An explicit 3-bit area
+class per jet would take 36 more bits, 388 of payload, which needs an eleventh tick. Ten ticks
+leave the second release one more transmit cycle for the record (see Second release).
 
 An empty slot is all zeros.
 
@@ -435,18 +466,31 @@ CRC errors found after the seed search
 The requirement is that a CRC error zeroes the row for every purpose, seeds included. The
 verdict arrives at cycle 81, four words after the row's last tower, when the seed finder has
 already used the row. Repeating the seed search for the rows within reach of a failed row would
-need either the store's read ports, which the gather holds from cycle 87, or a second copy of
+need either the store's read ports, which the gather holds from cycle 83, or a second copy of
 the block sums with row multiplexers (5,000 to 10,000 LUTs), and six to ten more cycles. A
 whole receive group lost in mid-frame puts nine rows within reach, which takes more than the
 release-1 margin, and any such repeat exceeds the release-2 budget.
 
 We therefore drop the candidates in and next to a late-failed row and refill from the candidate
-list. Every candidate kept is a seed of the zeroed event too. The record can still differ from
-that of the zeroed event in three ways: a seed that the zeroed event has within two rows of the
-failed row is missing, a seed that the zeroed event has elsewhere is missing because the
+list. Every candidate kept is still a local maximum of the zeroed event, but it can fall out of
+the zeroed event's first twelve when the zeroed row creates a new seed with a larger key. The
+record can therefore differ from that of the zeroed event in four ways: a seed that the zeroed
+event has within two rows of the failed row is missing, a kept candidate is a seed that the
+zeroed event pushes out of its twelve, a seed that the zeroed event has elsewhere is missing because the
 corrupted row pushed it out of the 16-entry list, and the disc sums, coverage and density follow
 from the changed seed set. The model measures how often the record differs from a run on the
 zeroed event.
+
+Area in the record
+~~~~~~~~~~~~~~~~~~
+
+The requirement gives every jet of the record a position, an area and flags. The record carries
+the area as the seed eta, from which the table of area classes gives it, and has no separate
+area field. A 3-bit area class per jet takes 36 bits, so the payload would need 388 bits and an
+eleventh tick. That tick costs 8.3 ns on every record tick of the second release, whose
+smallest margin is then below the 10 ns that we keep (see Second release). The receiver must
+therefore take the area from the eta field, as the interface description states in its
+section on the output lanes.
 
 Reference model and test vectors
 --------------------------------
@@ -490,7 +534,7 @@ document. Each unit has its own entry point, so a unit can be compared alone.
    * - ``ranks(keys)``
      - list of ranks
    * - ``record_ticks(result)``
-     - eleven 40-bit integers
+     - ten 40-bit integers
    * - ``process_event(event)``
      - all of the above for one event
 
@@ -550,7 +594,7 @@ Verilog testbench reads it with ``$fscanf``.
      - the frame of link ``r`` as sent (288 bits, faults applied), ``state`` 0 good, 1 down,
        2 header, 3 crc, 4 cut, and the cut word (0 when not cut)
    * - ``R t word``
-     - expected record tick ``t`` (0 to 10)
+     - expected record tick ``t`` (0 to 9)
    * - ``J i eta phi E sat Esub rank``
      - expected jet ``i`` in seed order
    * - ``D n U rho``
@@ -589,9 +633,9 @@ Event ring and event buffer
 
 Every event of this board is written into the event ring, accepted or not. A ring slot holds
 the 72 words of all twenty links as received (``link_word`` of cycles 9 to 80, a missing word
-reads as zero), the eleven record ticks and an event entry with ``row_good``, ``n`` and
+reads as zero), the ten record ticks and an event entry with ``row_good``, ``n`` and
 ``seed_overflow``. Word ``k`` is written in cycle ``9 + k`` of its event, the record ticks in
-cycles 107 to 117. The slot of an event is its event count since the alignment modulo 16.
+cycles 108 to 117. The slot of an event is its event count since the alignment modulo 16.
 
 An own accept copies its event unchanged from the ring into a free slot of the event buffer.
 The frame words move one ring address (80 bits) per cycle, which is the input rate of the
@@ -2121,7 +2165,7 @@ when the outputs of that PLL are not set to share their rising edges.
 Second release
 --------------
 
-The second release is not built yet. It moves to grade-7 parts in the same package and keeps
+The second release is not built yet, but release 1 is built to its stage count. It moves to grade-7 parts in the same package and keeps
 the pinout, the link rates, the record and the 1000 ns latency. Proc runs at 100 MHz (five
 cycles per two crossings, 60 cycles per event, 100 cycles of latency) and the store read clock
 at 200 MHz, both from a lower-corner PLL with a 600 MHz VCO. That PLL takes its reference from
@@ -2228,93 +2272,158 @@ period of the 200 MHz read clock, so the store keeps OUTREG.
 Budget
 ~~~~~~
 
-The chain is timed from the last CRC word of the latest link, because the CRC verdict gates the
-seeds. The receive steps and the lanes keep their release-1 time, and the proc stages of the
-release-1 schedule take 10 ns each.
+The chain is timed from the read of word 67 of the latest link, the last tower column. The
+seeds wait for that column, and the CRC verdict four words later only selects among the
+candidates already found, so it is not on the chain. The receive steps and the lanes keep
+their release-1 time, and every proc stage takes 10 ns.
 
-.. list-table:: Release-2 chain with the release-1 stage counts
+.. list-table:: Release-2 chain
    :header-rows: 1
 
    * - Step
      - ns
      - Ends at ns
-   * - CRC word (word 71) of the latest link ends at the pins, ``72 x 8.333 + 12.5``
+   * - word 67 of the latest link ends at the pins, ``68 x 8.333 + 12.5``
      -
-     - 612.5
+     - 579.2
    * - receive path on the group clock, the release-1 allowance of 45.8 ns less its two proc
        synchronizer cycles
      - 29.2
-     - 641.7
+     - 608.3
    * - write pointer synchronizer, two proc cycles
      - 20.0
-     - 661.7
+     - 628.3
    * - phase of the proc cycles against ``T0`` (bunch to proc crossing)
      - 10.0
-     - 671.7
-   * - proc stages from the read of word 71 (cycle 79) to the complete record (cycle 107),
-       28 cycles
-     - 280.0
-     - 951.7
-   * - record handover to tx through a Gray FIFO
-     - 17 to 25
-     - 968.7 to 976.7
-   * - ODDRX2F and pad, two lane ticks
-     - 16.7
-     - 985.3 to 993.3
-   * - eleven record ticks at 8.333 ns
-     - 91.7
-     - 1,077 to 1,085
+     - 638.3
+   * - 21 proc stages from the read of word 67 to the complete header, written into the
+       handover block RAM at the end of stage 21
+     - 220.0
+     - 858.3 (header written)
+   * - three more proc stages to the complete payload (subtraction, rank, placement), ticks
+       1 and 2 written at the end of stage 24
+     - 30.0
+     - 888.3 (ticks 1 and 2 written)
 
-The record must be in the transmit register by ``1000 - 91.7 - 16.7 = 891.7`` ns, as in
-release 1 (cycle 107). With the Gray FIFO handover the proc chain may hold
-``(891.7 - 25 - 671.7) / 10 = 19.5``, so 19 stages, and with a block RAM handover of 15 ns,
-20 stages.
-Release 1 has 28. Release 2 must therefore take 9 proc cycles out of the release-1 schedule,
-or 8 with the block RAM handover. The same chain at 8.33 ns per stage, without the phase and
-the handover, ends at exactly 1000 ns, so the release-1 schedule has no cycle to spare.
+In release 2 a link's words are read as soon as the synchronized write pointer has passed
+them, up to two words in one cycle, so that no word waits for a fixed read slot of the
+six-in-five pattern. Word 67 of the latest link is therefore read by 638.3 ns. A read grid
+fixed to ``event_tick`` would read it up to 11.7 ns later, depending on where the double reads
+fall.
 
-The architecture counted three cycles. It started from a release-1 budget with seven cycles of
-margin, and the release-1 schedule above has since used that margin in the seed finder tail,
-the density and the output. The latency of 1000 ns is the external figure and stays, so the
-count to take out is 8 or 9.
+The lanes need tick ``t`` in the transmit register by ``900.0 + 8.333 t`` ns, which leaves
+16.7 ns for ODDRX2F and the pad, so that tick 9 ends at ``T0 + 1000 ns``. The tx side reads
+the handover block RAM without its output register at a fixed lane edge, one tick before the
+transmit register, at ``891.7 + 8.333 t``. The write of a tick must come before that read edge
+by the block's write-to-read time across the two clocks, which we assume to be 1.0 ns (an
+assumed figure, to be confirmed by the release-2 timing run). Proc writes the header at the end
+of stage 21 and the payload at two ticks per cycle from the end of stage 24.
 
-Candidate changes
-~~~~~~~~~~~~~~~~~
-
-.. list-table:: Changes and the cycles that they save on the release-1 schedule
+.. list-table:: Release-2 handover margins, word 67 read at 638.3 ns
    :header-rows: 1
-   :widths: 40 12 48
+
+   * - Tick
+     - Written (ns)
+     - Read (ns)
+     - Margin less 1.0 ns (ns)
+   * - 0
+     - 858.3
+     - 891.7
+     - 32.4
+   * - 1
+     - 888.3
+     - 900.0
+     - 10.7
+   * - 2
+     - 888.3
+     - 908.3
+     - 19.0
+   * - 3
+     - 898.3
+     - 916.7
+     - 17.4
+   * - 4
+     - 898.3
+     - 925.0
+     - 25.7
+   * - 5
+     - 908.3
+     - 933.3
+     - 24.0
+   * - 6
+     - 908.3
+     - 941.7
+     - 32.4
+   * - 7
+     - 918.3
+     - 950.0
+     - 30.7
+   * - 8
+     - 918.3
+     - 958.3
+     - 39.0
+   * - 9
+     - 928.3
+     - 966.7
+     - 37.4
+
+The smallest margin is 10.7 ns, at tick 1. One more stage before the payload leaves 0.7 ns, so
+the chain is 24 stages at most, 21 of them before the header. The handover block RAM must not
+use its output register, which would cost another 8.3 ns.
+
+The tx side starts a record from its own count of lane ticks since the bunch-clock edge of the
+event, not from a signal of the proc domain, because a start passed through a synchronizer
+lands on either of two lane edges and moves the last bit by 8.3 ns. It also compares the
+bunch crossing number of the header that it reads with the one that it expects. After a proc
+reset the handover block RAM still holds the previous event's record with a good CRC, so on a
+mismatch the tx side sends idle in place of the record.
+
+Release 1 runs the same 24 stages at 8.333 ns. The header is complete in cycle 96 and the
+payload in cycle 99, and the record waits until cycle 108 for its tick 0, which puts the last
+bit at the pins at exactly ``T0 + 1000 ns``.
+
+Changes from the first schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release-1 schedule had 32 stages from the read of word 67 to tick 0 of an eleven-tick
+record in the transmit register (cycle 107), and release 2 allows 22 such stages with 10 ns of
+margin. The changes below take the chain to 21 stages for the header and 24 for a ten-tick
+record. Each is counted only with its measured timing, grade 8 at 120 MHz in the full design
+being the binding corner and grade 7 out of context at 133 MHz the confirmation. The measured
+figures are in the run records.
+
+.. list-table:: Changes and the stages that they save
+   :header-rows: 1
+   :widths: 42 10 48
 
    * - Change
-     - Cycles
+     - Stages
      - Note
-   * - wrap-column comparator bank that evaluates columns 30, 31, 0 and 1 in one cycle
+   * - block sums of columns 30, 31 and 0 in one cycle, and the candidates of column pairs
+       28-29, 30-31 and 0-1 merged in one step with the late-failed drop
      - 3
-     - the seeds leave at cycle 83 instead of 86, two cycles after the CRC verdict
-   * - record handover to tx through a block RAM read at a scheduled tx cycle, in place of
-       the Gray FIFO
+     - the seeds are due in cycle 83 instead of 86; the drop stays at the seed finder's exit
+   * - four windows per proc cycle, blocks 0 to 3 of a bank serving one seed and blocks 4 to
+       7 another at their own rotation, in each of the two store reads of a cycle
+     - 3
+     - twelve seeds are issued in three cycles instead of six, with four disc trees
+   * - whole-row read for ``U`` through the four disc trees in the cycle after the last
+       seeds, in place of a separate 320-term tree
      - 1
-     - 15 ns against 17 to 25 ns, and the difference between 9 and 8 above
-   * - one-cycle rank
-     - 0
-     - the release-1 output already ranks in one cycle (subtraction in 105, rank in 106)
-   * - multiplier operand taken straight into the MULT18X18D input register
+     - ``U`` leaves the trees one cycle after the last discs
+   * - final sum of ``U`` written straight into the input register of the multiplier
      - 1
-     - to be measured at grade 7
-   * - density times area merged with the subtraction and clamp
-     - 1
-     - a shift-add of 21 bits and a 16-bit subtraction in one 10 ns cycle, to be measured
-   * - CRC verdict formed on the group clock and carried with word 71
-     - 1
-     - the verdict cycle 81 moves into the receive path
-   * - rank and slot placement in one cycle
-     - 1
-     - to be measured at grade 7
+     - ``U`` has no register of its own
+   * - header complete in the cycle after ``rho`` and handed over ahead of the jets
+     - 3
+     - the header no longer waits for density times area, subtraction and rank
+   * - ten-tick record, the area given by the seed eta (section Output record)
+     - 1 tick
+     - the record starts one lane tick later, 8.3 ns for every tick of the chain
 
-The named candidates give four cycles. With every change in the table the chain saves eight,
-which closes only with the block RAM handover and leaves no margin. The release-2 budget is
-therefore not closed. It stays an open item until grade-7 out-of-context timing of these stages
-exists, and each change must fit, with the others, within the growth limit of 4,450 LUTs.
+Shortening the chain moves no rounding step and no field other than those of the record, so
+the model gives the same jets and density as before, and only the packing of the record
+changed.
 
 Tests of the readout and control units
 --------------------------------------

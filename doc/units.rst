@@ -1,10 +1,13 @@
 Unit interfaces
 ===============
 
-The main path is a chain of units in the proc domain, each fixed to the release-1 schedule of
-the specification. A unit acts on the event phase ``event_tick`` (0 to 71) from the event
-scheduler and holds each result from the cycle given below until the next event overwrites it,
-about 72 cycles later. Every proc unit takes ``clk`` (proc, 120 MHz) and ``rst`` (active high,
+The main path is a chain of units in the proc domain on the schedule of the specification.
+The column stream advances on ``column_valid``, and each later unit starts on a one-cycle
+strobe of the unit before it (``seeds_ready``, ``jets_ready``, ``count_ready``,
+``uncovered_sum_load``). Only the first FIFO read of a frame, the CRC verdict and the record's
+output cycle are decoded from the event phase ``event_tick`` (0 to 71), each by a registered
+decode inside the unit that uses it. A unit holds each result from the cycle given below until
+the next event overwrites it, about 72 cycles later. Every proc unit takes ``clk`` (proc, 120 MHz) and ``rst`` (active high,
 asserted asynchronously and released synchronously by ``reset_sync``). Cycle numbers are event
 cycles from ``T0``. A result due in cycle ``c`` of one event appears when ``event_tick`` is
 ``c mod 72``, which for ``c >= 72`` is during the next event's frame.
@@ -159,7 +162,11 @@ Seed finder
    * - ``seed_valid``
      - out
      - 12
-     - seeds ``0`` to ``count - 1``, from cycle 86
+     - seeds ``0`` to ``count - 1``, from cycle 83
+   * - ``seeds_ready``
+     - out
+     - 1
+     - high in cycle 83, the first cycle in which the seed outputs hold the event's seeds
    * - ``seed_eta``, ``seed_phi``
      - out
      - 60 each
@@ -193,7 +200,7 @@ slots on ``event_tick = 0`` of each valid frame. The store's read side serves on
    * - ``seed_valid``, ``seed_eta``, ``seed_phi``
      - in
      -
-     - from the seed finder, sampled in cycle 86
+     - from the seed finder, sampled on ``seeds_ready``
    * - ``row_good``
      - in
      - 20
@@ -201,7 +208,11 @@ slots on ``event_tick = 0`` of each valid frame. The store's read side serves on
    * - ``jet_valid``
      - out
      - 12
-     - from cycle 99, in seed order
+     - from cycle 92 or 93 (with ``jets_ready``), in seed order
+   * - ``jets_ready``
+     - out
+     - 1
+     - high in the first cycle in which the jet outputs hold the event's jets
    * - ``jet_sum``
      - out
      - 180
@@ -217,19 +228,46 @@ slots on ``event_tick = 0`` of each valid frame. The store's read side serves on
    * - ``uncovered_count``
      - out
      - 10
-     - ``n``, from cycle 95
-   * - ``uncovered_sum``
+     - ``n``, from cycle 91 at the latest, with ``count_ready``
+   * - ``uncovered_sum_next``
      - out
      - 18
-     - ``U``, from cycle 100
+     - ``U`` from the final adder, without a register of its own, valid in cycle 92
+   * - ``uncovered_sum_load``
+     - out
+     - 1
+     - high in cycle 92, when ``jet_output`` loads ``uncovered_sum_next`` into the
+       multiplier's input register
 
 Jet output
 ----------
 
 ``jet_output`` takes the gather's outputs, ``event_bcn``, ``event_sequence``, ``row_good`` (for
 the link error flag), ``seed_overflow`` and the BUSY state, and drives the ten lanes and two
-forwarded clocks through ODDRX2F. Record tick 0 is in its output register in cycle 107. The
-transmit SCLK is the proc clock in release 1, so no crossing is needed.
+forwarded clocks through ODDRX2F. The density is in cycle 95, the header complete in 96, the
+subtracted ET in 97, the rank in 98 and the payload in 99. The record is held until tick 0
+enters the output register in cycle 108. The transmit SCLK is the proc clock in release 1, so
+no crossing is needed.
+
+.. list-table:: Record outputs to the readout
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``record_tick``
+     - out
+     - 40
+     - the lane word, a record tick in cycles 108 to 117
+   * - ``record_tick_valid``
+     - out
+     - 1
+     - ``record_tick`` holds a record tick
+   * - ``event_row_good``, ``event_uncovered_count``, ``event_seed_overflow``
+     - out
+     - 20, 10, 1
+     - the event entry of the record, from cycle 108 until the next record
 
 Store layout
 ------------

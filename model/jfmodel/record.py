@@ -2,16 +2,16 @@ from .link import crc16_value
 
 RECORD_MARKER = 0xF0
 IDLE_WORD = 0xCCCCCCCCCC
-PAYLOAD_BITS = 400
-JET_BITS = 31
+PAYLOAD_BITS = 360
+JET_BITS = 28
 SLOTS = 12
+TICKS = 10
 
 
 def jet_word(jet):
-    return ((1 << 30)
-            | (int(bool(jet.saturated)) << 29)
-            | (int(jet.area_class < 5) << 28)
-            | ((jet.area_class & 0x7) << 25)
+    return ((1 << 27)
+            | (int(bool(jet.saturated)) << 26)
+            | (int(jet.area_class < 5) << 25)
             | ((jet.eta & 0x1F) << 20)
             | ((jet.phi & 0x1F) << 15)
             | (jet.E_sub & 0x7FFF))
@@ -41,10 +41,10 @@ def record_ticks(result):
     payload <<= PAYLOAD_BITS - JET_BITS * SLOTS
 
     header = header_word(result)
-    crc = crc16_value((header << 384) | (payload >> 16), 40 + 384)
+    crc = crc16_value((header << (PAYLOAD_BITS - 16)) | (payload >> 16), 40 + PAYLOAD_BITS - 16)
     payload |= crc
 
     ticks = [header]
-    for tick in range(1, 11):
+    for tick in range(1, TICKS):
         ticks.append((payload >> (PAYLOAD_BITS - 40 * tick)) & ((1 << 40) - 1))
     return ticks

@@ -144,7 +144,7 @@ module jf_standin (
   endtask
 
   // RECORD REPLAY
-  // Slot j's record is sent in cycles 37 to 47 of slot j + 1, which are its cycles 109 to 119.
+  // Slot j's record is sent in cycles 38 to 47 of slot j + 1, which are its cycles 110 to 119.
   // The first aligned frame gives no record.
   function automatic [39:0] replay_tick(input integer slot, input integer tick);
     reg [40*TICKS-1:0] record;
@@ -160,8 +160,8 @@ module jf_standin (
                                      ~record[40 * (TICKS - 1 - flip_tick) + flip_bit];
     end else begin
       record = 0;
-      record[439:400] = {8'hF0, frame_bcn[pre_frames + slot][11:0], 18'd0, slot[1:0]};
-      record[15:0] = crc16({88'd0, record[439:16]}, 424);
+      record[399:360] = {8'hF0, frame_bcn[pre_frames + slot][11:0], 18'd0, slot[1:0]};
+      record[15:0] = crc16({128'd0, record[399:16]}, 384);
     end
     return record[40 * (TICKS - 1 - tick) +: 40];
   endfunction
@@ -170,8 +170,8 @@ module jf_standin (
     integer slot, cycle, first;
     slot = cycle_count / 72 - 1;
     cycle = cycle_count % 72;
-    first = slot - first_slot == late_event ? 38 : 37;
-    if (slot < 1 || slot - first_slot == drop_event || cycle < first || cycle > first + 10)
+    first = slot - first_slot == late_event ? 39 : 38;
+    if (slot < 1 || slot - first_slot == drop_event || cycle < first || cycle > first + TICKS - 1)
       return IDLE_WORD;
     return replay_tick(slot, cycle - first);
   endfunction

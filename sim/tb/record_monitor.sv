@@ -230,7 +230,7 @@ module record_monitor (
                      finish - first_bit_time[frame] : -1.0;
     if (slot < 0) begin
       error($sformatf("record %010h ends at %0.3f ns, before the first aligned frame ended",
-                      record[439:400], finish / 1000.0));
+                      record[399:360], finish / 1000.0));
       return;
     end
     if (slot == 0) error("record for the first aligned frame, which only starts the schedule");
@@ -248,7 +248,7 @@ module record_monitor (
     // unchecked content outside the case
     if (slot < first_slot || slot >= first_slot + event_count) begin
       warmup_records = warmup_records + 1;
-      $display("SLOT %0d header %010h latency %0.3f ns", slot, record[439:400], latency / 1000.0);
+      $display("SLOT %0d header %010h latency %0.3f ns", slot, record[399:360], latency / 1000.0);
       if (!record_crc_good(record))
         error($sformatf("record of frame slot %0d has a bad CRC", slot));
       if (deviation > latency_tolerance || deviation < -latency_tolerance)
@@ -281,7 +281,7 @@ module record_monitor (
     for (t = 0; t < TICKS; t = t + 1)
       if (record[40 * (TICKS - 1 - t) +: 40] !== expected_tick[event_index * TICKS + t])
         differences = differences + 1;
-    if (matched < 0) note = {note, $sformatf(" %0d of 11 ticks differ", differences)};
+    if (matched < 0) note = {note, $sformatf(" %0d of %0d ticks differ", differences, TICKS)};
     $display("EVENT %0d FAIL bcn %03h latency %0.3f ns first_bit %0.3f ns%s", event_index,
              event_bcn[event_index][11:0], latency / 1000.0, from_first_bit / 1000.0, note);
     for (t = 0; t < TICKS; t = t + 1) begin

@@ -704,7 +704,7 @@ def selftest(simulator):
     inside, after = min(windows), max(windows) + 1
     checks = [
         (plain, ["+flip_event=3", "+flip_tick=4", "+flip_bit=17"],
-         r"EVENT 3 FAIL .*1 of 11 ticks differ"),
+         r"EVENT 3 FAIL .*1 of 10 ticks differ"),
         (plain, ["+flip_event=2", "+flip_tick=0", "+flip_bit=0"], r"EVENT 2 FAIL"),
         (plain, ["+drop_event=3"], r"EVENT 3 FAIL .*record never came"),
         (plain, ["+late_event=3"], r"EVENT 3 FAIL .*latency off by 8333"),

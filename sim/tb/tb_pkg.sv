@@ -4,7 +4,7 @@ package tb_pkg;
 
   // SIZES
   localparam integer ROWS = 20;
-  localparam integer TICKS = 11;
+  localparam integer TICKS = 10;
   localparam integer FRAME_BITS = 288;
   localparam integer MAX_FRAMES = 2048;
   localparam integer MAX_CROSSINGS = MAX_FRAMES * 24 + 64;
@@ -124,7 +124,7 @@ package tb_pkg;
   endfunction
 
   function automatic bit record_crc_good(input [40*TICKS-1:0] record);
-    return crc16({88'd0, record[439:16]}, 424) == record[15:0];
+    return crc16({128'd0, record[399:16]}, 384) == record[15:0];
   endfunction
 
   // LINE CONTENT

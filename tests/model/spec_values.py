@@ -86,23 +86,31 @@ def subtracted_by_formula(E, area, rho):
 
 # RECORD DECODING
 
+TICKS = 10
+PAYLOAD_BITS = 360
+JET_BITS = 28
+
+
+def area_class_of_eta(eta):
+    return min(eta, 19 - eta, 5)
+
+
 def payload_of(ticks):
     payload = 0
-    for word in ticks[1:11]:
+    for word in ticks[1:TICKS]:
         payload = (payload << 40) | word
     return payload
 
 
 def slot_word(ticks, slot):
-    return field(payload_of(ticks), 399 - 31 * slot, 369 - 31 * slot)
+    return field(payload_of(ticks), 359 - JET_BITS * slot, 332 - JET_BITS * slot)
 
 
 def decode_jet(word):
     return {
-        "valid": field(word, 30, 30),
-        "saturated": field(word, 29, 29),
-        "clipped": field(word, 28, 28),
-        "area_class": field(word, 27, 25),
+        "valid": field(word, 27, 27),
+        "saturated": field(word, 26, 26),
+        "clipped": field(word, 25, 25),
         "eta": field(word, 24, 20),
         "phi": field(word, 19, 15),
         "E_sub": field(word, 14, 0),
@@ -122,6 +130,10 @@ def decode_header(word):
     }
 
 
+def spare_bits(ticks):
+    return field(payload_of(ticks), 23, 16)
+
+
 def record_crc(ticks):
-    covered = (ticks[0] << 384) | (payload_of(ticks) >> 16)
-    return crc_by_division(covered, 40 + 384)
+    covered = (ticks[0] << (PAYLOAD_BITS - 16)) | (payload_of(ticks) >> 16)
+    return crc_by_division(covered, 40 + PAYLOAD_BITS - 16)

@@ -7,7 +7,8 @@ import numpy as np
 import pytest
 
 import jfmodel
-from spec_values import crc_by_division, decode_header, decode_jet, field, slot_word
+from spec_values import (PAYLOAD_BITS, TICKS, crc_by_division, decode_header, decode_jet, field,
+                         slot_word)
 
 PACKAGE_ROOT = Path(jfmodel.__file__).resolve().parents[1]
 
@@ -180,10 +181,11 @@ def test_vector_events(vector_lines):
     for block in events:
         assert block[-1] == ["Z"]
         tags = [words[0] for words in block[1:-1]]
-        assert tags.count("L") == 20 and tags.count("R") == 11 and tags.count("D") == 1
+        assert tags.count("L") == 20 and tags.count("R") == TICKS and tags.count("D") == 1
         assert set(tags) <= {"L", "R", "J", "D"}
         assert sorted(numbers(words)[0] for words in block if words[0] == "L") == list(range(20))
-        assert sorted(numbers(words)[0] for words in block if words[0] == "R") == list(range(11))
+        assert sorted(numbers(words)[0] for words in block if words[0] == "R") == \
+            list(range(TICKS))
 
 
 def test_vector_link_lines(vector_lines):
@@ -208,7 +210,7 @@ def test_vector_jet_density_and_record(vector_lines):
     assert [words for words in second if words[0] == "J"] == []
     assert [numbers(words) for words in second if words[0] == "D"] == [[640, 0, 0]]
 
-    ticks = [0] * 11
+    ticks = [0] * TICKS
     for words in first:
         if words[0] == "R":
             tick, word = numbers(words)
@@ -218,8 +220,16 @@ def test_vector_jet_density_and_record(vector_lines):
     assert decode_jet(slot_word(ticks, 0))["E_sub"] == 100
     assert (decode_jet(slot_word(ticks, 0))["eta"], decode_jet(slot_word(ticks, 0))["phi"]) == \
         (10, 16)
-    payload_crc = ticks[10] & 0xFFFF
+    payload_crc = ticks[TICKS - 1] & 0xFFFF
     covered = ticks[0]
-    for word in ticks[1:11]:
+    for word in ticks[1:TICKS]:
         covered = (covered << 40) | word
-    assert payload_crc == crc_by_division(covered >> 16, 424)
+    assert field(covered, 23, 16) == 0
+    assert payload_crc == crc_by_division(covered >> 16, 40 + PAYLOAD_BITS - 16)
+
+
+def test_review_cases_match_their_generator():
+    completed = subprocess.run([sys.executable, str(PACKAGE_ROOT.parent / "scripts" /
+                                                    "gen_review_cases.py"), "--check"],
+                               capture_output=True, text=True, timeout=120)
+    assert completed.returncode == 0, completed.stdout + completed.stderr

@@ -1,9 +1,12 @@
+from pathlib import Path
+
 import numpy as np
 import pytest
 
-from spec_values import (decode_header, decode_jet, empty, jets_by_seed, record_crc, rho_by_formula,
-                         run, slot_word, subtracted_by_formula, uncovered_by_definition,
-                         with_towers)
+import jfmodel
+from spec_values import (TICKS, area_class_of_eta, decode_header, decode_jet, empty, jets_by_seed,
+                         record_crc, rho_by_formula, run, slot_word, spare_bits,
+                         subtracted_by_formula, uncovered_by_definition, with_towers)
 
 
 def record_jets(result):
@@ -14,7 +17,9 @@ def check_record(result):
     header = decode_header(result.ticks[0])
     assert header["rho"] == result.rho
     assert header["n_zero"] == int(result.n == 0)
-    assert result.ticks[10] & 0xFFFF == record_crc(result.ticks)
+    assert len(result.ticks) == TICKS
+    assert spare_bits(result.ticks) == 0
+    assert result.ticks[-1] & 0xFFFF == record_crc(result.ticks)
     words = record_jets(result)
     for jet in result.jets:
         word = words[jet.rank]
@@ -55,7 +60,8 @@ def test_every_area_class(etas, areas, classes, E_sub, mirrored):
         assert jet.E_sub == subtracted_by_formula(jet.E, jet.area, 14)
 
     words = record_jets(result)
-    assert [word["area_class"] for word in words[:3]] == [classes[index] for index in seed_order]
+    assert [area_class_of_eta(word["eta"]) for word in words[:3]] == \
+        [classes[index] for index in seed_order]
     assert [word["clipped"] for word in words[:3]] == [int(classes[index] < 5)
                                                        for index in seed_order]
     check_record(result)
@@ -191,8 +197,8 @@ def test_no_seed(value, U, rho):
     assert result.seeds == [] and result.jets == []
     assert (result.n, result.U, result.rho) == (640, U, rho)
     assert result.ticks[0] == (0xF0 << 32) | (123 << 20) | (rho << 6)
-    assert result.ticks[1:10] == [0] * 9
-    assert result.ticks[10] == record_crc(result.ticks)
+    assert result.ticks[1:TICKS - 1] == [0] * (TICKS - 2)
+    assert result.ticks[TICKS - 1] == record_crc(result.ticks)
 
 
 # LINK FAULTS
@@ -248,3 +254,51 @@ def test_jet_two_rows_from_late_failed_row_is_kept(fault):
     clean = run(towers)
     assert clean.seeds == [(7, 10), (fault[0], 14)]
     assert [jet.E for jet in clean.jets] == [230, 230]
+
+
+# SCHEDULE REVIEW CASES
+
+CASES = Path(__file__).resolve().parents[1] / "cases"
+
+
+def case_results(name):
+    return [jfmodel.process_event(event) for event in jfmodel.read_case(CASES / name).events]
+
+
+def even_rows(phi):
+    return [(eta, phi) for eta in range(2, 20, 2)]
+
+
+@pytest.mark.parametrize("event, seeds", [
+    (0, even_rows(30) + [(2, 0), (4, 0), (6, 0)]),
+    (1, even_rows(31) + [(2, 1), (4, 1), (6, 1)]),
+    (2, even_rows(28) + [(2, 30), (4, 30), (6, 30)]),
+    (3, even_rows(29) + [(2, 31), (4, 31), (6, 31)]),
+])
+def test_seeds_in_the_wrap_columns(event, seeds):
+    result = case_results("wrap_columns_seeds.case")[event]
+    assert result.seeds == seeds
+    assert result.candidate_count > 16 and result.seed_overflow
+    assert all(phi in (28, 29, 30, 31, 0, 1) for _, phi, _ in result.candidates)
+    # every listed key is equal, so the order is the evaluation order alone
+    assert len({key for _, _, key in result.candidates}) == 1
+    assert decode_header(result.ticks[0])["seed_overflow"] == 1
+    check_record(result)
+
+
+@pytest.mark.parametrize("event, count, dropped", [(0, 13, {1}), (1, 18, {1}),
+                                                   (2, 18, {1, 2, 3, 4, 5})])
+def test_late_fail_beside_the_second_candidate(event, count, dropped):
+    result = case_results("late_fail_second_candidate.case")[event]
+    listed = [(eta, phi) for eta, phi, _ in result.candidates]
+    assert result.candidate_count == count and len(listed) == min(count, 16)
+    assert [row for row in range(20) if result.row_late_failed[row]] == [10]
+    assert all(abs(listed[rank][0] - 10) == 1 for rank in dropped)
+    assert all(abs(listed[rank][0] - 10) > 1 for rank in range(len(listed)) if rank not in dropped)
+
+    # the drop works on the list of 16, then the first twelve left are the seeds
+    kept = [listed[rank] for rank in range(len(listed)) if rank not in dropped]
+    assert result.seeds == kept[:12]
+    assert len(result.seeds) == (11 if len(dropped) == 5 else 12)
+    assert result.seed_overflow
+    check_record(result)
