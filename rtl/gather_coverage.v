@@ -1,11 +1,10 @@
 // Coverage map of an event's discs and the count of uncovered towers in good rows.
 module gather_coverage (
     input  wire         clk,
-    input  wire         rst,
-    input  wire         clear,          // empties the map at the end of cycle 86
-    input  wire [1:0]   seed_valid,     // pair of this cycle, low outside cycles 86 to 91
-    input  wire [9:0]   seed_eta,
-    input  wire [9:0]   seed_phi,
+    input  wire         clear,          // empties the map
+    input  wire [3:0]   seed_valid,     // four seeds of this cycle, low when none
+    input  wire [19:0]  seed_eta,
+    input  wire [19:0]  seed_phi,
     input  wire [19:0]  good,
     input  wire         count_load,
     output wire [639:0] uncovered,      // row r in bits 32r + 31 to 32r
@@ -13,61 +12,91 @@ module gather_coverage (
 );
 
     // DISC OF EACH SEED
-    // The masks of a pair are registered, so the pair requested in cycle 86 + i enters the
-    // map at the end of cycle 87 + i and the map is complete in cycle 93.
-    wire [255:0] next_reach_mask;
-    wire [39:0]  next_row_low;
-    wire [39:0]  next_row_high;
-    wire [39:0]  next_row_odd;
-    reg  [255:0] reach_mask;           // per seed, reach 0, 3, 4, 5 in bits 31:0 to 127:96
-    reg  [39:0]  row_low;              // per seed and row, mask reach 0 or 3
-    reg  [39:0]  row_high;             // mask reach 4 or 5
-    reg  [39:0]  row_odd;              // the second mask of the two
+    // The tables are registered, so seeds given in cycle c enter the map at the end of c + 1.
+    wire [159:0] next_row_level;
+    wire [79:0]  next_row_edge;
+    wire [255:0] next_column_need;
+    wire [127:0] next_column_seed;
+    reg  [159:0] row_level;            // per seed, 2 bits per row
+    reg  [79:0]  row_edge;
+    reg  [255:0] column_need;          // per seed, 2 bits per column
+    reg  [127:0] column_seed;
 
     genvar s;
     generate
-        for (s = 0; s < 2; s = s + 1) begin : seeds
+        for (s = 0; s < 4; s = s + 1) begin : seeds
             gather_reach reach (
-                .valid      (seed_valid[s]),
-                .eta        (seed_eta[5*s +: 5]),
-                .phi        (seed_phi[5*s +: 5]),
-                .reach_mask (next_reach_mask[128*s +: 128]),
-                .row_low    (next_row_low[20*s +: 20]),
-                .row_high   (next_row_high[20*s +: 20]),
-                .row_odd    (next_row_odd[20*s +: 20])
+                .valid       (seed_valid[s]),
+                .eta         (seed_eta[5*s +: 5]),
+                .phi         (seed_phi[5*s +: 5]),
+                .row_level   (next_row_level[40*s +: 40]),
+                .row_edge    (next_row_edge[20*s +: 20]),
+                .column_need (next_column_need[64*s +: 64]),
+                .column_seed (next_column_seed[32*s +: 32])
             );
         end
     endgenerate
 
     always @(posedge clk) begin
-        reach_mask <= next_reach_mask;
-        row_low    <= next_row_low;
-        row_high   <= next_row_high;
-        row_odd    <= next_row_odd;
+        row_level   <= next_row_level;
+        row_edge    <= next_row_edge;
+        column_need <= next_column_need;
+        column_seed <= next_column_seed;
     end
 
     // MAP
     genvar q;
     genvar e;
 
-    // A tower is only ever set between two clears, so the hit drives the flip-flop enable
-    // and the map costs five LUTs per tower.
+    // A tower is only ever set between two clears, so the hit drives the flip-flop enable.
     reg  [639:0] map;
     wire [639:0] hit;
 
     generate
         for (e = 0; e < 20; e = e + 1) begin : map_rows
             for (q = 0; q < 32; q = q + 1) begin : map_towers
-                wire first_low   = row_low[e] &&
-                                   (row_odd[e] ? reach_mask[32 + q] : reach_mask[q]);
-                wire first_high  = row_high[e] &&
-                                   (row_odd[e] ? reach_mask[96 + q] : reach_mask[64 + q]);
-                wire second_low  = row_low[20 + e] &&
-                                   (row_odd[20 + e] ? reach_mask[160 + q] : reach_mask[128 + q]);
-                wire second_high = row_high[20 + e] &&
-                                   (row_odd[20 + e] ? reach_mask[224 + q] : reach_mask[192 + q]);
+                wire [3:0] main_hit;
+                wire [2:0] joined;
 
-                assign hit[32*e + q] = first_low || first_high || second_low || second_high;
+                for (s = 0; s < 4; s = s + 1) begin : parts
+                    gather_hit main (
+                        .level (row_level[40*s + 2*e +: 2]),
+                        .need  (column_need[64*s + 2*q +: 2]),
+                        .hit   (main_hit[s])
+                    );
+                end
+
+                gather_join first_join (
+                    .first       (main_hit[0]),
+                    .second      (main_hit[1]),
+                    .edge_row    (row_edge[e]),
+                    .seed_column (column_seed[q]),
+                    .hit         (joined[0])
+                );
+
+                gather_join second_join (
+                    .first       (main_hit[2]),
+                    .second      (main_hit[3]),
+                    .edge_row    (row_edge[20 + e]),
+                    .seed_column (column_seed[32 + q]),
+                    .hit         (joined[1])
+                );
+
+                gather_join third_join (
+                    .first       (joined[0]),
+                    .second      (joined[1]),
+                    .edge_row    (row_edge[40 + e]),
+                    .seed_column (column_seed[64 + q]),
+                    .hit         (joined[2])
+                );
+
+                gather_join last_join (
+                    .first       (joined[2]),
+                    .second      (1'b0),
+                    .edge_row    (row_edge[60 + e]),
+                    .seed_column (column_seed[96 + q]),
+                    .hit         (hit[32*e + q])
+                );
             end
         end
     endgenerate
@@ -84,10 +113,9 @@ module gather_coverage (
     assign uncovered = ~map;
 
     // COUNT
-    // Nibble counts of the map's next state are registered with every map update, so the
-    // count of the complete map starts from registers in cycle 93. A failed row is cleared
-    // through their synchronous reset. Cycle 93 adds each pair of rows in four adder
-    // levels and cycle 94 the ten pair counts in four more.
+    // The complete map is counted in three cycles of at most three adder levels: the rows,
+    // groups of four rows, and the five group counts. A failed row is cleared through the
+    // synchronous reset of its count.
     function [2:0] ones;
         input [3:0] bits;
         case (bits)
@@ -99,17 +127,14 @@ module gather_coverage (
         endcase
     endfunction
 
-    reg  [479:0] nibble_count;
-    wire [119:0] row_count;
-    reg  [69:0]  pair_count;
+    wire [479:0] nibble_count;
+    wire [119:0] row_sum;
+    reg  [119:0] row_count;
 
     generate
         for (e = 0; e < 20; e = e + 1) begin : row_counts
             for (q = 0; q < 8; q = q + 1) begin : nibbles
-                wire [3:0] next_map = map[32*e + 4*q +: 4] | hit[32*e + 4*q +: 4];
-
-                always @(posedge clk)
-                    nibble_count[24*e + 3*q +: 3] <= good[e] ? ones(~next_map) : 3'd0;
+                assign nibble_count[24*e + 3*q +: 3] = ones(~map[32*e + 4*q +: 4]);
             end
 
             gather_tree #(
@@ -119,21 +144,11 @@ module gather_coverage (
             ) row_tree (
                 .clk   (clk),
                 .terms (nibble_count[24*e +: 24]),
-                .sum   (row_count[6*e +: 6])
-            );
-        end
-
-        for (e = 0; e < 10; e = e + 1) begin : pair_counts
-            wire [6:0] count;
-
-            gather_add #(.WIDTH(6)) pair_adder (
-                .a   (row_count[12*e +: 6]),
-                .b   (row_count[12*e + 6 +: 6]),
-                .sum (count)
+                .sum   (row_sum[6*e +: 6])
             );
 
             always @(posedge clk)
-                pair_count[7*e +: 7] <= count;
+                row_count[6*e +: 6] <= good[e] ? row_sum[6*e +: 6] : 6'd0;
         end
     endgenerate
 
@@ -142,19 +157,18 @@ module gather_coverage (
     /* verilator lint_on UNUSEDSIGNAL */
 
     gather_tree #(
-        .COUNT  (10),
-        .WIDTH  (7),
-        .LEVELS (4)
+        .COUNT      (20),
+        .WIDTH      (6),
+        .LEVELS     (5),
+        .REGISTERED (16'b0000_0000_0000_0010)
     ) count_tree (
         .clk   (clk),
-        .terms (pair_count),
+        .terms (row_count),
         .sum   (count_sum)
     );
 
     always @(posedge clk)
-        if (rst)
-            uncovered_count <= 10'd0;
-        else if (count_load)
+        if (count_load)
             uncovered_count <= count_sum[9:0];
 
 endmodule

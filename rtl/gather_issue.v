@@ -3,7 +3,6 @@ module gather_issue (
     input  wire        valid,
     input  wire [4:0]  eta,
     input  wire [4:0]  phi,
-    input  wire [19:0] good,
     output wire [43:0] read,      // per bank {row index, rotation}
     output wire [32:0] code,      // per bank, disc class 0 to 3 or 4 for no row
     output wire [1:0]  shift      // first window tower within block 0
@@ -62,17 +61,9 @@ module gather_issue (
             localparam [127:0] ROWS = bank_table(b);
 
             wire [3:0] entry = ROWS[4*eta +: 4];
-            wire       upper_good;
-            wire       row_good = entry[2] ? upper_good : good[b];
-
-            if (b < 9) begin : two_rows
-                assign upper_good = good[b + 11];
-            end else begin : one_row
-                assign upper_good = 1'b0;
-            end
 
             assign read[4*b +: 4] = {entry[2], start[4:2]};
-            assign code[3*b +: 3] = valid && entry[3] && row_good ? {1'b0, entry[1:0]} : 3'd4;
+            assign code[3*b +: 3] = valid && entry[3] ? {1'b0, entry[1:0]} : 3'd4;
         end
     endgenerate
 

@@ -13,19 +13,27 @@ module jet_output (
     input  wire [19:0]  row_good,
     input  wire         seed_overflow,
 
+    input  wire         jets_ready,
     input  wire [11:0]  jet_valid,
     input  wire [179:0] jet_sum,
     input  wire [11:0]  jet_saturated,
     input  wire [59:0]  jet_eta,
     input  wire [59:0]  jet_phi,
     input  wire [9:0]   uncovered_count,
-    input  wire [17:0]  uncovered_sum,
+    input  wire         uncovered_sum_load,
+    input  wire [17:0]  uncovered_sum_next,
 
     output wire [9:0]   tx_data,
     output wire [1:0]   tx_clk,
-    output wire [39:0]  lane_word,               // for monitoring in simulation
-    output wire [13:0]  density
+    output wire [39:0]  record_tick,             // lane word, also to the event ring
+    output wire         record_tick_valid,
+    output wire [13:0]  density,
+    output wire [19:0]  event_row_good,
+    output wire [9:0]   event_uncovered_count,
+    output wire         event_seed_overflow
 );
+
+    wire [39:0] lane_word;
 
     jet_record record (
         .clk(clk),
@@ -37,16 +45,24 @@ module jet_output (
         .busy_level(busy_level),
         .row_good(row_good),
         .seed_overflow(seed_overflow),
+        .jets_ready(jets_ready),
         .jet_valid(jet_valid),
         .jet_sum(jet_sum),
         .jet_saturated(jet_saturated),
         .jet_eta(jet_eta),
         .jet_phi(jet_phi),
         .uncovered_count(uncovered_count),
-        .uncovered_sum(uncovered_sum),
+        .uncovered_sum_load(uncovered_sum_load),
+        .uncovered_sum_next(uncovered_sum_next),
         .lane_word(lane_word),
-        .density(density)
+        .lane_word_record(record_tick_valid),
+        .density(density),
+        .event_row_good(event_row_good),
+        .event_uncovered_count(event_uncovered_count),
+        .event_seed_overflow(event_seed_overflow)
     );
+
+    assign record_tick = lane_word;
 
     // LANES
     genvar lane;

@@ -1,6 +1,6 @@
 // Density, pileup subtraction, rank sort and the output record as 40-bit ticks.
 module jet_record #(
-    parameter HEADER_TICK = 7'd34                // header loaded in cycle 106, held in 107
+    parameter HEADER_TICK = 7'd35                // header loaded in cycle 107, held in 108
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -14,27 +14,28 @@ module jet_record #(
     input  wire [19:0]  row_good,
     input  wire         seed_overflow,
 
+    input  wire         jets_ready,
     input  wire [11:0]  jet_valid,
     input  wire [179:0] jet_sum,
     input  wire [11:0]  jet_saturated,
     input  wire [59:0]  jet_eta,
     input  wire [59:0]  jet_phi,
-    input  wire [9:0]   uncovered_count,
-    input  wire [17:0]  uncovered_sum,
+    input  wire [9:0]   uncovered_count,         // held from cycle 91
+    input  wire         uncovered_sum_load,      // cycle 92
+    input  wire [17:0]  uncovered_sum_next,
 
     output reg  [39:0]  lane_word,
-    output reg  [13:0]  density
+    output reg          lane_word_record,        // lane_word holds a record tick
+    output reg  [13:0]  density,
+    output reg  [19:0]  event_row_good,          // from cycle 108
+    output reg  [9:0]   event_uncovered_count,
+    output reg          event_seed_overflow
 );
 
     localparam [39:0] IDLE_WORD = 40'hCCCCCCCCCC;
     localparam [7:0]  HEADER_MARKER = 8'hF0;
 
-    // schedule points, event_tick of the following frame except the context
     localparam [6:0] TICK_CONTEXT = 7'd9;        // cycle 9 of the event's own frame
-    localparam [6:0] TICK_COUNT   = 7'd23;       // cycle 95
-    localparam [6:0] TICK_JETS    = 7'd27;       // cycle 99
-    localparam [6:0] TICK_SUM     = 7'd28;       // cycle 100
-    localparam [6:0] TICK_DENSITY = 7'd29;       // cycle 101, rho held from 102
 
     // CRC-16 0x1021, MSB first
     function [15:0] crc_bit;
@@ -78,14 +79,13 @@ module jet_record #(
         end
     endfunction
 
-    function [3:0] count_ones;
-        input [11:0] bits;
-        reg   [1:0]  group [0:3];
+    function [2:0] count_six;
+        input [5:0] bits;
         integer i;
         begin
-            for (i = 0; i < 4; i = i + 1)
-                group[i] = {1'b0, bits[3*i]} + {1'b0, bits[3*i + 1]} + {1'b0, bits[3*i + 2]};
-            count_ones = ({2'b00, group[0]} + {2'b00, group[1]}) + ({2'b00, group[2]} + {2'b00, group[3]});
+            count_six = 3'd0;
+            for (i = 0; i < 6; i = i + 1)
+                count_six = count_six + {2'b00, bits[i]};
         end
     endfunction
 
@@ -103,6 +103,20 @@ module jet_record #(
         end
     endfunction
 
+    function [6:0] area_value;
+        input [4:0] eta;
+        begin
+            case (eta)
+                5'd0,  5'd19: area_value = 7'd46;
+                5'd1,  5'd18: area_value = 7'd55;
+                5'd2,  5'd17: area_value = 7'd64;
+                5'd3,  5'd16: area_value = 7'd73;
+                5'd4,  5'd15: area_value = 7'd80;
+                default:      area_value = 7'd81;
+            endcase
+        end
+    endfunction
+
     // EVENT CONTEXT
     // The record of an event leaves during the following frame, so each field is captured in
     // the event's own frame and moves to the event slot one frame later. The valid flag is
@@ -113,19 +127,25 @@ module jet_record #(
     reg [11:0] bcn_current, bcn_event;
     reg [1:0]  sequence_current, sequence_event;
     reg        busy_current, busy_event;
+    reg        at_frame_start, at_context;
+
+    always @(posedge clk) begin
+        at_frame_start <= event_tick == 7'd71;
+        at_context     <= event_tick == TICK_CONTEXT - 7'd1;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             valid_current <= 1'b0;
             valid_event   <= 1'b0;
-        end else if (event_tick == 7'd0) begin
+        end else if (at_frame_start) begin
             valid_current <= frame_valid;
             valid_event   <= valid_current;
         end
     end
 
     always @(posedge clk) begin
-        if (event_tick == TICK_CONTEXT) begin
+        if (at_context) begin
             bcn_current      <= event_bcn;
             bcn_event        <= bcn_current;
             sequence_current <= event_sequence;
@@ -135,70 +155,60 @@ module jet_record #(
         end
     end
 
+    // STAGE STROBES
+    // The stages after the sum load run freely, and only the registers that hold a result
+    // beyond the next event's sum load take an enable from this chain (cycles 93 to 98).
+    reg [5:0] stage;
+
+    always @(posedge clk)
+        if (rst)
+            stage <= 6'd0;
+        else
+            stage <= {stage[4:0], uncovered_sum_load};
+
+    wire at_header  = stage[2];                  // cycle 95, header held from 96
+    wire at_payload = stage[5];                  // cycle 98, payload held from 99
+
     // RECIPROCAL LOOKUP
+    // The table is addressed straight from the gather's count, which is held from cycle 91, so
+    // 1/n reaches the multiplier input in cycle 93.
     reg [17:0] recip_rom [0:1023];
     `include "recip_table.vh"
 
-    reg [9:0]  count_event;
-    reg        count_zero;
-    reg [3:0]  recip_shift;
     reg [17:0] recip_read, recip_value;
+    reg [3:0]  recip_shift;
+    reg        count_zero;
 
     always @(posedge clk) begin
-        if (event_tick == TICK_COUNT) begin
-            count_event <= uncovered_count;
-            count_zero  <= (uncovered_count == 10'd0);
-        end
-        recip_read  <= recip_rom[count_event];
+        recip_read  <= recip_rom[uncovered_count];
         recip_value <= recip_read;
-        recip_shift <= log2_floor(count_event);
+        recip_shift <= log2_floor(uncovered_count);
+        count_zero  <= uncovered_count == 10'd0;
     end
 
     // DENSITY
-    // The product is formed straight from the gather's registered sum to save a cycle for the
-    // rank, which needs two.
-    reg [35:0] product;
-    reg [3:0]  shift_product;
+    // The final sum of the gather goes straight into the multiplier's input register. The
+    // product is shifted by a multiple of four in its own cycle, because the multiplier leaves
+    // room for one multiplexer level there, and the density cycle only shifts by 0 to 3.
+    reg [17:0] sum_operand;
+    reg [35:0] product_coarse;
     reg [35:0] scaled;
-    reg [26:0] rounded;
+    reg [24:0] rounded;
 
     always @(posedge clk) begin
-        if (event_tick == TICK_SUM) begin
-            product       <= uncovered_sum * recip_value;
-            shift_product <= recip_shift;
-        end
+        if (uncovered_sum_load)
+            sum_operand <= uncovered_sum_next;
+        product_coarse <= (sum_operand * recip_value) >> {recip_shift[3:2], 2'b00};
     end
 
     // rho = min(16383, (U * R + 2^(10 + s)) >> (11 + s))
     always @* begin
-        scaled  = product >> (5'd10 + {1'b0, shift_product});
-        rounded = {1'b0, scaled[26:1]} + {26'd0, scaled[0]};
+        scaled  = product_coarse >> (4'd10 + {2'b00, recip_shift[1:0]});
+        rounded = {1'b0, scaled[24:1]} + {24'd0, scaled[0]};
     end
-
-    always @(posedge clk) begin
-        if (event_tick == TICK_DENSITY)
-            density <= (scaled[35:27] != 9'd0 || rounded[26:14] != 13'd0) ? 14'h3FFF : rounded[13:0];
-    end
-
-    // AREA PILEUP
-    // (rho * A + 32) >> 6 by shift and add for the six areas 46, 55, 64, 73, 80, 81. The
-    // largest value, 16383 * 81, still fits 15 bits after the shift.
-    reg  [14:0] area_pileup [0:5];
-    wire [20:0] rho_wide = {7'd0, density};
-    wire [20:0] half     = 21'd32;
-    wire [20:0] area_term [0:5];
-    integer     area_index;
-
-    assign area_term[0] = (rho_wide << 5) + (rho_wide << 3) + (rho_wide << 2) + (rho_wide << 1) + half;
-    assign area_term[1] = (rho_wide << 5) + (rho_wide << 4) + (rho_wide << 2) + (rho_wide << 1) + rho_wide + half;
-    assign area_term[2] = (rho_wide << 6) + half;
-    assign area_term[3] = (rho_wide << 6) + (rho_wide << 3) + rho_wide + half;
-    assign area_term[4] = (rho_wide << 6) + (rho_wide << 4) + half;
-    assign area_term[5] = (rho_wide << 6) + (rho_wide << 4) + rho_wide + half;
 
     always @(posedge clk)
-        for (area_index = 0; area_index < 6; area_index = area_index + 1)
-            area_pileup[area_index] <= area_term[area_index][20:6];
+        density <= (scaled[35:25] != 11'd0 || rounded[24:14] != 11'd0) ? 14'h3FFF : rounded[13:0];
 
     // JET CAPTURE
     reg [11:0] valid_jet;
@@ -207,15 +217,17 @@ module jet_record #(
     reg [4:0]  eta_jet   [0:11];
     reg [4:0]  phi_jet   [0:11];
     reg [2:0]  class_jet [0:11];
-    reg        link_error, overflow_event;
-    integer    capture_jet, subtract_jet, store_jet, rank_jet, rank_store_jet, count_jet, place_jet;
+    reg        link_error, overflow_jets;
+    reg [19:0] row_good_jets;
+    integer    capture_jet, subtract_jet, store_jet, rank_jet, count_jet, place_jet;
 
     always @(posedge clk) begin
-        if (event_tick == TICK_JETS) begin
-            valid_jet      <= jet_valid;
-            saturated_jet  <= jet_saturated;
-            link_error     <= ~&row_good;
-            overflow_event <= seed_overflow;
+        if (jets_ready) begin
+            valid_jet     <= jet_valid;
+            saturated_jet <= jet_saturated;
+            link_error    <= ~&row_good;
+            row_good_jets <= row_good;
+            overflow_jets <= seed_overflow;
             for (capture_jet = 0; capture_jet < 12; capture_jet = capture_jet + 1) begin
                 sum_jet[capture_jet]   <= jet_sum[15*capture_jet +: 15];
                 eta_jet[capture_jet]   <= jet_eta[5*capture_jet +: 5];
@@ -225,20 +237,41 @@ module jet_record #(
         end
     end
 
+    // AREA PILEUP
+    // rho * A in one multiplier per jet, with the area picked when the jets are captured. A
+    // shared set of six shift-and-add products followed by a per-jet multiplexer spread over
+    // the die and did not fit the cycle.
+    reg [6:0]  area_jet [0:11];
+    reg [20:0] pileup   [0:11];
+    integer    area_index, pileup_index;
+
+    always @(posedge clk)
+        if (jets_ready)
+            for (area_index = 0; area_index < 12; area_index = area_index + 1)
+                area_jet[area_index] <= area_value(jet_eta[5*area_index +: 5]);
+
+    always @(posedge clk)
+        for (pileup_index = 0; pileup_index < 12; pileup_index = pileup_index + 1)
+            pileup[pileup_index] <= density * area_jet[pileup_index];
+
     // SUBTRACTION
+    // E - ((rho * A + 32) >> 6) equals (64 E + 31 - rho * A) >> 6, so one subtraction gives
+    // the result and its sign.
     reg [14:0] subtracted_next [0:11];
     reg [14:0] subtracted      [0:11];
-    reg [15:0] difference;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [21:0] difference;                       // bits 5 to 0 only carry the borrow
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @* begin
         for (subtract_jet = 0; subtract_jet < 12; subtract_jet = subtract_jet + 1) begin
-            difference = {1'b0, sum_jet[subtract_jet]} - {1'b0, area_pileup[class_jet[subtract_jet]]};
+            difference = {1'b0, sum_jet[subtract_jet], 6'd31} - {1'b0, pileup[subtract_jet]};
             if (saturated_jet[subtract_jet])
                 subtracted_next[subtract_jet] = 15'h7FFF;
-            else if (difference[15])
+            else if (difference[21])
                 subtracted_next[subtract_jet] = 15'd0;
             else
-                subtracted_next[subtract_jet] = difference[14:0];
+                subtracted_next[subtract_jet] = difference[20:6];
         end
     end
 
@@ -248,86 +281,117 @@ module jet_record #(
 
     // RANK
     // Jet j is beaten by every valid jet with a larger key and by every earlier valid jet with
-    // an equal key. The comparisons are registered and counted in the placement cycle, because
-    // a counter chain after the comparators does not fit one cycle.
-    reg [11:0] beaten_next [0:11];
-    reg [11:0] beaten      [0:11];
-    reg [3:0]  rank        [0:11];
+    // an equal key, so each comparison is a single >= or > chain. The beaten bits of jets 0 to
+    // 5 and of jets 6 to 11 are counted apart and registered with the comparisons, and the
+    // placement adds the two counts.
+    reg [11:0] beaten [0:11];
+    reg [2:0]  beaten_low  [0:11];
+    reg [2:0]  beaten_high [0:11];
     integer    other;
 
     always @* begin
         for (rank_jet = 0; rank_jet < 12; rank_jet = rank_jet + 1)
             for (other = 0; other < 12; other = other + 1)
-                beaten_next[rank_jet][other] = valid_jet[other] && other != rank_jet &&
-                    (subtracted[other] > subtracted[rank_jet] ||
-                     (other < rank_jet && subtracted[other] == subtracted[rank_jet]));
+                if (other == rank_jet)
+                    beaten[rank_jet][other] = 1'b0;
+                else if (other < rank_jet)
+                    beaten[rank_jet][other] = valid_jet[other] && subtracted[other] >= subtracted[rank_jet];
+                else
+                    beaten[rank_jet][other] = valid_jet[other] && subtracted[other] > subtracted[rank_jet];
     end
 
     always @(posedge clk)
-        for (rank_store_jet = 0; rank_store_jet < 12; rank_store_jet = rank_store_jet + 1)
-            beaten[rank_store_jet] <= beaten_next[rank_store_jet];
-
-    always @(posedge clk)
-        for (count_jet = 0; count_jet < 12; count_jet = count_jet + 1)
-            rank[count_jet] <= count_ones(beaten[count_jet]);
+        for (count_jet = 0; count_jet < 12; count_jet = count_jet + 1) begin
+            beaten_low[count_jet]  <= count_six(beaten[count_jet][5:0]);
+            beaten_high[count_jet] <= count_six(beaten[count_jet][11:6]);
+        end
 
     // PLACEMENT
+    reg [359:0] payload_next, payload_hold, payload;
+    reg [27:0]  slot_word;
+    reg [3:0]   rank [0:11];
+    integer     slot;
+
+    always @* begin
+        for (place_jet = 0; place_jet < 12; place_jet = place_jet + 1)
+            rank[place_jet] = {1'b0, beaten_low[place_jet]} + {1'b0, beaten_high[place_jet]};
+        payload_next = 360'd0;
+        for (slot = 0; slot < 12; slot = slot + 1) begin
+            slot_word = 28'd0;
+            for (place_jet = 0; place_jet < 12; place_jet = place_jet + 1)
+                if (valid_jet[place_jet] && rank[place_jet] == slot[3:0])
+                    slot_word = slot_word | {1'b1, saturated_jet[place_jet], class_jet[place_jet] != 3'd5,
+                                             eta_jet[place_jet], phi_jet[place_jet], subtracted[place_jet]};
+            payload_next[359 - 28*slot -: 28] = slot_word;
+        end
+    end
+
+    // HELD RECORD
+    wire [39:0] header_next = {HEADER_MARKER, bcn_event, density, link_error, busy_event,
+                               overflow_jets, count_zero, sequence_event};
+    reg  [39:0] header_hold;
+
+    always @(posedge clk) begin
+        if (at_header)
+            header_hold <= header_next;
+        if (at_payload)
+            payload_hold <= payload_next;
+    end
+
+    // RECORD SEQUENCE
     // The record phases are decoded a cycle ahead, so that the lane register and the payload
-    // see local flags and not the scheduler's count, which fans out across the die.
+    // see local flags and not the scheduler's count, which fans out across the die. Tick t of
+    // the record is loaded into lane_word at event_tick HEADER_TICK + t.
     wire [6:0] next_record_tick = event_tick - HEADER_TICK + 7'd2;
     reg        phase_header, phase_payload, phase_last;
 
     always @(posedge clk) begin
         phase_header  <= valid_event && next_record_tick == 7'd1;
-        phase_payload <= valid_event && next_record_tick >= 7'd2 && next_record_tick <= 7'd10;
-        phase_last    <= valid_event && next_record_tick == 7'd11;
-    end
-    reg [399:0] payload_next, payload;
-    reg [30:0]  slot_word;
-    integer     slot;
-
-    always @* begin
-        payload_next = 400'd0;
-        for (slot = 0; slot < 12; slot = slot + 1) begin
-            slot_word = 31'd0;
-            for (place_jet = 0; place_jet < 12; place_jet = place_jet + 1)
-                if (valid_jet[place_jet] && rank[place_jet] == slot[3:0])
-                    slot_word = slot_word | {1'b1, saturated_jet[place_jet], class_jet[place_jet] != 3'd5,
-                                             class_jet[place_jet], eta_jet[place_jet], phi_jet[place_jet], subtracted[place_jet]};
-            payload_next[399 - 31*slot -: 31] = slot_word;
-        end
+        phase_payload <= valid_event && next_record_tick >= 7'd2 && next_record_tick <= 7'd9;
+        phase_last    <= valid_event && next_record_tick == 7'd10;
     end
 
-    // The payload is loaded with the header and then shifts one tick per cycle, so the CRC and
-    // the lanes always take its top 40 bits.
+    // The payload moves into the shift register with the header and then shifts one tick per
+    // cycle, so the CRC and the lanes always take its top 40 bits.
     always @(posedge clk)
         if (phase_header)
-            payload <= payload_next;
+            payload <= payload_hold;
         else
-            payload <= {payload[359:0], 40'd0};
+            payload <= {payload[319:0], 40'd0};
 
-    // RECORD SEQUENCE
-    // Tick t of the record is loaded into lane_word at event_tick HEADER_TICK + t.
-    wire [39:0] header_word = {HEADER_MARKER, bcn_event, density, link_error, busy_event,
-                               overflow_event, count_zero, sequence_event};
     reg  [15:0] crc;
-    wire [39:0] chunk = payload[399:360];
+    wire [39:0] chunk = payload[359:320];
 
     always @(posedge clk) begin
         if (rst) begin
-            lane_word <= IDLE_WORD;
-            crc       <= 16'hFFFF;
+            lane_word        <= IDLE_WORD;
+            lane_word_record <= 1'b0;
+            crc              <= 16'hFFFF;
         end else if (phase_header) begin
-            lane_word <= header_word;
-            crc       <= crc_word40(16'hFFFF, header_word);
+            lane_word        <= header_hold;
+            lane_word_record <= 1'b1;
+            crc              <= crc_word40(16'hFFFF, header_hold);
         end else if (phase_payload) begin
-            lane_word <= chunk;
-            crc       <= crc_word40(crc, chunk);
+            lane_word        <= chunk;
+            lane_word_record <= 1'b1;
+            crc              <= crc_word40(crc, chunk);
         end else if (phase_last) begin
-            lane_word <= {chunk[39:16], crc_word24(crc, chunk[39:16])};
+            lane_word        <= {chunk[39:16], crc_word24(crc, chunk[39:16])};
+            lane_word_record <= 1'b1;
         end else begin
-            lane_word <= IDLE_WORD;
+            lane_word        <= IDLE_WORD;
+            lane_word_record <= 1'b0;
         end
     end
+
+    // EVENT ENTRY
+    // Held from the header's output cycle, because the next event's results replace the
+    // captured ones before the readout has taken them.
+    always @(posedge clk)
+        if (phase_header) begin
+            event_row_good        <= row_good_jets;
+            event_uncovered_count <= uncovered_count;
+            event_seed_overflow   <= overflow_jets;
+        end
 
 endmodule

@@ -1,24 +1,24 @@
-// Candidate list of sixteen entries in list order, pair merges and the seed exit.
+// Candidate list of sixteen entries in list order, one pair merged per cycle.
 module seed_list (
     input  wire         clk,
     input  wire         rst,
 
     input  wire         clear,
     input  wire         compare_en,
-    input  wire         merge_en,
     input  wire         exit_en,
 
-    input  wire [199:0] lane_key,       // lane winner keys, lane k in bits 20k+19 to 20k
-    input  wire [9:0]   lane_row,       // winner in the odd row of its lane
-    input  wire [9:0]   lane_late,      // winner in the second column of the pair
-    input  wire [3:0]   lane_pair,      // phi of the first column, halved
-    input  wire [9:0]   lane_pass,      // winner is a candidate
+    input  wire [199:0] next_key,       // lane winner keys, lane k in bits 20k+19 to 20k
+    input  wire [9:0]   next_row,       // winner in the odd row of its lane
+    input  wire [9:0]   next_late,      // winner in the second column of the pair
+    input  wire [3:0]   next_pair,      // phi of the first column, halved
+    input  wire [9:0]   next_pass,      // winner is a candidate
     input  wire [19:0]  near_fail,      // row in or next to a late-failed row
 
     output reg  [11:0]  seed_valid,
     output reg  [59:0]  seed_eta,
     output reg  [59:0]  seed_phi,
-    output reg          seed_overflow
+    output reg          seed_overflow,
+    output reg          seeds_ready
 );
 
     // POPULATION COUNTS
@@ -30,6 +30,16 @@ module seed_list (
             ones4[1] = ~(&x) & ((x[0] & x[1]) | (x[0] & x[2]) | (x[0] & x[3]) |
                                 (x[1] & x[2]) | (x[1] & x[3]) | (x[2] & x[3]));
             ones4[2] = &x;
+        end
+    endfunction
+
+    function [2:0] sum2;
+        input [1:0] a;
+        input [1:0] b;
+        begin
+            sum2[0] = a[0] ^ b[0];
+            sum2[1] = a[1] ^ b[1] ^ (a[0] & b[0]);
+            sum2[2] = (a[1] & b[1]) | ((a[1] ^ b[1]) & a[0] & b[0]);
         end
     endfunction
 
@@ -71,7 +81,6 @@ module seed_list (
         end
     endfunction
 
-    // Ten ones as a balanced tree: five pairs, two sums of two pairs, then one adder.
     function [3:0] ones10;
         input [9:0] x;
         reg   [9:0] pair;           // two bits per pair
@@ -87,140 +96,108 @@ module seed_list (
         end
     endfunction
 
-    function [2:0] sum2;
-        input [1:0] a;
-        input [1:0] b;
-        begin
-            sum2[0] = a[0] ^ b[0];
-            sum2[1] = a[1] ^ b[1] ^ (a[0] & b[0]);
-            sum2[2] = (a[1] & b[1]) | ((a[1] ^ b[1]) & a[0] & b[0]);
-        end
-    endfunction
-
     // LIST
-    // Entries are held in list order, entry 0 first. Empty entries follow the valid ones.
+    // Entries are held in list order, entry 0 first, the empty ones last. Each entry also
+    // holds whether it goes ahead of every lane of the pair that merges next.
     reg [319:0] list_key;
     reg [79:0]  list_eta;
     reg [79:0]  list_phi;
-    wire [319:0] next_key;
     reg [15:0]  list_valid;
-    reg [15:0]  list_keep;          // valid and not next to a late-failed row
+    reg [159:0] list_ahead;         // bit 10i+k: entry i goes ahead of lane k
     reg [3:0]   candidate_count;    // saturates at 13
 
-    // LANE ORDER
-    // The lanes are held for at least one cycle before they are compared, so their order
-    // among themselves is worked out and registered ahead of the compare.
-    wire [99:0] lane_ahead;         // bit 10k+j: lane j goes ahead of lane k
-    reg  [99:0] lane_ahead_q;
-
-    genvar i, k, j;
-    generate
-        for (k = 0; k < 10; k = k + 1) begin : g_lane_order
-            assign lane_ahead[10*k+k] = 1'b0;
-            for (j = k + 1; j < 10; j = j + 1) begin : g_pair
-                wire first;
-                // Equal keys keep the evaluation order, column first and then eta.
-                seed_beats order (
-                    .a     (lane_key[20*k +: 20]),
-                    .b     (lane_key[20*j +: 20]),
-                    .tie   (~(lane_late[k] & ~lane_late[j])),
-                    .beats (first)
-                );
-                assign lane_ahead[10*j+k] = first;
-                assign lane_ahead[10*k+j] = ~first;
-            end
-        end
-    endgenerate
-
-    always @(posedge clk)
-        lane_ahead_q <= lane_ahead;
+    // PAIR IN MERGE
+    reg [199:0] lane_key;
+    reg [9:0]   lane_row;
+    reg [9:0]   lane_late;
+    reg [3:0]   lane_pair;
+    reg [9:0]   lane_pass;          // cleared when no pair merges
+    reg [99:0]  lane_rank;          // one-hot, passing lanes of the pair ahead of lane k
 
     // COMPARE
-    // The comparators read their own copy of the list keys, and every group of four entries
-    // has its own copy of the lane keys, which keeps the key nets short. The lane copies
-    // follow lane_key one cycle behind.
-    wire [159:0] entry_first;       // bit 10i+k: entry i stays ahead of lane k
+    // The pair that merges next is compared with the list as it stands and with the pair in
+    // merge, so that the merge itself holds no comparator. The results move through the
+    // merge with the entries they belong to.
+    wire [159:0] entry_first;       // bit 10i+k: entry i stays ahead of next lane k
+    wire [99:0]  lane_first;        // bit 10j+k: lane j in merge stays ahead of next lane k
+    wire [99:0]  next_ahead;        // bit 10k+j: next lane j goes ahead of next lane k
 
-    wire [319:0] compare_key;       // copy of list_key for the comparators
-
-    seed_hold #(.WIDTH(320)) entry_copy (
-        .clk (clk),
-        .en  (merge_en),
-        .d   (next_key),
-        .q   (compare_key)
-    );
-
+    genvar i, j, k;
     generate
-        for (i = 0; i < 4; i = i + 1) begin : g_group
-            wire [199:0] near_key;
+        for (k = 0; k < 10; k = k + 1) begin : g_next
+            for (i = 0; i < 16; i = i + 1) begin : g_entry
+                wire first;
+                seed_beats order (
+                    .a     (list_key[20*i +: 20]),
+                    .b     (next_key[20*k +: 20]),
+                    .tie   (1'b1),
+                    .beats (first)
+                );
+                assign entry_first[10*i+k] = list_valid[i] & first;
+            end
 
-            seed_hold #(.WIDTH(200)) lane_copy (
-                .clk (clk),
-                .en  (1'b1),
-                .d   (lane_key),
-                .q   (near_key)
-            );
+            for (j = 0; j < 10; j = j + 1) begin : g_lane
+                wire first;
+                seed_beats order (
+                    .a     (lane_key[20*j +: 20]),
+                    .b     (next_key[20*k +: 20]),
+                    .tie   (1'b1),
+                    .beats (first)
+                );
+                assign lane_first[10*j+k] = lane_pass[j] & first;
+            end
 
-            for (j = 4*i; j < 4*i + 4; j = j + 1) begin : g_entry
-                for (k = 0; k < 10; k = k + 1) begin : g_lane
-                    assign entry_first[10*j+k] = list_valid[j] &
-                                                 (compare_key[20*j +: 20] >= near_key[20*k +: 20]);
-                end
+            // Equal keys keep the evaluation order, column first and then eta.
+            assign next_ahead[10*k+k] = 1'b0;
+            for (j = k + 1; j < 10; j = j + 1) begin : g_pair
+                wire first;
+                seed_beats order (
+                    .a     (next_key[20*k +: 20]),
+                    .b     (next_key[20*j +: 20]),
+                    .tie   (~(next_late[k] & ~next_late[j])),
+                    .beats (first)
+                );
+                assign next_ahead[10*j+k] = first;
+                assign next_ahead[10*k+j] = ~first;
             end
         end
     endgenerate
 
-    // The list is in order, so the entries that stay ahead of a lane form a prefix of the
-    // list. The lane lands at the end of that prefix plus the passing lanes ahead of it.
-    reg [63:0]  shift;              // passing lanes ahead of entry i, 4 bits each
-    reg [159:0] land;               // bit 10s+k: lane k lands in entry s
-    reg [16:0]  prefix_end;         // one-hot, number of entries ahead of the lane
-    reg [3:0]   lanes_ahead;
-    integer     n, m, u;
+    reg [99:0] next_rank;
+    reg [3:0]  lanes_ahead;
+    integer    n, m, u;
 
     always @* begin
-        for (n = 0; n < 16; n = n + 1)
-            shift[4*n +: 4] = ones10(lane_pass & ~entry_first[10*n +: 10]);
-        land = 160'd0;
+        next_rank = 100'd0;
         for (n = 0; n < 10; n = n + 1) begin
-            prefix_end[0]  = ~entry_first[n];
-            for (m = 1; m < 16; m = m + 1)
-                prefix_end[m] = entry_first[10*(m-1)+n] & ~entry_first[10*m+n];
-            prefix_end[16] = entry_first[150+n];
-            lanes_ahead    = ones10(lane_ahead_q[10*n +: 10] & lane_pass);
-            for (m = 0; m < 16; m = m + 1)
-                for (u = 0; u <= m && u < 10; u = u + 1)
-                    land[10*m+n] = land[10*m+n] |
-                                   (lane_pass[n] & lanes_ahead == u[3:0] & prefix_end[m-u]);
+            lanes_ahead = ones10(next_ahead[10*n +: 10] & next_pass);
+            for (u = 0; u < 10; u = u + 1)
+                next_rank[10*n+u] = lanes_ahead == u[3:0];
         end
     end
 
-    // The lanes are copied with the result, because the next pair may replace them before
-    // the merge.
-    reg [63:0]  shift_q;
-    reg [159:0] land_q;
-    reg [9:0]   pass_q;
-    reg [199:0] key_q;
-    reg [9:0]   row_q;
-    reg [9:0]   late_q;
-    reg [3:0]   pair_q;
-
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (compare_en) begin
-            shift_q <= shift;
-            land_q  <= land;
-            pass_q  <= lane_pass;
-            key_q   <= lane_key;
-            row_q   <= lane_row;
-            late_q  <= lane_late;
-            pair_q  <= lane_pair;
+            lane_key  <= next_key;
+            lane_row  <= next_row;
+            lane_late <= next_late;
+            lane_pair <= next_pair;
+            lane_rank <= next_rank;
         end
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            lane_pass <= 10'd0;
+        else
+            lane_pass <= compare_en ? next_pass : 10'd0;
 
     // MERGE
     // Entry i moves down by the number of passing lanes ahead of it. The moves never
     // decrease down the list, so four stages of 8, 4, 2 and 1 places spread the entries
-    // without two of them meeting, and the lanes fill the gaps.
-    localparam WIDTH = 32;          // key, eta, phi, valid, keep
+    // without two of them meeting, and the lanes fill the gaps. A lane lands at the end of
+    // the entries ahead of it plus the passing lanes ahead of it.
+    localparam WIDTH = 41;          // key, eta, phi, valid, ahead of the next lanes
 
     wire [16*WIDTH-1:0] spread_0;
     wire [16*WIDTH-1:0] spread_1;
@@ -242,8 +219,8 @@ module seed_list (
         for (i = 0; i < 16; i = i + 1) begin : g_source
             assign spread_0[WIDTH*i +: WIDTH] = {list_key[20*i +: 20], list_eta[5*i +: 5],
                                                  list_phi[5*i +: 5], list_valid[i],
-                                                 list_valid[i] & ~near_fail[list_eta[5*i +: 5]]};
-            assign move_0[4*i +: 4] = shift_q[4*i +: 4];
+                                                 entry_first[10*i +: 10]};
+            assign move_0[4*i +: 4] = ones10(lane_pass & ~list_ahead[10*i +: 10]);
         end
     endgenerate
 
@@ -260,17 +237,33 @@ module seed_list (
         .value_in (spread_3), .move_in (move_3), .here_in (here_3),
         .value_out(spread_4), .move_out(unused_move), .here_out(here_4));
 
-    wire [9:0]          lane_keep;
     wire [10*WIDTH-1:0] lane_value;
 
     generate
         for (k = 0; k < 10; k = k + 1) begin : g_lane_value
             wire [3:0] lane_index = k;
-            assign lane_keep[k] = ~near_fail[{lane_index, row_q[k]}];
-            assign lane_value[WIDTH*k +: WIDTH] = {key_q[20*k +: 20], lane_index, row_q[k],
-                                                   pair_q, late_q[k], 1'b1, lane_keep[k]};
+            assign lane_value[WIDTH*k +: WIDTH] = {lane_key[20*k +: 20], lane_index, lane_row[k],
+                                                   lane_pair, lane_late[k], 1'b1,
+                                                   lane_first[10*k +: 10]};
         end
     endgenerate
+
+    reg [159:0] land;               // bit 10s+k: lane k lands in entry s
+    reg [16:0]  prefix_end;         // one-hot, number of entries ahead of the lane
+
+    always @* begin
+        land = 160'd0;
+        for (n = 0; n < 10; n = n + 1) begin
+            prefix_end[0]  = ~list_ahead[n];
+            for (m = 1; m < 16; m = m + 1)
+                prefix_end[m] = list_ahead[10*(m-1)+n] & ~list_ahead[10*m+n];
+            prefix_end[16] = list_ahead[150+n];
+            for (m = 0; m < 16; m = m + 1)
+                for (u = 0; u <= m && u < 10; u = u + 1)
+                    land[10*m+n] = land[10*m+n] |
+                                   (lane_pass[n] & lane_rank[10*n+u] & prefix_end[m-u]);
+        end
+    end
 
     // A lane and a spread entry never meet in one place, so the two are simply ORed.
     reg [16*WIDTH-1:0] next_value;
@@ -281,47 +274,46 @@ module seed_list (
             next_value[WIDTH*slot +: WIDTH] = {WIDTH{here_4[slot]}} & spread_4[WIDTH*slot +: WIDTH];
             for (lane = 0; lane < 10; lane = lane + 1)
                 next_value[WIDTH*slot +: WIDTH] = next_value[WIDTH*slot +: WIDTH] |
-                    ({WIDTH{land_q[10*slot+lane]}} & lane_value[WIDTH*lane +: WIDTH]);
+                    ({WIDTH{land[10*slot+lane]}} & lane_value[WIDTH*lane +: WIDTH]);
         end
     end
 
+    wire [319:0] next_list_key;
     wire [79:0]  next_eta;
     wire [79:0]  next_phi;
     wire [15:0]  next_valid;
-    wire [15:0]  next_keep;
-    wire [4:0]   total = {1'b0, candidate_count} + {1'b0, ones10(pass_q)};
+    wire [159:0] next_list_ahead;
+    wire [4:0]   total = {1'b0, candidate_count} + {1'b0, ones10(lane_pass)};
 
     generate
-        for (i = 0; i < 16; i = i + 1) begin : g_next
-            assign {next_key[20*i +: 20], next_eta[5*i +: 5], next_phi[5*i +: 5], next_valid[i],
-                    next_keep[i]} = next_value[WIDTH*i +: WIDTH];
+        for (i = 0; i < 16; i = i + 1) begin : g_next_entry
+            assign {next_list_key[20*i +: 20], next_eta[5*i +: 5], next_phi[5*i +: 5], next_valid[i],
+                    next_list_ahead[10*i +: 10]} = next_value[WIDTH*i +: WIDTH];
         end
     endgenerate
 
-    always @(posedge clk)
-        if (merge_en) begin
-            list_key <= next_key;
-            list_eta <= next_eta;
-            list_phi <= next_phi;
-        end
+    always @(posedge clk) begin
+        list_key   <= next_list_key;
+        list_eta   <= next_eta;
+        list_phi   <= next_phi;
+        list_ahead <= next_list_ahead;
+    end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             list_valid      <= 16'd0;
-            list_keep       <= 16'd0;
             candidate_count <= 4'd0;
         end else if (clear) begin
             list_valid      <= 16'd0;
-            list_keep       <= 16'd0;
             candidate_count <= 4'd0;
-        end else if (merge_en) begin
+        end else begin
             list_valid      <= next_valid;
-            list_keep       <= next_keep;
             candidate_count <= total > 5'd13 ? 4'd13 : total[3:0];
         end
 
     // EXIT
     // Seed i is the kept entry with exactly i kept entries ahead of it.
+    reg [15:0] list_keep;
     reg [79:0] kept_ahead;
     reg [11:0] exit_valid;
     reg [59:0] exit_eta;
@@ -330,6 +322,8 @@ module seed_list (
     integer    seed, entry;
 
     always @* begin
+        for (entry = 0; entry < 16; entry = entry + 1)
+            list_keep[entry] = list_valid[entry] & ~near_fail[list_eta[5*entry +: 5]];
         for (entry = 0; entry < 16; entry = entry + 1)
             kept_ahead[5*entry +: 5] = ones16(list_keep & ((16'd1 << entry) - 16'd1));
         exit_valid = 12'd0;
@@ -352,11 +346,15 @@ module seed_list (
             seed_eta      <= 60'd0;
             seed_phi      <= 60'd0;
             seed_overflow <= 1'b0;
-        end else if (exit_en) begin
-            seed_valid    <= exit_valid;
-            seed_eta      <= exit_eta;
-            seed_phi      <= exit_phi;
-            seed_overflow <= candidate_count > 4'd12;
+            seeds_ready   <= 1'b0;
+        end else begin
+            seeds_ready <= exit_en;
+            if (exit_en) begin
+                seed_valid    <= exit_valid;
+                seed_eta      <= exit_eta;
+                seed_phi      <= exit_phi;
+                seed_overflow <= candidate_count > 4'd12;
+            end
         end
 
 endmodule

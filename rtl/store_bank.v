@@ -1,5 +1,7 @@
 // One tower store bank: two rows in every chunk rotation across eight DP16KD blocks.
-module store_bank (
+module store_bank #(
+    parameter UPPER = 1                // 0 for a bank without a row at row index 1
+) (
     input  wire         clk,
     input  wire         read_clk,
     input  wire         rst,
@@ -12,12 +14,8 @@ module store_bank (
 
     // READ PORT (proc request, read clock data)
     input  wire         read_slot,
-    input  wire         read_open,       // take the opening pair, not the queued one
-    input  wire [3:0]   open_first,      // opening pair, {row index, rotation}
-    input  wire [3:0]   open_second,
-    input  wire         read_whole,      // rows 0 to 10 first, 11 to 19 second, rotation 0
-    input  wire [3:0]   read_first,      // queued pair, {row index, rotation}
-    input  wire [3:0]   read_second,
+    input  wire         read_whole,      // row index 0 first, 1 second, rotation 0
+    input  wire [15:0]  read_plan,       // {second B, second A, first B, first A}, {row index, rotation}
     output reg  [287:0] data_first,      // blocks 0 to 7
     output reg  [287:0] data_second
 );
@@ -47,18 +45,23 @@ module store_bank (
         for (block = 0; block < 8; block = block + 1) begin : blocks
             localparam [23:0] ROTATIONS = rotation_table(block);
 
+            // Blocks 4 to 7 serve the B seed of each access. Reading rotation c - 4 there
+            // puts chunks c to c + 3 in blocks 4 to 7, and c - 4 is c with its top bit flipped.
+            localparam [3:0] FLIP = block < 4 ? 4'b0000 : 4'b0100;
+            localparam       SIDE = block < 4 ? 0 : 4;
+
+            // A bank without a second row reads row index 0 only. A constant address bit
+            // would otherwise leave second_half on the synchronous reset of read_address.
+            localparam [3:0] KEEP_ROW    = UPPER != 0 ? 4'b1111 : 4'b0111;
+            localparam [3:0] WHOLE_UPPER = UPPER != 0 ? 4'b1000 : 4'b0000;
+
             // READ REQUEST AND PHASE
-            // Every block has its own copies of these registers, so they are placed next
-            // to it, and keep stops yosys from merging them. The opening pair has its own
-            // request registers and is chosen on the read side, which keeps the multiplexer
-            // off the long paths from the seed finder and the queue.
-            // The proc toggle is seen one read edge late, so second_half is high just
-            // before the read edge that falls on a proc edge, which loads the second address.
+            // Each block has its own request, phase and address registers so that they are
+            // placed next to it, and keep stops yosys from merging the copies. The proc
+            // toggle is seen one read edge late, so second_half is high just before the read
+            // edge that falls on a proc edge, which loads the second address.
             reg [4:0] request_first;
             reg [4:0] request_second;
-            reg [4:0] opening_first;
-            reg [4:0] opening_second;
-            reg       opening;
             reg       proc_toggle;
             reg       toggle_seen;
             reg       second_half;
@@ -68,11 +71,10 @@ module store_bank (
             // request registers.
             (* keep *)
             always @(posedge clk) begin
-                request_first  <= read_whole ? {read_slot, 4'b0000} : {read_slot, read_first};
-                request_second <= read_whole ? {read_slot, 4'b1000} : {read_slot, read_second};
-                opening_first  <= {read_slot, open_first};
-                opening_second <= {read_slot, open_second};
-                opening        <= read_open;
+                request_first  <= read_whole ? {read_slot, 4'b0000} :
+                                               {read_slot, (read_plan[SIDE +: 4] ^ FLIP) & KEEP_ROW};
+                request_second <= read_whole ? {read_slot, WHOLE_UPPER} :
+                                               {read_slot, (read_plan[8 + SIDE +: 4] ^ FLIP) & KEEP_ROW};
                 proc_toggle    <= rst ? 1'b0 : ~proc_toggle;
             end
 
@@ -80,10 +82,7 @@ module store_bank (
             always @(posedge read_clk) begin
                 toggle_seen  <= proc_toggle;
                 second_half  <= toggle_seen ^ proc_toggle;
-                if (second_half)
-                    read_address <= opening ? opening_second : request_second;
-                else
-                    read_address <= opening ? opening_first : request_first;
+                read_address <= second_half ? request_second : request_first;
             end
 
             // Writes are gated by the four byte enables on ADA[3:0], with WEA and CEA tied

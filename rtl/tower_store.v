@@ -3,18 +3,12 @@ module tower_store (
     input  wire          clk,
     input  wire          read_clk,
     input  wire          rst,
-    input  wire [6:0]    event_tick,
-    input  wire          frame_valid,
     input  wire [159:0]  column_et,
     input  wire          column_valid,
     input  wire [4:0]    column_phi,
 
-    input  wire          read_open,      // request the opening pair
-    input  wire [43:0]   open_first,     // per bank {row index, rotation}
-    input  wire [43:0]   open_second,
     input  wire          read_whole,     // request whole rows, rotation 0
-    input  wire [43:0]   read_first,     // queued pair, per bank {row index, rotation}
-    input  wire [43:0]   read_second,
+    input  wire [175:0]  read_plan,      // per bank, four {row index, rotation}
     output wire [3167:0] data_first,     // per bank, blocks 0 to 7, 36 bits each
     output wire [3167:0] data_second
 );
@@ -26,9 +20,10 @@ module tower_store (
     endfunction
 
     // SLOTS
-    reg event_slot;      // slot of the frame that started last
-    reg write_slot;      // slot of the event being written
-    reg read_slot;       // slot of the last complete event
+    // The slot changes after the last chunk write of an event, so reads always see the
+    // last complete event and the next one writes the other slot.
+    reg  write_slot;
+    wire read_slot = ~write_slot;
 
     // CHUNK ASSEMBLY
     reg [539:0] partial;             // towers 0 to 2 of the open chunk, 27 bits per row
@@ -65,22 +60,17 @@ module tower_store (
 
     // WRITE SEQUENCE
     // Rows 0 to 10 are written in the cycle after their chunk is complete, rows 11 to 19
-    // one cycle later. read_slot moves on once the last chunk of row 19 is written.
+    // one cycle later. Chunks complete at least four cycles apart, so the two writes of a
+    // chunk never meet the next one.
     always @(posedge clk)
         if (rst) begin
-            event_slot   <= 1'b0;
             write_slot   <= 1'b0;
-            read_slot    <= 1'b0;
             write_enable <= 1'b0;
             write_index  <= 1'b0;
             write_chunk  <= 3'd0;
         end else begin
-            if (frame_valid && event_tick == 7'd0)
-                event_slot <= ~event_slot;
-            if (chunk_done && column_phi[4:2] == 3'd0)
-                write_slot <= event_slot;
             if (write_enable && write_index && write_chunk == 3'd7)
-                read_slot <= write_slot;
+                write_slot <= ~write_slot;
 
             if (chunk_done) begin
                 write_enable <= 1'b1;
@@ -99,7 +89,7 @@ module tower_store (
         for (b = 0; b < 11; b = b + 1) begin : banks
             wire bank_write = write_enable && (b < 9 || !write_index);
 
-            store_bank bank_ram (
+            store_bank #(.UPPER(b < 9 ? 1 : 0)) bank_ram (
                 .clk          (clk),
                 .read_clk     (read_clk),
                 .rst          (rst),
@@ -108,12 +98,8 @@ module tower_store (
                 .write_chunk  (write_chunk),
                 .write_data   (write_data[36*b +: 36]),
                 .read_slot    (read_slot),
-                .read_open    (read_open),
-                .open_first   (open_first[4*b +: 4]),
-                .open_second  (open_second[4*b +: 4]),
                 .read_whole   (read_whole),
-                .read_first   (read_first[4*b +: 4]),
-                .read_second  (read_second[4*b +: 4]),
+                .read_plan    (read_plan[16*b +: 16]),
                 .data_first   (data_first[288*b +: 288]),
                 .data_second  (data_second[288*b +: 288])
             );

@@ -1,14 +1,16 @@
 Tower store and gather
 ======================
 
-The tower store keeps the last two events in 88 DP16KD blocks so that the gather can read,
-for one seed, the eleven rows around it in one access and find the disc window in the first
-four blocks of each bank. The gather reads the windows of two seeds per proc cycle, masks
-them to the disc by clearing the capture registers, and sums them in two adder trees. From
-the seed positions alone it builds a 640-tower coverage map, counts the uncovered towers in
-good rows, and after the last pair it reads all twenty rows once more to sum the uncovered
-ET. The module ``gather`` contains the store, because the store's read side serves nothing
-else.
+The tower store keeps the last two events in 88 DP16KD blocks, every row in all eight chunk
+rotations, so that one store read gives each bank's disc row for two seeds at once: blocks 0
+to 3 at the rotation of one seed and blocks 4 to 7 at that of another. With two reads per
+proc cycle the gather takes four disc windows per cycle and sums them in four adder trees, so
+the twelve seeds are read in three cycles. The capture registers clear every tower outside
+the disc through their synchronous reset. Between the second and the last seed group the
+gather reads every row once more, at rotation 0, and sends the towers outside every disc
+through the same four trees to form the uncovered sum ``U``. The coverage map is built from
+the seed positions alone and gives the count of uncovered towers ``n``. The module ``gather``
+contains the store, because the store's read side serves nothing else.
 
 .. list-table:: Modules
    :header-rows: 1
@@ -18,26 +20,29 @@ else.
      - Contents
    * - ``gather``
      - proc, read
-     - schedule, seed queue, bank plans, mask codes, two disc trees, jet outputs, the
-       uncovered sum, one ``tower_store``
+     - schedule, seed groups, bank plans, mask codes, 44 window captures, four disc trees,
+       jet outputs, the final ``U`` adders, one ``tower_store``
    * - ``tower_store``
      - proc, read
-     - chunk assembly from the column stream, write sequence, slots, eleven ``store_bank``
+     - chunk assembly from the column stream, write sequence, slot, eleven ``store_bank``
    * - ``store_bank``
      - proc, read
-     - eight DP16KD, per-block request, phase and address registers, capture registers
+     - eight DP16KD, per-block request, phase and address registers, read capture registers
    * - ``gather_issue``
      - proc
      - bank plan of one seed: row index, rotation, disc class, window shift
    * - ``gather_hold``
      - proc
-     - clear registers and masked capture of one bank read
+     - clear registers and masked capture of one four-block window
    * - ``gather_coverage``
      - proc
-     - coverage map, uncovered count ``n``
+     - coverage map and the count ``n``
    * - ``gather_reach``
      - proc
-     - phi masks and row selects of one seed's disc
+     - row levels and column needs of one seed's disc
+   * - ``gather_hit``, ``gather_join``
+     - proc
+     - the two LUT4 cells of which a map tower's hit is built
    * - ``gather_tree``, ``gather_add``
      - proc
      - pipelined adder tree, and the adder cell it is built from
@@ -53,51 +58,72 @@ else.
      - in
      - 1
      - proc clock, read clock at twice proc with aligned rising edges, proc reset
-   * - ``event_tick``, ``frame_valid``
-     - in
-     - 7, 1
-     - event phase from the scheduler
    * - ``column_et``, ``column_valid``, ``column_phi``
      - in
      - 160, 1, 5
-     - column stream, column ``p`` in cycle ``15 + 2p``
+     - column stream, written into the store as it comes
    * - ``row_good``
      - in
      - 20
-     - sampled in cycle 81
+     - CRC verdict, held from cycle 81 to the next verdict
+   * - ``seeds_ready``
+     - in
+     - 1
+     - one-cycle strobe in the first cycle of the seeds (cycle 83)
    * - ``seed_valid``, ``seed_eta``, ``seed_phi``
      - in
      - 12, 60, 60
-     - sampled in cycle 86
+     - seeds in seed order, held from ``seeds_ready`` to the next one
+   * - ``jets_ready``
+     - out
+     - 1
+     - one-cycle strobe in cycle 93
    * - ``jet_valid``, ``jet_sum``, ``jet_saturated``, ``jet_eta``, ``jet_phi``
      - out
      - 12, 180, 12, 60, 60
-     - from cycle 98, in seed order, zero for an empty slot
+     - from cycle 93 until the next ``jets_ready``, in seed order, position zero for an
+       empty slot
+   * - ``count_ready``
+     - out
+     - 1
+     - one-cycle strobe in cycle 91
    * - ``uncovered_count``
      - out
      - 10
-     - ``n`` from cycle 95
-   * - ``uncovered_sum``
+     - ``n`` from cycle 91 until the next ``count_ready``
+   * - ``uncovered_sum_load``
+     - out
+     - 1
+     - one-cycle strobe in cycle 92
+   * - ``uncovered_sum_next``
      - out
      - 18
-     - ``U`` from cycle 100
+     - ``U`` during cycle 92 only, straight from the final adder
 
-Every result is held until the next event replaces it, 72 cycles later. ``rst`` clears the
-results and the schedule.
+The gather needs no ``event_tick``. Its schedule runs from ``seeds_ready``, and the verdict is
+always older than the seeds, because the seed finder waits for it to drop late-failed
+candidates. The gather relies on both inputs being held: groups 0 and 1 are planned straight
+from the seed finder's registers, the seeds are copied for group 2 and the jet outputs one
+cycle after ``seeds_ready``, and ``row_good`` is used as it comes. This keeps ``seeds_ready``
+to a fan-out of about a hundred. All cycle numbers below are release-1 cycles with the seeds
+in cycle 83.
 
 Store layout
 ------------
 
 Row ``r`` is in bank ``r mod 11`` at row index ``r div 11``. A bank has eight DP16KD blocks in
 512 x 36 pseudo-dual-port mode, of which 32 words are used, at address ``{slot, row index,
-rotation}``. Block ``j`` holds chunk ``(j + c) mod 8`` of a row at rotation ``c``, so the window
-that starts at phi ``s = (p - 5) mod 32`` is found in blocks 0 to 3 at rotation ``s div 4``,
-starting at tower ``s mod 4`` of block 0. The window never reaches towers 14 and 15 of blocks
-0 to 3.
+rotation}``. Block ``j`` holds chunk ``(j + c) mod 8`` of a row at rotation ``c``.
+
+For a seed at phi ``p`` the window starts at ``s = (p - 5) mod 32``. Read at rotation
+``c = s div 4``, blocks 0 to 3 hold chunks ``c`` to ``c + 3`` and the window starts at tower
+``s mod 4`` of block 0. Blocks 4 to 7 read at rotation ``(c - 4) mod 8``, which is ``c`` with
+its top bit flipped, hold the same four chunks. The window never reaches towers 14 and 15 of
+its four blocks.
 
 A tower takes one 9-bit byte lane of the word, with its ET in the low eight bits and a
 saturation flag (ET = 255) in the ninth. The flags are masked with their towers, so the
-saturation of a disc is only an OR of the kept flags.
+saturation of a disc is an OR of the kept flags.
 
 .. list-table:: DP16KD use (both REGMODE set to OUTREG)
    :header-rows: 1
@@ -127,52 +153,56 @@ must be OUTREG as well as REGMODE_B. The routed SDF of a bank shows it:
    (IOPATH CLKB DOB0 (679:698:718) (679:698:718))
    (IOPATH CLKB DOA0 (4074:4086:4099) (4074:4086:4099)) grade 8, REGMODE_A NOREG
 
-With REGMODE_A at NOREG the bank alone reaches only 199 MHz on the read clock. The behavioural
-model of the DP16KD rejects a 36-bit read port whose two REGMODE values differ.
+The behavioural model of the DP16KD rejects a 36-bit read port whose two REGMODE values
+differ.
 
 Write side
 ~~~~~~~~~~
 
-Each row collects towers 0 to 2 of the open chunk. When the fourth arrives (column
-``4k + 3`` in cycle ``21 + 8k``) the chunk of rows 0 to 10 is written in cycle ``22 + 8k`` and
-that of rows 11 to 19 in cycle ``23 + 8k``. Every block of a bank writes the same data at its
-own rotation ``(k - j) mod 8``. The last write is in cycle 79.
+Each row collects towers 0 to 2 of the open chunk. When column ``4k + 3`` arrives, the chunk of
+rows 0 to 10 is written in the next cycle and that of rows 11 to 19 one cycle later. Every
+block of a bank writes the same data at its own rotation ``(k - j) mod 8``. The write side
+follows ``column_valid`` and ``column_phi`` alone. Chunks complete at least four cycles apart,
+so columns in consecutive cycles, as the second release delivers them, need nothing more.
 
-The slot of an event is taken from ``event_slot``, which toggles at ``event_tick = 0`` of every
-valid frame, when its first chunk is written. Reads use the slot of the last complete event,
-which changes at the end of cycle 79. An event is therefore read in cycles 87 to 93 while the
-next one writes the other slot from its cycle 22 on.
+The slot toggles after the write of chunk 7 of rows 11 to 19, the last write of an event
+(cycle 79 in release 1). Reads use the other slot, so the gather reads the finished event in
+cycles 83 to 86 while the next one writes from its cycle 22 on.
 
 Read side
 ~~~~~~~~~
 
-The gather makes a request in cycle ``c``, and each block registers it at the end of ``c`` in
-its own request registers. The opening pair, planned in cycle 86 straight from the seed
-finder, has its own request registers beside those of the queued pairs, and the block's
-address multiplexer on the read clock picks between them. The whole-row request sets and
-resets the queued request registers through their synchronous set and reset. This keeps the
-multiplexers off the paths from the seed finder and the queue to the 88 blocks, which cross
-the die.
+The gather plans a request in cycle ``c`` and every block registers it at the end of ``c`` in
+its own two request registers, one per access. Blocks 0 to 3 take the plan of seeds 0 and 2
+of the group, blocks 4 to 7 that of seeds 1 and 3, with the rotation's top bit flipped. The
+whole-row request goes through the synchronous set and reset of the request registers, off
+the plan path. Banks 9 and 10 have no row at index 1 and always read index 0. With that bit
+left to yosys it became a constant on one side of the address multiplexer, which yosys
+mapped to the synchronous reset of ``read_address`` driven from ``second_half``.
 
 A proc toggle seen one read edge late tells the block's read clock registers which half of
-the proc cycle they are in. The eight copies of the request, phase and address registers of
-a bank are marked ``keep``, which stops yosys from merging them, so each is placed next to
-its block. A single address register per bank spread its route over 33 columns and limited
-the read clock to 186 MHz at grade 8.
+the proc cycle they are in. The address register takes the first request or the second
+through a LUT3 and has neither reset nor enable. The request, phase and address registers of
+every block are marked ``keep``, which stops yosys from merging the eight copies of a bank, so
+that each copy can be placed next to its block.
 
-.. list-table:: One request pair, cycle ``c + 1`` is the issue cycle
+.. list-table:: One request, made in cycle ``c``
    :header-rows: 1
 
    * - Read edge
      - Block address register
      - Block
      - Capture
+   * - end of ``c``
+     - request registers take both accesses
+     -
+     -
    * - middle of ``c + 1``
-     - first address
+     - first access
      -
      -
    * - end of ``c + 1``
-     - second address
+     - second access
      - latches first address
      -
    * - middle of ``c + 2``
@@ -190,60 +220,98 @@ the read clock to 186 MHz at grade 8.
    * - end of ``c + 3``
      -
      -
-     - gather capture registers take both words
+     - the 44 window captures take both words
 
 Schedule
 --------
 
-.. list-table:: Gather schedule (event cycles)
+.. list-table:: Gather schedule, release-1 cycles
    :header-rows: 1
 
    * - Cycle
      - Action
-   * - 81
-     - ``row_good`` sampled
+   * - 83
+     - ``seeds_ready``: group 0 (seeds 0 to 3) requested and into the coverage tables
+   * - 84
+     - group 1 requested and into the coverage tables, seeds copied
+   * - 85
+     - whole rows requested, group 2 into the coverage tables
    * - 86
-     - seeds sampled, pair 0 (seeds 0 and 1) requested, coverage map cleared
-   * - ``86 + i``
-     - pair ``i`` requested and its disc masks registered, ``i`` = 0 to 5
-   * - ``87 + i``
-     - pair ``i`` issued, enters the coverage map
-   * - ``89 + i``
-     - clear registers of pair ``i``
-   * - ``90 + i``
-     - windows of pair ``i`` in the capture registers
-   * - ``92 + i``
-     - disc sums of pair ``i`` leave the trees, staged for ``i`` = 0 to 4
-   * - 92
-     - whole rows requested, rotation 0, rows 0 to 10 first and rows 11 to 19 second
-   * - 93
-     - coverage map complete, rows counted
-   * - 94
-     - ``n`` summed, clear registers of the whole rows formed from the map
-   * - 95
-     - ``n`` out
-   * - 96
+     - group 2 requested
+   * - 87
+     - windows of group 0 in the capture registers, map complete, clear bits of the whole rows
+       formed from it
+   * - 88
+     - rows counted
+   * - 89, 90
+     - sums of groups 0 and 1 leave the trees and are staged
+   * - 89
      - whole rows in the capture registers
-   * - 98
-     - all twelve jets out
-   * - 99
-     - ``U`` summed
-   * - 100
-     - ``U`` out
+   * - 91
+     - ``n`` held with ``count_ready``, whole-row sums leave the trees
+   * - 92
+     - whole-row sums held, ``U`` on ``uncovered_sum_next`` with ``uncovered_sum_load``, group
+       2 leaves the trees and all jets are loaded
+   * - 93
+     - jets held with ``jets_ready``, map cleared
 
-Window masks
-------------
+A request made in cycle ``c`` is in the capture registers in ``c + 4`` and leaves the trees in
+``c + 6``. The record unit loads ``U`` into its multiplier input register at the end of cycle
+92 and takes the jets with ``jets_ready`` in cycle 93, which leaves four cycles before the
+subtracted energies are due in cycle 97.
 
-Each bank read is captured in proc registers whose synchronous reset clears the towers
-outside the disc, so no logic stands between the capture and the adders. The clear bits are
-registered one cycle ahead from a 3-bit code per bank and read, and the 2-bit window shift.
+We request the whole rows before the last seed group. In the other order ``U`` would leave the
+trees in cycle 92 and need ten adder levels in three cycles, and the out-of-context runs with
+that order failed on a four-level tree stage (see Timing out of context).
+
+Windows and masks
+-----------------
+
+.. list-table:: Windows of a bank
+   :header-rows: 1
+
+   * - Window
+     - Access
+     - Blocks
+     - Seed of the group
+     - Whole-row read
+   * - 0
+     - first
+     - 0 to 3
+     - 0
+     - row ``b``, towers 0 to 15
+   * - 1
+     - first
+     - 4 to 7
+     - 1
+     - row ``b``, towers 16 to 31
+   * - 2
+     - second
+     - 0 to 3
+     - 2
+     - row ``b + 11``, towers 0 to 15
+   * - 3
+     - second
+     - 4 to 7
+     - 3
+     - row ``b + 11``, towers 16 to 31
+
+Banks with no row of a seed's disc are read at a don't-care address and cleared. Banks 9 and
+10 have no row index 1, so windows 2 and 3 of the whole-row read are always cleared there.
+Window ``k`` of every bank feeds tree ``k``.
+
+Each window is captured in proc registers whose synchronous reset clears the towers outside
+the disc, so no logic stands between the capture and the adders. The clear bits are
+registered one cycle ahead from a 3-bit code and the 2-bit window shift. The code follows the
+request by one cycle, and the failed rows and the whole-row codes are folded in one cycle
+later.
 
 .. list-table:: Codes
    :header-rows: 1
 
    * - Code
      - Meaning
-     - Towers kept in blocks 0 to 3
+     - Towers kept
    * - 0, 1, 2, 3
      - row at eta distance 0, 1 to 3, 4, 5
      - ``|m - shift - 5|`` at most 5, 4, 3, 0
@@ -252,21 +320,24 @@ registered one cycle ahead from a 3-bit code per bank and read, and the 2-bit wi
      - none
    * - 5
      - whole-row read of a good row
-     - towers outside the coverage map, blocks 4 to 7 as well
+     - towers outside the coverage map
 
-For a tower ``m`` of blocks 0 to 3 the keep bit is a constant table of 32 entries indexed by
-``{code, shift}``, one LUT5. The bank plan, the window start ``(p - 5) mod 32`` and the disc
-masks of the coverage map are also written as constant tables of a 5-bit position, because
-yosys turns small integer arithmetic and compares into carry chains.
+For tower ``m`` of a window the keep bit is a constant table of 32 entries indexed by
+``{code, shift}``, one LUT5. The bank plan and the window start ``(p - 5) mod 32`` are also
+constant tables of a 5-bit position, because yosys turns small integer arithmetic and
+compares into carry chains.
 
-Disc sums and saturation
-------------------------
+Disc trees
+----------
 
-The first and second seeds of a pair go to two identical trees of 176 terms (16 towers of
-blocks 0 to 3 in each of 11 banks), with registers after adder levels 3 and 6. Levels 7 and
-8 feed the staging and output registers directly. A tree sum of masked towers never exceeds
-the disc maximum of 20655, so the jet sum keeps 15 of its 16 bits. The saturation flags of a
-tree are ORed in groups of 8 and 8 in step with the adder stages.
+Each tree has 176 terms (16 towers of one window in each of 11 banks) and 16-bit sums, because
+on the whole-row read one tree can reach 176 x 255 = 44,880. Registers follow adder levels 3
+and 6. Levels 1 to 4 add towers of one bank only, so levels 1 to 3 can be placed beside the
+bank's blocks. A masked disc never exceeds 20,655, so the jet sum keeps 15 bits. The
+saturation flags of a tree are ORed in groups of 8 and 8 in step with the adder stages.
+
+Groups 0 and 1 wait in staging registers, and all twelve jets are loaded together when group
+2 leaves the trees at the end of cycle 92.
 
 The adders are instances of ``gather_add``, which is kept as its own cell. Written as plain
 sums, yosys alumacc merges all adders between two registers into one $macc, which maps to LUT
@@ -275,25 +346,50 @@ compressors at about twice the size of CCU2C chains and with more logic levels.
 Coverage map and n
 ------------------
 
-A seed's disc is described by four phi masks, one per reach (0, 3, 4 and 5 towers), and by three
-select bits per row that pick the mask of the row's eta distance. ``gather_reach`` reads both
-from constant tables, and the two of a pair are registered. Flattened, ABC copied these tables
-into every tower's logic and nearly tripled the map. Each map bit is a set-only flip-flop
-(enable from the hit, synchronous clear at the end of cycle 86), which takes five LUT4s per
-tower.
+The map takes four seeds per cycle in cycles 83 to 85 and is complete in cycle 87, when the
+clear bits of the whole-row read are formed from it. Three seeds per cycle would save 1,280
+LUT4s, but the map would then be complete only in cycle 88, and the clear bits would have to
+come from its next state. That path runs from the coverage tables through the hit logic and
+across the die to the captures, and it was the worst proc path at 8.58 ns.
 
-``n`` counts uncovered towers in good rows. With every map update the counts of four towers
-of the next map are registered, with a failed row cleared through the synchronous reset. In
-cycle 93 they are added to pairs of rows in four adder levels, and in cycle 94 the ten pair
-counts in four more.
+A seed's disc is described per row by a level (3 at eta distance 0, 2 at 1 to 3, 1 at 4, 0
+otherwise) and an edge bit (eta distance 5), and per column by a need (0 at phi distance 0 to
+3, 1 at 4, 2 at 5, 3 beyond) and a seed bit. A tower within eta distance 4 is in the disc when
+its row level exceeds its column need, and a tower at eta distance 5 only in the seed column.
+``gather_reach`` reads the four fields from constant tables, and they are registered.
+
+Each level-against-need term is one ``gather_hit`` cell, a LUT4, and three ``gather_join``
+cells and a fourth with one input tied low add the edge terms in a tree of three levels, so a
+tower takes eight LUT4s. Flattened, ABC maps the same logic into wide multiplexers at about
+twice that size.
+
+The map bit is a set-only flip-flop with the hit on its enable. Its synchronous clear is a
+local register that is high in cycle 92, after the last use of the map, and during a reset.
+
+``n`` is counted from the complete map in three cycles of at most three adder levels: the
+nibbles and rows in cycle 87, groups of four rows in 88 and the five group counts in 89. The
+count is loaded at the end of cycle 90 and held with ``count_ready`` in 91, which leaves a
+cycle spare. A failed row is cleared through the synchronous reset of its count register.
 
 Uncovered sum U
 ---------------
 
-The whole-row read issued in cycle 93 captures all 20 rows in cycle 96, with the clear bits
-from the map and the good rows. Blocks 0 to 3 pass through the two disc trees as a seventh item, blocks 4 to 7
-through a third tree of 320 terms with registers after levels 3, 6 and 9. In cycle 99 the two
-disc tree parts and the third tree's sum are added.
+The whole-row request in cycle 85 reads every bank at rotation 0, row index 0 in the first
+access and 1 in the second. Its windows are captured in cycle 89 with the clear bits of the
+coverage and ``row_good``, and the four tree sums are held in cycle 92 (``row_sums``). Two
+adder levels add them, and ``uncovered_sum_next`` is that sum, combinational, so the gather
+holds no register for ``U`` itself.
+
+Reset
+-----
+
+``rst`` clears the schedule, the strobes, the coverage map and the store's write sequence and
+slot. The result registers and the seed copy have no reset and keep stale values, which is
+harmless because nothing reads them before the next ``seeds_ready`` and the strobes that
+follow it.
+The read clock registers have no reset either. A proc reset in mid-event leaves the store's
+slot at 0 and the cut event's later chunks in that slot, so the first complete event after
+the reset is read correctly.
 
 Clock crossings
 ---------------
@@ -309,25 +405,52 @@ read edge, so each has one read period (4.17 ns at 240 MHz, 5.0 ns at 200 MHz).
      - Registers
    * - request registers (proc)
      - block address registers (read)
-     - ``store_bank`` ``request_first``, ``request_second``, ``opening_first``,
-       ``opening_second``, ``opening`` to ``read_address``
+     - ``store_bank`` ``request_first``, ``request_second`` to ``read_address``
    * - proc toggle (proc)
      - phase registers (read)
      - ``proc_toggle`` to ``toggle_seen``, ``second_half``
    * - capture registers (read)
      - masked capture registers (proc)
-     - ``data_first``, ``data_second`` to ``gather_hold`` ``window``, ``rest``
+     - ``data_first``, ``data_second`` to ``gather_hold`` ``window``
 
 nextpnr reports these paths as "Max delay" lines between the two clocks but does not check
 them. The out-of-context runs compare the lines with the read period. Hold on the coincident
 edges is not checked out of context.
 
+Store placement
+---------------
+
+The 88 blocks are fixed to block RAM sites before placement, through nextpnr's Python hook
+(``--pre-place``). The script that ``tests/units/gather/ooc.sh`` writes does the following:
+
+- it collects the ``DP16KD`` sites of the listed rows with ``ctx.getBels()``,
+  ``ctx.getBelType()`` and ``ctx.getBelLocation()``, sorted by column;
+- it finds every block cell by the name pattern
+  ``banks\[(\d+)\]\.bank_ram\.blocks\[(\d+)\]\.ram$``, which holds at any depth of the
+  hierarchy, iterating ``ctx.cells`` with ``item.first`` (name) and ``item.second`` (cell);
+- it gives consecutive banks to one row, banks 0 to 5 to the first and 6 to 10 to the second,
+  fills each row from its middle, and binds block ``j`` of a bank to the ``j``-th of eight
+  neighbouring sites with ``cell.setAttr("BEL", site)``;
+- with ``STORE_REGION`` above 0 it also makes a rectangular region per bank
+  (``ctx.createRectangularRegion``), from one column left of the bank's first site to two right
+  of its last and ``STORE_REGION`` rows above and below, and constrains to it
+  (``ctx.constrainCellToRegion``) the bank's read side, its window capture registers and the
+  adders of levels 1 to 3 of every tree that sum its towers. This is off by default, because
+  with it the static placer stayed in strict legalisation for more than twelve minutes in all
+  four runs that used it, and we stopped them.
+
+The device has four rows of 52 block RAM sites (rows 22, 46, 70 and 82). We use rows 46 and
+70, the two nearest the middle. Consecutive banks share a row because levels 5 and 6 of
+every tree join neighbouring banks, but the two orders were not compared on the same RTL. A
+list comprehension over ``ctx.cells`` fails in nextpnr 0.11 with "IdCellMap Iterator object is
+not iterable", so the script uses plain ``for`` loops.
+
 Resources
 ---------
 
-The figures are from ``synth_ecp5`` of ``gather`` with its store, and of ``tower_store``
-alone. A LUT slot is a LUT4 or half a CCU2C, which is what the device and the requirement
-count.
+The figures are from ``synth_ecp5`` of ``gather`` with its store, and of ``tower_store`` alone
+(yosys 0.69). A LUT slot is a LUT4 or half a CCU2C, which is what the device and the
+requirement count.
 
 .. list-table:: Synthesis
    :header-rows: 1
@@ -340,53 +463,54 @@ count.
      - DP16KD
      - Requirement
    * - ``tower_store``
-     - 2,028
+     - 1,196
      - 0
-     - 2,028
-     - 10,171
+     - 1,196
+     - 9,153
      - 88
      - 1,800 LUTs, 88 block RAMs
    * - rest of ``gather``
-     - 8,256
-     - 3,837
-     - 15,930
-     - 9,790
+     - 10,211
+     - 4,008
+     - 18,227
+     - 10,596
      - 0
      - 12,000 LUTs
    * - total
-     - 10,284
-     - 3,837
-     - 17,958
-     - 19,961
+     - 11,407
+     - 4,008
+     - 19,423
+     - 19,749
      - 88
      - 13,800 LUTs
 
-nextpnr counts 17,964 LUT4s before packing (10,290 logic, 7,674 carry), close to the sum
-above. The gather is 33% over its figure and the store 13% over. The largest parts are:
+The total is 1,465 slots above the previous design with two seeds per store read (17,958) and
+41% above the requirement's figure. The largest parts are:
 
-- coverage map and ``n``, 7,130 LUT4 and 261 CCU2C (7,652 slots), of which the map takes five
-  LUT4s per tower and the nibble counts of the next map about 1,100;
-- the two disc trees, 1,890 CCU2C;
-- the whole-row path of blocks 4 to 7 for ``U``, 1,698 CCU2C and 16 clear bits per bank read;
-- the masked capture, 60 LUT4 per bank read, 1,320 in all;
-- the four bank plans, 144 LUT4 each.
+- coverage map and ``n``, 8,716 LUT4 and 261 CCU2C, of which the hit logic takes eight LUT4s
+  per tower (5,120) and the four ``gather_reach`` tables about 410 LUT4 each;
+- the four disc trees and the final ``U`` adders, 3,747 CCU2C;
+- the 44 window captures, 44 LUT4 each (1,936), mostly the keep tables of the clear bits.
 
-The requirement's figure does not fit a sum of all 640 towers in the four cycles that the
-schedule leaves for ``U``. A variant that reads blocks 0 to 3 twice, at rotations 0 and 4,
-and sends both reads through the disc trees needs no third tree. Synthesized with that tree
-removed, the unit takes 9,967 LUT4 and 2,139 CCU2C (14,245 slots, 3,713 fewer), and yosys
-drops blocks 4 to 7 of every bank, 44 DP16KD, because nothing else reads them. That variant
-needs its own schedule for ``U``, which is not worked out here. The timing changes listed
-below added about 2,400 logic LUT4s.
+The store takes 832 LUT4s fewer than before, since the opening-pair request registers and
+their multiplexer are gone.
 
 Timing out of context
 ---------------------
 
 ``tests/units/gather/ooc.sh`` places one bank and the whole gather with its store inside a
 ring of proc registers, so every port path is timed, with ``--out-of-context``, placer
-``static`` and seed 1. Both clocks are constrained a third above nominal (160 and 320 MHz at
-grade 8, 133 and 267 MHz at grade 7). The crossing budget is the read period at that
-frequency.
+``static`` and seed 1. The ring loads ``uncovered_sum_next`` on ``uncovered_sum_load``, as
+the multiplier input register does. Both clocks are constrained a third above nominal (160
+and 320 MHz at grade 8, 133 and 267 MHz at grade 7), and the crossing budget is the read
+period at that frequency. The figures below came from these commands:
+
+.. code-block:: text
+
+   tests/units/gather/ooc.sh 8 1.333 store_bank_ooc
+   tests/units/gather/ooc.sh 7 1.333 store_bank_ooc
+   tests/units/gather/ooc.sh 8 1.333 gather_ooc
+   tests/units/gather/ooc.sh 7 1.333 gather_ooc
 
 .. list-table:: Out-of-context results
    :header-rows: 1
@@ -399,135 +523,140 @@ frequency.
      - LUT slots, FF, DP16KD
    * - ``store_bank``
      - 8
-     - 451.5 (160.0)
-     - 478.2 (320.0)
-     - 2.35, 1.19 ns of 3.13
-     - 197, 1,457, 8
+     - 463.4 (160.0)
+     - 545.6 (320.0)
+     - 1.64, 1.26 ns of 3.13
+     - 85, 1,368, 8
    * - ``store_bank``
      - 7
-     - 408.7 (133.3)
-     - 409.5 (266.7)
-     - 2.65, 1.40 ns of 3.75
-     - 197, 1,457, 8
+     - 452.1 (133.3)
+     - 472.8 (266.7)
+     - 1.80, 1.39 ns of 3.75
+     - 85, 1,368, 8
    * - ``gather``
      - 8
-     - 119.7 (160.0)
-     - 300.0 (320.0)
-     - 4.07, 3.16 ns of 3.13
-     - 20,966, 20,729, 88
+     - 129.4 (160.0)
+     - 373.7 (320.0)
+     - 3.10, 2.25 ns of 3.13
+     - 22,544, 20,422, 88
    * - ``gather``
      - 7
-     - 103.1 (133.3)
-     - 328.2 (266.7)
-     - 3.77, 4.11 ns of 3.75
-     - 20,966, 20,729, 88
+     - 112.1 (133.3)
+     - 295.8 (266.7)
+     - 3.27, 2.55 ns of 3.75
+     - 22,544, 20,422, 88
 
 The LUT slots are nextpnr's TRELLIS_COMB, which includes cells that carry only a flip-flop.
-The ring holds 637 flip-flops of the bank figures and 678 of the gather figures.
+The ring holds 636 flip-flops of the bank figures and 673 of the gather figures.
 
-Neither clock of the gather reaches a third above nominal. At grade 8 the proc clock misses
-its nominal 120 MHz by 0.3%, and at grade 7 it is 3% above its nominal 100 MHz. The read clock
-and the crossings are within their nominal figures (4.17 ns at 240 MHz and 5.0 ns at 200 MHz)
-at both grades. The worst proc path at both grades runs from a capture register of bank 7
-into level 3 of a disc tree:
+The read clock and both crossings meet their targets at both grades. The proc clock reaches
+129.4 MHz at grade 8, 8% above its nominal 120 MHz but short of 160 MHz, and 112.1 MHz at
+grade 7, 12% above its nominal 100 MHz but short of 133 MHz. Routing dominates every failing
+path. The worst at grade 8 starts at the schedule and ends at a request register beside its
+block, after a 3.03 ns route across the die:
 
 .. code-block:: text
 
-   clk-to-q  0.40  0.40 Source unit.banks[7].second_hold.window_TRELLIS_FF_Q_116.Q
-   routing   4.30  4.69 Net unit.terms_second[925] (48,84) -> (81,30)
+   clk-to-q  0.40  0.40 Source unit.stage_TRELLIS_FF_Q.Q
+   routing   1.22  1.62 Net unit.stage[1] (62,54) -> (77,55)
    ...
-   setup     0.00  8.35 Source unit.second_tree.tree[3].sums.staged.held_TRELLIS_FF_Q_164.DI
-   2.46 ns logic, 5.89 ns routing
+   routing   3.03  7.73 Net unit.plans[3].plan.banks[0].entry_LUT4_Z_C_LUT4_C_Z[2] (74,60) -> (26,45)
+   setup     0.00  7.73 Source unit.store.banks[0].bank_ram.blocks[5].request_second_TRELLIS_FF_Q_2.M
+   1.24 ns logic, 6.49 ns routing
 
-The capture registers stay beside their blocks, and the 88 blocks spread over the block RAM
-rows of the whole device, so the first tree stage starts with a route across the die. The
-schedule leaves no room for another tree stage: pair 5 leaves the trees in cycle 97 and the
-whole-row parts in cycle 98, and ``U`` is due in cycle 100. The other paths within 0.7 ns of
-it at grade 8 are the other tree first stages, both stages of the ``n`` count, and the plans
-from the seed finder and the queue to the block request registers.
+At grade 7 the worst path is the tree stage of levels 4 to 6 (8.92 ns, 5.86 ns of it
+routing), whose level 5 joins two banks and level 6 four. The proc to read crossing at grade
+8 uses 3.10 ns of its 3.13 ns, because the placer pulls the request registers from their
+blocks towards the plans.
 
-The read clock cannot in any case run a third above 240 MHz: the minimum clock pulse width
-of the DP16KD is 1.842 ns at grade 8 and 1.967 ns at grade 7 in the timing database, which
-limits the block to 271 and 254 MHz. nextpnr does not check pulse widths.
-
-.. list-table:: Gather runs, proc and read clock MHz reached
+.. list-table:: Gather runs at grade 8, proc and read clock MHz reached
    :header-rows: 1
 
    * - Change
-     - Grade 8
-     - Grade 7
+     - MHz
      - Worst proc path
-   * - first version
-     - 116.2, 186.2
-     - not finished
-     - seed inputs to the coverage map, 8.61 ns
-   * - per-block read registers, registered disc masks
-     - 107.1, 361.4
-     - 101.0, 246.2
-     - ``n`` as one 20-term sum, 9.34 ns
-   * - ``n`` in CCU2C stages
-     - 103.4, 436.7
-     - 90.1, 361.0
-     - start pulse through the pair multiplexer to the block requests, 9.67 ns
-   * - copy of the start pulse, whole rows through set and reset, row counts
-     - 109.3, 290.4
-     - 94.3, 270.1
-     - 20-term count tree, 9.15 ns
-   * - nibble counts with the map, separate opening-pair requests
+   * - two seeds per store read, whole rows last (previous design)
      - 119.7, 300.0
-     - 103.1, 328.2
      - capture to disc tree, 8.35 ns
+   * - four windows per proc cycle, whole rows after group 2, tree registers after levels 3
+       and 7, three seeds per map update, free placement
+     - 110.6, 375.2
+     - tree levels 4 to 7
+   * - same, blocks on rows 46 and 70, banks dealt to the rows in turn
+     - 111.7, 207.9
+     - tree levels 4 to 7, 8.95 ns
+   * - same, blocks on rows 22, 46 and 70
+     - 106.2, 218.5
+     - tree levels 4 to 7, 9.42 ns
+   * - whole rows before group 2, tree registers after levels 3 and 6, fixed row index in
+       banks 9 and 10, free placement
+     - 108.8, 338.3
+     - ``seeds_ready`` through the plans to the block request registers, 9.19 ns
+   * - same, blocks on rows 46 and 70 in bank order
+     - 116.5, 385.2
+     - next map state to the whole-row clear bits, 8.58 ns
+   * - same, with regions around the banks
+     - not finished
+     - stopped in strict legalisation after twelve minutes
+   * - four seeds per map update
+     - 128.0, 395.6
+     - tree levels 4 to 6, 7.81 ns
+   * - seeds copied one cycle after ``seeds_ready``, map cleared from a local register
+     - 129.4, 373.7
+     - ``stage[1]`` through the group multiplexer and a plan to a block request
+       register, 7.73 ns
+
+On the runs with blocks dealt to the rows in turn, the read clock was limited by the
+synchronous reset of ``read_address``, which yosys drove from ``second_half`` where a row
+index bit was constant (see Read side).
 
 Verification
 ------------
 
-``tests/units/gather/run.sh`` lints the three top modules with Verilator ``-Wall``,
-synthesizes ``gather`` and runs the output register check on it, and runs the testbench
-``tb_gather`` in Verilator and Icarus. The testbench drives the column stream, ``row_good`` and
-the seeds on the release-1 schedule with the two clocks from one process, for events back to
-back, so both slots are used while the next event writes. ``gather_events.py`` writes the
-events and their expected values from the reference model (``disc_sums`` and ``uncovered`` of
-``jfmodel``, on the towers with failed rows zeroed).
+The unit testbench ``tests/units/gather/tb_gather.v`` drives the column stream in the
+release-1 pattern and in the second release's pattern of three columns in five cycles, and
+checks the strobes and every held result against ``disc_sums`` and ``uncovered`` of the
+reference model. The RTL was run against it in Icarus 13 and Verilator 5.046 with the two
+event files and with a reset in mid-event, and each run passed (25 events, jets in cycle 93,
+1,767 held-result checks, one event lost to the reset in the third run). The planted wrong
+``U`` was reported in both simulators.
 
-- ``n`` is checked in cycles 95 and 166, the jets in 99 and 169, ``U`` in 100 and 171, the
-  second time being the last cycle before the next event replaces the result.
-- The directed events cover seeds at phi 0, 1, 30 and 31 and eta 0 to 5 and 14 to 19, twelve
-  overlapping seeds, failed rows with saturated towers in them, saturation on the disc rim
-  and just outside it, full coverage (``n = 0``, also with fifteen failed rows), no seed, all
-  towers at 255 with and without seeds, two seeds at one position, and seeds whose rows have
-  all failed. Twelve random events follow.
-- One run resets the unit for six cycles while event 5 streams in. Every result must be zero
-  after the reset, and every later event exact.
-- One run flips a bit of one expected ``U``, and must fail.
+Copies of the RTL with one fault each failed the release-2 run in Icarus:
 
-.. list-table:: Runner results
+.. list-table:: Planted faults
    :header-rows: 1
 
-   * - Check
-     - Verilator 5.046
-     - Icarus 13
-   * - events, 25 events
-     - pass, 700 checks
-     - pass, 700 checks
-   * - events with the reset in event 5
-     - pass, 659 checks
-     - pass, 659 checks
-   * - planted wrong ``U``
-     - caught
-     - caught
+   * - Fault
+     - Errors
+   * - window start at ``p - 4`` instead of ``p - 5`` (``gather_issue``)
+     - 8,928
+   * - blocks 4 to 7 at the rotation of blocks 0 to 3 (``store_bank``)
+     - 4,320
+   * - column need 0 at phi distance 4 (``gather_reach``)
+     - 1,241
+   * - row status of windows 2 and 3 of the whole-row read from the lower row (``gather``)
+     - 10
+   * - slot toggled after chunk 6 (``tower_store``)
+     - 4,342
+   * - edge term of the fourth seed of an update left out (``gather_coverage``)
+     - 655
 
-Lint of ``store_bank``, ``tower_store`` and ``gather``, and the output register check of the
-88 blocks, pass. Copies of the RTL with a wrong window reach (4 to 3 for eta distances 1 to
-3), a wrong coverage reach and a missing reset of ``U`` each failed the testbench (276, 72 and
-1 errors).
+Lint with Verilator ``-Wall`` of ``store_bank``, ``tower_store`` and ``gather`` is clean, and
+``scripts/check_outreg.py`` finds OUTREG on all 88 blocks of the synthesized ``gather``.
 
 Known limits
 ------------
 
 - LUTs are over the requirement's figures, as given above.
-- The proc clock is 0.3% below 120 MHz at grade 8 out of context, and neither clock reaches a
-  third above nominal.
+- The proc clock does not reach a third above nominal out of context: 129.4 MHz against
+  160 MHz at grade 8 and 112.1 MHz against 133 MHz at grade 7 (see Timing out of context).
+- The proc to read crossing uses 3.10 ns of its 3.13 ns at grade 8 out of context.
+- Only placer seed 1 was run.
+- The DP16KD minimum clock pulse width (1.842 ns at grade 8, 1.967 ns at grade 7 in the
+  timing database) limits the read clock to 271 and 254 MHz, below the out-of-context
+  targets of 320 and 267 MHz. nextpnr does not check pulse widths.
 - Hold on the coincident edges of the two clocks is not checked out of context, where the two
   clocks come from separate ports.
-- The unit testbench drives the seeds directly, not from the seed finder, and runs with
-  ``frame_valid`` high throughout.
+- The unit testbench drives the seeds directly, not from the seed finder.
+- The testbench still connects ``event_tick`` and ``frame_valid``, which the gather no longer
+  has. The runs above were made with those two connections removed.

@@ -2,6 +2,8 @@
 """Events for the gather testbench, with disc sums, n and U from the reference model."""
 
 import argparse
+import glob
+import os
 import sys
 
 import numpy as np
@@ -11,6 +13,8 @@ import jfmodel
 ROWS = 20
 COLUMNS = 32
 SEEDS = 12
+LAST_COLUMN_CYCLE = 77
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "cases")
 
 
 def event(towers, seeds, good=None):
@@ -100,6 +104,34 @@ def random_events(rng, count):
     return events
 
 
+def case_events():
+    """The case files' events, with the model's seeds and row verdicts. The tb_ cases, written
+    for the link faults of the top-level testbench, are left out to keep the run short."""
+    events = []
+    for path in sorted(glob.glob(os.path.join(CASES, "*.case"))):
+        if os.path.basename(path).startswith("tb_"):
+            continue
+        for item in jfmodel.read_case(path).events:
+            result = jfmodel.process_event(item)
+            events.append(event(result.streamed, result.seeds, result.row_good))
+    return events
+
+
+# COLUMN CADENCE
+# Release 1 presents column p in cycle 15 + 2p. The six-in-five pattern reads word k in cycle
+# floor(5 (k + phase) / 6) from an origin that keeps column 31 in cycle 77, so columns come
+# three in five cycles, two of them back to back.
+def column_cycles(pattern, index):
+    if pattern == "release1":
+        return [15 + 2 * phi for phi in range(COLUMNS)]
+    phase = 2 * (index % 3)
+
+    def word_cycle(word):
+        return (5 * (word + phase)) // 6
+
+    return [LAST_COLUMN_CYCLE - word_cycle(67) + word_cycle(5 + 2 * phi) for phi in range(COLUMNS)]
+
+
 # VECTORS
 def expected(item):
     stored = np.where(item["good"][:, None], item["towers"], 0)
@@ -108,12 +140,13 @@ def expected(item):
     return discs, n, total
 
 
-def write_vectors(events, path, plant):
+def write_vectors(events, path, plant, pattern):
     lines = []
     for index, item in enumerate(events):
         discs, n, total = expected(item)
         good = sum(1 << row for row in range(ROWS) if item["good"][row])
         lines.append(f"E {index:x} {good:05x}")
+        lines.append("C " + " ".join(f"{cycle:x}" for cycle in column_cycles(pattern, index)))
         for slot in range(SEEDS):
             if slot < len(item["seeds"]):
                 eta, phi = item["seeds"][slot]
@@ -140,11 +173,12 @@ def main():
     parser.add_argument("--random", type=int, default=12, help="random events after the directed ones")
     parser.add_argument("--plant", action="store_true",
                         help="flip one bit of one expected U, which the testbench must report")
+    parser.add_argument("--pattern", choices=["release1", "six_in_five"], default="release1")
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
-    events = directed_events(rng) + random_events(rng, args.random)
-    write_vectors(events, args.output, args.plant)
+    events = directed_events(rng) + random_events(rng, args.random) + case_events()
+    write_vectors(events, args.output, args.plant, args.pattern)
     print(f"gather_events: {len(events)} events in {args.output}")
 
 

@@ -2,7 +2,10 @@
 # Usage: tests/units/gather/ooc.sh [speed] [scale] [unit ...]
 # Out-of-context place and route of one store bank and of the gather with its store, inside
 # register rings, with the clocks scaled from nominal (120 and 240 MHz at grade 8, 100 and
-# 200 MHz at grade 7).
+# 200 MHz at grade 7). STORE_ROWS lists the block RAM rows that take the store banks
+# (default "46 70", empty for free placement), STORE_REGION the half height in tiles of a
+# region that keeps each bank's read side, window captures and first tree levels beside its
+# blocks (default 0, none), OOC_SEED the placer seed (default 1).
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -10,12 +13,15 @@ speed=${1:-8}
 scale=${2:-1.333}
 shift $(( $# < 2 ? $# : 2 ))
 units=${*:-"store_bank_ooc gather_ooc"}
-build=$root/build/gather/ooc_${speed}_${scale}
+store_rows=${STORE_ROWS-46 70}
+store_region=${STORE_REGION:-0}
+seed=${OOC_SEED:-1}
+build=${GATHER_BUILD:-$root/build/gather}/ooc_${speed}_${scale}
 cd "$root" || exit 1
 
 rtl="rtl/store_bank.v rtl/tower_store.v rtl/gather_add.v rtl/gather_tree.v rtl/gather_reach.v"
-rtl="$rtl rtl/gather_issue.v rtl/gather_hold.v rtl/gather_coverage.v rtl/gather.v"
-rtl="$rtl tests/units/gather/ooc_wrappers.v"
+rtl="$rtl rtl/gather_hit.v rtl/gather_join.v rtl/gather_issue.v rtl/gather_hold.v"
+rtl="$rtl rtl/gather_coverage.v rtl/gather.v tests/units/gather/ooc_wrappers.v"
 
 case $speed in
   8) proc_mhz=120; read_mhz=240 ;;
@@ -45,9 +51,73 @@ print(f"create_clock -period {1000.0 / (proc * scale):.4f} -name clk [get_nets c
 print(f"create_clock -period {1000.0 / (read * scale):.4f} -name read_clk [get_nets read_clk]")
 EOF
 
+  # STORE PLACEMENT
+  # The eight blocks of a bank take neighbouring sites, consecutive banks share a row, and
+  # each row is filled from its middle. With these regions the static placer stayed in
+  # strict legalisation for more than twelve minutes, so they are off by default.
+  placement=()
+  if [ -n "$store_rows" ] && [ "$unit" = gather_ooc ]; then
+    cat > "$work/place.py" <<EOF
+import re
+
+rows = [int(row) for row in "$store_rows".split()]
+sites = {row: [] for row in rows}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        if location.y in sites:
+            sites[location.y].append((location.x, bel))
+
+blocks = {}
+for item in ctx.cells:
+    match = re.search(r"banks\[(\d+)\]\.bank_ram\.blocks\[(\d+)\]\.ram$", item.first)
+    if item.second.type == "DP16KD" and match:
+        blocks[(int(match.group(1)), int(match.group(2)))] = item.second
+banks = sorted({bank for bank, _ in blocks})
+if len(blocks) != 8 * len(banks) or not banks:
+    raise SystemExit(f"store placement: found {len(blocks)} blocks in {len(banks)} banks")
+
+per_row = -(-len(banks) // len(rows))
+for index, row in enumerate(rows):
+    row_banks = banks[per_row * index:per_row * (index + 1)]
+    needed = 8 * len(row_banks)
+    row_sites = sorted(sites[row])
+    if needed > len(row_sites):
+        raise SystemExit(f"store placement: row {row} has {len(row_sites)} sites for {needed} blocks")
+    first = (len(row_sites) - needed) // 2
+    chosen = row_sites[first:first + needed]
+    for position, bank in enumerate(row_banks):
+        bank_sites = chosen[8 * position:8 * position + 8]
+        for block in range(8):
+            blocks[(bank, block)].setAttr("BEL", bank_sites[block][1])
+        if $store_region > 0:
+            ctx.createRectangularRegion(f"bank_{bank}", bank_sites[0][0] - 1, row - $store_region,
+                                        bank_sites[-1][0] + 2, row + $store_region)
+
+# Node n of tree level l adds the towers of bank n >> (4 - l).
+local = re.compile(r"banks\[(\d+)\]\.(bank_ram\.|windows\[\d\]\.hold\.window)")
+first_levels = re.compile(r"trees\[\d\]\.tree\.tree\[([1-3])\]\.sums\.nodes\[(\d+)\]\.")
+if $store_region > 0:
+    names = []
+    for item in ctx.cells:
+        if item.second.type != "DP16KD":
+            names.append(item.first)
+    for name in names:
+        match = local.search(name)
+        if match:
+            ctx.constrainCellToRegion(name, f"bank_{int(match.group(1))}")
+            continue
+        match = first_levels.search(name)
+        if match:
+            bank = int(match.group(2)) >> (4 - int(match.group(1)))
+            ctx.constrainCellToRegion(name, f"bank_{bank}")
+EOF
+    placement=(--pre-place "$work/place.py")
+  fi
+
   # PLACE AND ROUTE
-  nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --threads 1 --out-of-context \
-    --sdc "$work/clocks.sdc" --json "$work/$unit.json" --placer static --seed 1 \
+  timeout 7200 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --threads 1 --out-of-context \
+    --sdc "$work/clocks.sdc" --json "$work/$unit.json" --placer static --seed "$seed" "${placement[@]}" \
     --report "$work/report.json" --sdf "$work/routed.sdf" --write "$work/routed.json" \
     -l "$work/nextpnr.log" > /dev/null 2>&1
   python3 scripts/pnr_summary.py --report "$work/report.json" --log "$work/nextpnr.log" \

@@ -3,9 +3,16 @@
 // Gather and tower store testbench on the release-1 event schedule.
 module tb_gather;
 
-    localparam EVENTS = 64;
-    localparam FIRST  = 24;        // cycle of T0 of the first event
-    localparam PERIOD = 72;
+    localparam EVENTS      = 320;
+    localparam FIRST       = 24;      // cycle of T0 of the first event
+    localparam PERIOD      = 72;
+    localparam VERDICT     = 81;
+    localparam SEEDS_CYCLE = 83;
+    localparam COUNT_FIRST = 84;      // n may be handed over from here
+    localparam COUNT_LAST  = 91;      // and must be by here
+    localparam JETS_CYCLE  = 92;      // jets in 92, or 93 when the whole-row read goes first
+    localparam SUM_CYCLE   = 92;
+    localparam SPAN        = 128;
 
     // CLOCKS AND RESET
     // One process makes both clocks, so every proc edge falls on a read edge in the same
@@ -22,8 +29,6 @@ module tb_gather;
         end
 
     // DEVICE UNDER TEST
-    reg  [6:0]   event_tick   = 7'd0;
-    reg          frame_valid  = 1'b0;
     reg  [159:0] column_et    = 160'd0;
     reg          column_valid = 1'b0;
     reg  [4:0]   column_phi   = 5'd0;
@@ -31,35 +36,41 @@ module tb_gather;
     reg  [11:0]  seed_valid   = 12'd0;
     reg  [59:0]  seed_eta     = 60'd0;
     reg  [59:0]  seed_phi     = 60'd0;
+    reg          seeds_ready  = 1'b0;
 
     wire [11:0]  jet_valid;
     wire [179:0] jet_sum;
     wire [11:0]  jet_saturated;
     wire [59:0]  jet_eta;
     wire [59:0]  jet_phi;
+    wire         jets_ready;
     wire [9:0]   uncovered_count;
-    wire [17:0]  uncovered_sum;
+    wire         count_ready;
+    wire [17:0]  uncovered_sum_next;
+    wire         uncovered_sum_load;
 
     gather dut (
-        .clk             (clk),
-        .read_clk        (read_clk),
-        .rst             (rst),
-        .event_tick      (event_tick),
-        .frame_valid     (frame_valid),
-        .column_et       (column_et),
-        .column_valid    (column_valid),
-        .column_phi      (column_phi),
-        .row_good        (row_good),
-        .seed_valid      (seed_valid),
-        .seed_eta        (seed_eta),
-        .seed_phi        (seed_phi),
-        .jet_valid       (jet_valid),
-        .jet_sum         (jet_sum),
-        .jet_saturated   (jet_saturated),
-        .jet_eta         (jet_eta),
-        .jet_phi         (jet_phi),
-        .uncovered_count (uncovered_count),
-        .uncovered_sum   (uncovered_sum)
+        .clk                (clk),
+        .read_clk           (read_clk),
+        .rst                (rst),
+        .column_et          (column_et),
+        .column_valid       (column_valid),
+        .column_phi         (column_phi),
+        .row_good           (row_good),
+        .seed_valid         (seed_valid),
+        .seed_eta           (seed_eta),
+        .seed_phi           (seed_phi),
+        .seeds_ready        (seeds_ready),
+        .jet_valid          (jet_valid),
+        .jet_sum            (jet_sum),
+        .jet_saturated      (jet_saturated),
+        .jet_eta            (jet_eta),
+        .jet_phi            (jet_phi),
+        .jets_ready         (jets_ready),
+        .uncovered_count    (uncovered_count),
+        .count_ready        (count_ready),
+        .uncovered_sum_next (uncovered_sum_next),
+        .uncovered_sum_load (uncovered_sum_load)
     );
 
     // EVENT FILE
@@ -72,12 +83,19 @@ module tb_gather;
     reg [11:0]  saturated_of [0:EVENTS-1];
     reg [9:0]   count_of     [0:EVENTS-1];
     reg [17:0]  total_of     [0:EVENTS-1];
+    reg [5:0]   column_at    [0:EVENTS*SPAN-1];   // phi + 1 of the column in that cycle, or 0
+    reg [6:0]   first_column [0:EVENTS-1];
 
     integer events;
-    integer errors;
-    integer checks;
-    integer expected_checks;
-    integer reset_event;     // event whose column stream is cut by a reset, -1 for none
+
+    task stop;
+        input [8*64-1:0] text;
+        begin
+            $display("ERROR %0s, event %0d", text, events - 1);
+            $display("TEST FAILED");
+            $finish;
+        end
+    endtask
 
     task read_events;
         input [8*256-1:0] path;
@@ -92,49 +110,52 @@ module tb_gather;
         integer flag;
         integer eta;
         integer phi;
+        integer at;
         reg [7:0] tag;
         reg       done;
         begin
             file = $fopen(path, "r");
-            if (file == 0) begin
-                $display("ERROR cannot open %0s", path);
-                $display("TEST FAILED");
-                $finish;
-            end
+            if (file == 0)
+                stop("cannot open the event file");
+            for (at = 0; at < EVENTS*SPAN; at = at + 1)
+                column_at[at] = 6'd0;
             events = 0;
             slot = 0;
             jet = 0;
             done = 1'b0;
             while (!done) begin
                 status = $fscanf(file, " %c", tag);
-                if (status != 1) begin
-                    $display("ERROR event file ends without Z");
-                    $display("TEST FAILED");
-                    $finish;
-                end
+                if (status != 1)
+                    stop("event file ends without Z");
                 case (tag)
                     "E": begin
                         status = $fscanf(file, "%h %h", index, value);
-                        if (status != 2 || index != events || events == EVENTS) begin
-                            $display("ERROR bad event line %0d", index);
-                            $display("TEST FAILED");
-                            $finish;
-                        end
+                        if (status != 2 || index != events || events == EVENTS)
+                            stop("bad event line");
                         good_of[events] = value;
                         valid_of[events] = 12'd0;
                         eta_of[events] = 60'd0;
                         phi_of[events] = 60'd0;
+                        first_column[events] = 7'd0;
                         slot = 0;
                         jet = 0;
                         events = events + 1;
                     end
+                    "C": begin
+                        for (phi = 0; phi < 32; phi = phi + 1) begin
+                            status = $fscanf(file, "%h", at);
+                            if (status != 1 || at < 1 || at >= VERDICT ||
+                                (phi > 0 && at <= first_column[events-1]))
+                                stop("bad column cycle");
+                            column_at[SPAN*(events-1) + at] = phi + 1;
+                            if (phi == 0)
+                                first_column[events-1] = at;
+                        end
+                    end
                     "S": begin
                         status = $fscanf(file, "%h %h %h", flag, eta, phi);
-                        if (status != 3 || slot > 11) begin
-                            $display("ERROR bad seed line in event %0d", events - 1);
-                            $display("TEST FAILED");
-                            $finish;
-                        end
+                        if (status != 3 || slot > 11)
+                            stop("bad seed line");
                         valid_of[events-1][slot] = flag[0];
                         eta_of[events-1][5*slot +: 5] = eta[4:0];
                         phi_of[events-1][5*slot +: 5] = phi[4:0];
@@ -146,44 +167,65 @@ module tb_gather;
                             status = status + $fscanf(file, "%h", value);
                             row_of[20*(events-1) + row][8*tower +: 8] = value[7:0];
                         end
-                        if (status != 33) begin
-                            $display("ERROR bad tower line in event %0d", events - 1);
-                            $display("TEST FAILED");
-                            $finish;
-                        end
+                        if (status != 33)
+                            stop("bad tower line");
                     end
                     "J": begin
                         status = $fscanf(file, "%h %h", value, flag);
-                        if (status != 2 || jet > 11) begin
-                            $display("ERROR bad jet line in event %0d", events - 1);
-                            $display("TEST FAILED");
-                            $finish;
-                        end
+                        if (status != 2 || jet > 11)
+                            stop("bad jet line");
                         sum_of[events-1][15*jet +: 15] = value[14:0];
                         saturated_of[events-1][jet] = flag[0];
                         jet = jet + 1;
                     end
                     "D": begin
                         status = $fscanf(file, "%h %h", index, value);
-                        if (status != 2) begin
-                            $display("ERROR bad density line in event %0d", events - 1);
-                            $display("TEST FAILED");
-                            $finish;
-                        end
+                        if (status != 2)
+                            stop("bad density line");
                         count_of[events-1] = index[9:0];
                         total_of[events-1] = value[17:0];
                     end
                     "Z": done = 1'b1;
-                    default: begin
-                        $display("ERROR unknown line tag %c", tag);
-                        $display("TEST FAILED");
-                        $finish;
-                    end
+                    default:
+                        stop("unknown line tag");
                 endcase
             end
             $fclose(file);
+            if (events == 0)
+                stop("no events");
+            if (first_column[events-1] == 7'd0)
+                stop("no column cycles");
         end
     endtask
+
+    // RESETS
+    // reset_event puts a reset in cycles 40 to 45 of that event, while its columns stream in
+    // and the previous event's results are held. That event is lost, and nothing is checked
+    // from the reset up to the next event's jets.
+    integer reset_event;
+
+    function in_reset;
+        input integer at;
+        in_reset = at < -FIRST + 8 ||
+                   (reset_event >= 0 && at >= PERIOD*reset_event + 40 && at < PERIOD*reset_event + 46);
+    endfunction
+
+    function reset_between;
+        input integer first;
+        input integer last;
+        integer at;
+        begin
+            reset_between = 1'b0;
+            for (at = first; at <= last; at = at + 1)
+                if (in_reset(at))
+                    reset_between = 1'b1;
+        end
+    endfunction
+
+    function lost;
+        input integer index;
+        lost = reset_between(PERIOD*index + first_column[index], PERIOD*index + JETS_CYCLE + 1);
+    endfunction
 
     // STIMULUS
     // Cycles are counted from T0 of event 0. Every value below is driven at the edge that
@@ -191,119 +233,171 @@ module tb_gather;
     integer cycle = -FIRST - 1;
     integer k;
     integer offset;
+    integer phi_index;
     integer row_index;
-
-    // A reset in mid-traffic spans cycles 40 to 45 of reset_event, while its columns stream
-    // in and the previous event's results are held.
-    function in_reset;
-        input integer at;
-        in_reset = at < -FIRST + 8 ||
-                   (reset_event >= 0 && at >= PERIOD*reset_event + 40 && at < PERIOD*reset_event + 46);
-    endfunction
 
     always @(posedge clk) begin
         cycle = cycle + 1;
         rst <= in_reset(cycle);
 
         if (cycle >= 0) begin
-            frame_valid <= 1'b1;
-            event_tick  <= cycle % PERIOD;
-
             column_valid <= 1'b0;
-            if (cycle >= 15) begin
-                k = (cycle - 15) / PERIOD;
-                offset = (cycle - 15) % PERIOD;
-                if (k < events && offset % 2 == 0 && offset < 64) begin
-                    column_valid <= 1'b1;
-                    column_phi   <= offset / 2;
-                    for (row_index = 0; row_index < 20; row_index = row_index + 1)
-                        column_et[8*row_index +: 8] <= row_of[20*k + row_index][8*(offset/2) +: 8];
-                end
+            column_et    <= {$random, $random, $random, $random, $random};
+            column_phi   <= $random;
+            k = cycle / PERIOD;
+            offset = cycle % PERIOD;
+            phi_index = -1;
+            if (k < events && column_at[SPAN*k + offset] != 6'd0)
+                phi_index = column_at[SPAN*k + offset] - 1;
+            else if (k >= 1 && k <= events && column_at[SPAN*(k-1) + offset + PERIOD] != 6'd0) begin
+                k = k - 1;
+                phi_index = column_at[SPAN*k + offset + PERIOD] - 1;
+            end
+            if (phi_index >= 0) begin
+                column_valid <= 1'b1;
+                column_phi   <= phi_index;
+                for (row_index = 0; row_index < 20; row_index = row_index + 1)
+                    column_et[8*row_index +: 8] <= row_of[20*k + row_index][8*phi_index +: 8];
             end
 
-            if (cycle >= 81 && (cycle - 81) % PERIOD == 0 && (cycle - 81) / PERIOD < events)
-                row_good <= good_of[(cycle - 81) / PERIOD];
+            if (cycle >= VERDICT && (cycle - VERDICT) % PERIOD == 0 && (cycle - VERDICT) / PERIOD < events)
+                row_good <= good_of[(cycle - VERDICT) / PERIOD];
 
-            if (cycle >= 86 && (cycle - 86) % PERIOD == 0 && (cycle - 86) / PERIOD < events) begin
-                seed_valid <= valid_of[(cycle - 86) / PERIOD];
-                seed_eta   <= eta_of[(cycle - 86) / PERIOD];
-                seed_phi   <= phi_of[(cycle - 86) / PERIOD];
+            seeds_ready <= 1'b0;
+            if (cycle >= SEEDS_CYCLE && (cycle - SEEDS_CYCLE) % PERIOD == 0 &&
+                (cycle - SEEDS_CYCLE) / PERIOD < events && !in_reset(cycle)) begin
+                seed_valid  <= valid_of[(cycle - SEEDS_CYCLE) / PERIOD];
+                seed_eta    <= eta_of[(cycle - SEEDS_CYCLE) / PERIOD];
+                seed_phi    <= phi_of[(cycle - SEEDS_CYCLE) / PERIOD];
+                seeds_ready <= 1'b1;
             end
         end
     end
 
     // CHECKS
-    // Each result is checked in the cycle the schedule names and in the last cycle before
-    // the next event replaces it.
-    reg [179:0] expected_sum;
-    reg [11:0]  expected_saturated;
+    // Event k owns the jets from its strobe in cycle 92 or 93 to the next event's strobe, and
+    // n from its strobe in cycles 84 to 91 to the next one. The sum is checked in cycle 92,
+    // where uncovered_sum_load must be high, and the load must be low in every other cycle.
     reg [59:0]  expected_eta;
     reg [59:0]  expected_phi;
     integer     slot_index;
+    integer     errors = 0;
+    integer     jets_checked = 0;
+    integer     count_checked = 0;
+    integer     sums_checked = 0;
+    integer     hold_checks = 0;
+    integer     lost_events = 0;
+    integer     late_jets = 0;
+    integer     jets_owner = -1;      // event whose jets are held, -1 before the first
+    integer     count_owner = -1;
+    integer     owner;
+    reg         judged;
+    reg         sum_cycle;
 
-    // The event cut by the reset is not checked, nor are the results of the event before it
-    // after the reset. In the first cycle after the reset every result must be zero.
-    function checked;
+    task error_line;
+        input [8*48-1:0] text;
+        begin
+            errors = errors + 1;
+            if (errors <= 30)
+                $display("ERROR cycle %0d: %0s", cycle, text);
+        end
+    endtask
+
+    task compare_jets;
         input integer index;
-        input integer at;
-        checked = index != reset_event && !(index == reset_event - 1 && at > PERIOD*reset_event + 40);
-    endfunction
+        begin
+            for (slot_index = 0; slot_index < 12; slot_index = slot_index + 1) begin
+                expected_eta[5*slot_index +: 5] = valid_of[index][slot_index] ? eta_of[index][5*slot_index +: 5] : 5'd0;
+                expected_phi[5*slot_index +: 5] = valid_of[index][slot_index] ? phi_of[index][5*slot_index +: 5] : 5'd0;
+            end
+            for (slot_index = 0; slot_index < 12; slot_index = slot_index + 1)
+                if (jet_valid[slot_index] !== valid_of[index][slot_index] ||
+                    (valid_of[index][slot_index] &&
+                     (jet_sum[15*slot_index +: 15] !== sum_of[index][15*slot_index +: 15] ||
+                      jet_saturated[slot_index] !== saturated_of[index][slot_index] ||
+                      jet_eta[5*slot_index +: 5] !== expected_eta[5*slot_index +: 5] ||
+                      jet_phi[5*slot_index +: 5] !== expected_phi[5*slot_index +: 5]))) begin
+                    error_line("jet");
+                    if (errors <= 30)
+                        $display("  event %0d jet %0d: valid %b E %0d sat %b at (%0d, %0d), expected %b %0d %b (%0d, %0d)",
+                                 index, slot_index, jet_valid[slot_index],
+                                 jet_sum[15*slot_index +: 15], jet_saturated[slot_index],
+                                 jet_eta[5*slot_index +: 5], jet_phi[5*slot_index +: 5],
+                                 valid_of[index][slot_index], sum_of[index][15*slot_index +: 15],
+                                 saturated_of[index][slot_index], expected_eta[5*slot_index +: 5],
+                                 expected_phi[5*slot_index +: 5]);
+                end
+        end
+    endtask
 
     always @(negedge clk)
         if (cycle >= 0) begin
-            if (reset_event >= 0 && cycle == PERIOD*reset_event + 46) begin
-                checks = checks + 1;
-                if (jet_valid !== 12'd0 || jet_sum !== 180'd0 || jet_saturated !== 12'd0 || jet_eta !== 60'd0 ||
-                    jet_phi !== 60'd0 || uncovered_count !== 10'd0 || uncovered_sum !== 18'd0) begin
-                    $display("ERROR cycle %0d: results not cleared by the reset", cycle);
-                    errors = errors + 1;
+            owner = cycle / PERIOD;
+            offset = cycle % PERIOD;
+
+            // strobes
+            if (in_reset(cycle - 1) && (jets_ready !== 1'b0 || count_ready !== 1'b0 || uncovered_sum_load !== 1'b0))
+                error_line("strobe in the first cycle after a reset edge");
+
+            if (jets_ready === 1'b1) begin
+                k = offset >= JETS_CYCLE ? owner : owner - 1;
+                if (k >= 0 && k < events && !lost(k) &&
+                    (cycle == PERIOD*k + JETS_CYCLE || cycle == PERIOD*k + JETS_CYCLE + 1) &&
+                    jets_owner < k) begin
+                    jets_owner = k;
+                    jets_checked = jets_checked + 1;
+                    if (cycle == PERIOD*k + JETS_CYCLE + 1)
+                        late_jets = late_jets + 1;
+                end else if (k < 0 || k >= events || !lost(k))
+                    error_line("jets_ready out of its cycle");
+            end else if (jets_ready !== 1'b0)
+                error_line("jets_ready unknown");
+
+            if (count_ready === 1'b1) begin
+                k = offset >= COUNT_FIRST ? owner : owner - 1;
+                if (k >= 0 && k < events && !lost(k) && cycle >= PERIOD*k + COUNT_FIRST &&
+                    cycle <= PERIOD*k + COUNT_LAST && count_owner < k) begin
+                    count_owner = k;
+                    count_checked = count_checked + 1;
+                end else if (k < 0 || k >= events || !lost(k))
+                    error_line("count_ready out of its cycles");
+            end else if (count_ready !== 1'b0)
+                error_line("count_ready unknown");
+
+            k = (cycle - SUM_CYCLE) / PERIOD;
+            sum_cycle = cycle >= SUM_CYCLE && cycle == PERIOD*k + SUM_CYCLE && k < events;
+            if (sum_cycle && !lost(k)) begin
+                sums_checked = sums_checked + 1;
+                if (uncovered_sum_load !== 1'b1 || uncovered_sum_next !== total_of[k]) begin
+                    error_line("U");
+                    if (errors <= 30)
+                        $display("  event %0d: load %b U %0d, expected %0d", k, uncovered_sum_load,
+                                 uncovered_sum_next, total_of[k]);
                 end
+            end else if (!sum_cycle && uncovered_sum_load !== 1'b0)
+                error_line("uncovered_sum_load out of its cycle");
+
+            // held results, until a reset
+            judged = jets_owner >= 0 && !reset_between(PERIOD*jets_owner + JETS_CYCLE, cycle);
+            if (judged) begin
+                hold_checks = hold_checks + 1;
+                compare_jets(jets_owner);
+            end
+            judged = count_owner >= 0 && !reset_between(PERIOD*count_owner + COUNT_FIRST, cycle);
+            if (judged && uncovered_count !== count_of[count_owner]) begin
+                error_line("n");
+                if (errors <= 30)
+                    $display("  event %0d: n %0d, expected %0d", count_owner, uncovered_count,
+                             count_of[count_owner]);
             end
 
-            for (k = 0; k < events; k = k + 1) begin
-                if (checked(k, cycle) && (cycle == PERIOD*k + 95 || cycle == PERIOD*k + 166)) begin
-                    checks = checks + 1;
-                    if (uncovered_count !== count_of[k]) begin
-                        $display("ERROR event %0d cycle %0d: n %0d, expected %0d",
-                                 k, cycle - PERIOD*k, uncovered_count, count_of[k]);
-                        errors = errors + 1;
-                    end
-                end
-
-                if (checked(k, cycle) && (cycle == PERIOD*k + 100 || cycle == PERIOD*k + 171)) begin
-                    checks = checks + 1;
-                    if (uncovered_sum !== total_of[k]) begin
-                        $display("ERROR event %0d cycle %0d: U %0d, expected %0d",
-                                 k, cycle - PERIOD*k, uncovered_sum, total_of[k]);
-                        errors = errors + 1;
-                    end
-                end
-
-                if (checked(k, cycle) && (cycle == PERIOD*k + 99 || cycle == PERIOD*k + 169)) begin
-                    expected_sum       = sum_of[k];
-                    expected_saturated = saturated_of[k];
-                    for (slot_index = 0; slot_index < 12; slot_index = slot_index + 1) begin
-                        expected_eta[5*slot_index +: 5] = valid_of[k][slot_index] ? eta_of[k][5*slot_index +: 5] : 5'd0;
-                        expected_phi[5*slot_index +: 5] = valid_of[k][slot_index] ? phi_of[k][5*slot_index +: 5] : 5'd0;
-                    end
-                    for (slot_index = 0; slot_index < 12; slot_index = slot_index + 1) begin
-                        checks = checks + 1;
-                        if (jet_valid[slot_index] !== valid_of[k][slot_index] ||
-                            jet_sum[15*slot_index +: 15] !== expected_sum[15*slot_index +: 15] ||
-                            jet_saturated[slot_index] !== expected_saturated[slot_index] ||
-                            jet_eta[5*slot_index +: 5] !== expected_eta[5*slot_index +: 5] ||
-                            jet_phi[5*slot_index +: 5] !== expected_phi[5*slot_index +: 5]) begin
-                            $display("ERROR event %0d cycle %0d jet %0d: valid %b E %0d sat %b at (%0d, %0d), expected %b %0d %b (%0d, %0d)",
-                                     k, cycle - PERIOD*k, slot_index, jet_valid[slot_index],
-                                     jet_sum[15*slot_index +: 15], jet_saturated[slot_index],
-                                     jet_eta[5*slot_index +: 5], jet_phi[5*slot_index +: 5],
-                                     valid_of[k][slot_index], expected_sum[15*slot_index +: 15],
-                                     expected_saturated[slot_index], expected_eta[5*slot_index +: 5],
-                                     expected_phi[5*slot_index +: 5]);
-                            errors = errors + 1;
-                        end
-                    end
-                end
+            // every event's strobes by their last cycle
+            k = (cycle - JETS_CYCLE - 2) / PERIOD;
+            if (cycle >= JETS_CYCLE + 2 && cycle == PERIOD*k + JETS_CYCLE + 2 && k < events) begin
+                if (lost(k))
+                    lost_events = lost_events + 1;
+                else if (jets_owner != k || count_owner != k)
+                    error_line("jets or n not handed over");
             end
         end
 
@@ -311,33 +405,21 @@ module tb_gather;
     reg [8*256-1:0] path;
 
     initial begin
-        errors = 0;
-        checks = 0;
         if (!$value$plusargs("reset_event=%d", reset_event))
             reset_event = -1;
-        if (!$value$plusargs("events=%s", path)) begin
-            $display("ERROR no +events=<file>");
-            $display("TEST FAILED");
-            $finish;
-        end
+        if (!$value$plusargs("events=%s", path))
+            stop("no +events=<file>");
         read_events(path);
-        if (events == 0) begin
-            $display("ERROR no events in %0s", path);
-            $display("TEST FAILED");
-            $finish;
-        end
 
-        // Each event has two checks of n, two of U and two of each jet. A reset removes the
-        // event it cuts and the late half of the one before, and adds its own check.
-        expected_checks = events * 28;
-        if (reset_event >= 0 && reset_event < events)
-            expected_checks = expected_checks - 28 - (reset_event > 0 ? 14 : 0) + 1;
-
-        wait (cycle == PERIOD*(events - 1) + 175);
-        if (errors == 0 && checks == expected_checks)
-            $display("TEST PASSED, %0d events, %0d checks", events, checks);
+        wait (cycle == PERIOD*events + 60);
+        #1;
+        if (errors == 0 && jets_checked + lost_events == events && count_checked == jets_checked &&
+            sums_checked == jets_checked && hold_checks > jets_checked)
+            $display("TEST PASSED, %0d events, %0d lost, %0d with jets in cycle 93, %0d held-result checks",
+                     jets_checked, lost_events, late_jets, hold_checks);
         else
-            $display("TEST FAILED, %0d errors in %0d checks of %0d", errors, checks, expected_checks);
+            $display("TEST FAILED, %0d errors, %0d events checked and %0d lost of %0d, %0d n and %0d U",
+                     errors, jets_checked, lost_events, events, count_checked, sums_checked);
         $finish;
     end
 

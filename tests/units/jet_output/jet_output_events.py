@@ -22,11 +22,15 @@ ALL_ROWS = (1 << ROWS) - 1
 IDLE_WORD = 0xCCCCCCCCCC
 UNCOVERED_MAX = 255 * ROWS * COLUMNS
 
-# Cycles from T0 in which each gather-level input takes the new event's value.
-PUBLISH = {"context": 0, "row_good": 81, "overflow": 86, "count": 95, "jets": 99, "sum": 100}
-HEADER_CYCLE = 107
-PIN_DELAY = 2            # tick t is in the output register in 107 + t and at the pins in 109 + t
-TICKS = 11
+# Cycles from T0 in which each held input takes the new event's value. The gather may hand
+# the jets over in cycle 92 or 93 and n in cycle 91 or earlier, so both ends are run.
+PUBLISH = {"context": 0, "row_good": 81, "overflow": 83, "count": 91, "jets": 92}
+HANDOVER = {92: {"count": 91, "jets": 92}, 93: {"count": 88, "jets": 93}}
+SUM_LOAD = 92            # uncovered_sum_next is valid in this cycle only
+DENSITY_CYCLE = 95
+HEADER_CYCLE = 108
+PIN_DELAY = 2            # tick t is in the output register in 108 + t and at the pins in 110 + t
+TICKS = 10
 BUSY_CYCLE = 9           # header bit 4 is BUSY as asserted in cycle 9 of the event
 ALIGN_TICK = 8           # event_scheduler loads event_tick with 8 when frames align
 
@@ -404,7 +408,7 @@ def frame_starts(timeline):
     return starts
 
 
-def build(timeline, events, rng):
+def build(timeline, events, rng, jets_cycle=92):
     cycles = len(timeline)
     starts = frame_starts(timeline)
     pending = list(events)
@@ -426,7 +430,7 @@ def build(timeline, events, rng):
     # Inputs, each held from its publishing cycle until the next event's.
     initial = garbage(rng, "power-up")
     held = {}
-    for key, offset in PUBLISH.items():
+    for key, offset in dict(PUBLISH, **HANDOVER[jets_cycle]).items():
         # the scheduler gives the first aligned frame its BCN at the jump
         if key == "context":
             changes = {max(start, seen): record for start, seen, _, record in frames
@@ -439,6 +443,19 @@ def build(timeline, events, rng):
         for c in range(cycles):
             current = changes.get(c, current)
             held[key].append(current)
+
+    # Strobes, none while the gather is in reset. The sum is junk outside its load cycle.
+    jets_ready = [0] * cycles
+    sum_load = [0] * cycles
+    sum_next = [int(value) for value in rng.integers(0, 1 << 18, size=cycles)]
+    for start, seen, _, record in frames:
+        c = start + jets_cycle
+        if seen <= c < cycles and not timeline.rst[c]:
+            jets_ready[c] = 1
+        c = start + SUM_LOAD
+        if seen <= c < cycles and not timeline.rst[c]:
+            sum_load[c] = 1
+            sum_next[c] = record.U
 
     # BUSY counts in one cycle of the frame and wanders in the others.
     busy = []
@@ -479,6 +496,28 @@ def build(timeline, events, rng):
                 sent += 1
         legend.append((number, start, sent, record, ticks))
 
+    # Density in its cycle, and the event entry from the header's cycle until the next header
+    # or a reset, whichever comes first.
+    density_check = [0] * cycles
+    density = [0] * cycles
+    entry_check = [0] * cycles
+    entry = [(0, 0, 0)] * cycles
+    headers = []
+    for number, (start, seen, valid, record) in enumerate(frames):
+        c = start + DENSITY_CYCLE
+        if valid and c < cycles and not any(timeline.rst[start + 81:c + 1]):
+            density_check[c] = 1
+            density[c] = jfmodel.density(record.n, record.U)
+        c = start + HEADER_CYCLE
+        if valid and c < cycles and lane_tag[c] == (number, 0):
+            headers.append((c, record))
+    for index, (c, record) in enumerate(headers):
+        end = headers[index + 1][0] if index + 1 < len(headers) else cycles
+        while c < end and not timeline.rst[c]:
+            entry_check[c] = 1
+            entry[c] = (record.row_good, record.n, int(record.overflow))
+            c += 1
+
     rows = []
     for c in range(cycles):
         on = timeline.clock_on[c]
@@ -496,11 +535,14 @@ def build(timeline, events, rng):
             sequence=0 if timeline.rst[c] else context.sequence,
             busy=busy[c], row_good=held["row_good"][c].row_good,
             overflow=int(held["overflow"][c].overflow),
-            jets=jets, n=held["count"][c].n, U=held["sum"][c].U,
+            jets_ready=jets_ready[c], jets=jets, n=held["count"][c].n, sum_load=sum_load[c],
+            sum_next=sum_next[c],
             lane_check=lane_check[c], lane_tag=lane_tag[c], lane=lane[c],
             pin_check=pin_check, frozen=frozen,
             pin_tag=lane_tag[c - PIN_DELAY] if c >= PIN_DELAY else (0xFFFF, 0xF),
-            pin=lane[c - PIN_DELAY] if c >= PIN_DELAY else IDLE_WORD))
+            pin=lane[c - PIN_DELAY] if c >= PIN_DELAY else IDLE_WORD,
+            entry_check=entry_check[c], entry=entry[c], density_check=density_check[c],
+            density=density[c]))
     return rows, legend
 
 
@@ -532,10 +574,12 @@ def write(path, rows, legend, rng):
             valid, sums, saturated, etas, phis = junk[key]
             fields = [row["rst"], row["clock_on"], row["tick"], row["valid"], row["bcn"],
                       row["sequence"], row["busy"], row["row_good"], row["overflow"],
-                      valid, sums, saturated, etas, phis, row["n"], row["U"],
+                      row["jets_ready"], valid, sums, saturated, etas, phis, row["n"],
+                      row["sum_load"], row["sum_next"],
                       row["lane_check"], row["lane_tag"][0], row["lane_tag"][1], row["lane"],
                       row["pin_check"], row["frozen"], row["pin_tag"][0], row["pin_tag"][1],
-                      row["pin"]]
+                      row["pin"], row["entry_check"], *row["entry"], row["density_check"],
+                      row["density"]]
             out.write(" ".join(f"{value:x}" for value in fields) + "\n")
     with open(os.path.splitext(path)[0] + ".legend", "w") as out:
         for number, start, sent, record, ticks in legend:
@@ -567,17 +611,36 @@ def spoil_pins(rows):
     raise SystemExit("no payload tick to spoil")
 
 
+def spoil_entry(rows):
+    for row in rows:
+        if row["entry_check"]:
+            good, count, overflow = row["entry"]
+            row["entry"] = (good, count ^ 1, overflow)        # one cycle of one event entry
+            return
+    raise SystemExit("no event entry to spoil")
+
+
+def spoil_density(rows):
+    for row in rows:
+        if row["density_check"]:
+            row["density"] ^= 1 << 13
+            return
+    raise SystemExit("no density to spoil")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Per-cycle stimulus and expected output for tb_jet_output.")
     parser.add_argument("suite", choices=["directed", "model", "random", "reset", "stop0", "stop1",
-                                          "bad_lane", "bad_pins", "bad_stop"])
+                                          "bad_lane", "bad_pins", "bad_stop", "bad_entry",
+                                          "bad_density"])
+    parser.add_argument("--jets-cycle", type=int, choices=sorted(HANDOVER), default=92)
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--events", type=int, default=300)
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
 
-    if args.suite in ("directed", "bad_lane", "bad_pins"):
+    if args.suite in ("directed", "bad_lane", "bad_pins", "bad_entry", "bad_density"):
         events = directed(rng)
         timeline = standard_timeline(len(events))
     elif args.suite == "model":
@@ -596,9 +659,13 @@ def main():
         start = timeline.valid_starts()[2] + 100
         timeline.stop_clock(group, start, 150)
 
-    rows, legend = build(timeline, events, rng)
+    rows, legend = build(timeline, events, rng, args.jets_cycle)
     if args.suite == "bad_lane":
         spoil_lane(rows)
+    elif args.suite == "bad_entry":
+        spoil_entry(rows)
+    elif args.suite == "bad_density":
+        spoil_density(rows)
     elif args.suite == "bad_pins":
         spoil_pins(rows)
     elif args.suite == "bad_stop":

@@ -80,10 +80,16 @@ fi
 
 # SCHEDULES
 # A run marked FAIL feeds a bad expectation into a copy of a suite that the design passes.
-# It passes only when the testbench reports the planted error kind.
-suites="directed model random reset stop0 stop1 bad_lane bad_pins bad_stop"
+# It passes only when the testbench reports the planted error kind. Suites ending in _93 take
+# the jets from the gather in cycle 93 and n from cycle 88, the other end of what it may do.
+suites="directed model random reset stop0 stop1 directed_93 model_93 random_93"
+suites="$suites bad_lane bad_pins bad_stop bad_entry bad_density"
 for suite in $suites; do
-  python3 "$here/jet_output_events.py" $suite -o "$build/cases/$suite.vec" > "$build/cases/$suite.log" 2>&1 \
+  case $suite in
+    *_93) arguments="${suite%_93} --jets-cycle 93" ;;
+    *) arguments=$suite ;;
+  esac
+  python3 "$here/jet_output_events.py" $arguments -o "$build/cases/$suite.vec" > "$build/cases/$suite.log" 2>&1 \
     || fail "schedule $suite, see $build/cases/$suite.log"
 done
 
@@ -94,9 +100,14 @@ runs=(
   "reset PASS"
   "stop0 PASS"
   "stop1 PASS"
+  "directed_93 PASS"
+  "model_93 PASS"
+  "random_93 PASS"
   "bad_lane FAIL lane_word directed"
   "bad_pins FAIL pins directed"
   "bad_stop FAIL frozen stop1"
+  "bad_entry FAIL entry directed"
+  "bad_density FAIL density directed"
 )
 
 build_bench() {   # simulator, work folder, jet_output source
@@ -170,16 +181,19 @@ done
 
 # PLANTED FAULTS
 # Each copy of the design carries one fault and must fail a suite that the design passes.
+# The first two move a step of the schedule by one cycle.
 mutants=(
-  "density_rounding@@+ {26'd0, scaled[0]};@@+ 27'd0;"
-  "rank_tie@@(other < rank_jet &&@@(other > rank_jet &&"
-  "pileup_rounding@@wire [20:0] half     = 21'd32;@@wire [20:0] half     = 21'd31;"
-  "zero_clamp@@else if (difference[15])@@else if (1'b0)"
-  "density_clamp@@rounded[26:14] != 13'd0@@rounded[26:15] != 12'd0"
-  "jet_capture_tick@@TICK_JETS    = 7'd27@@TICK_JETS    = 7'd26"
-  "header_tick@@HEADER_TICK = 7'd34@@HEADER_TICK = 7'd33"
+  "record_late@@parameter HEADER_TICK = 7'd35@@parameter HEADER_TICK = 7'd36"
+  "sum_load_late@@if (uncovered_sum_load)@@if (stage[0])"
+  "entry_count@@event_uncovered_count <= uncovered_count;@@event_uncovered_count <= uncovered_count - 10'd1;"
+  "density_rounding@@+ {24'd0, scaled[0]};@@+ 25'd0;"
+  "rank_tie@@subtracted[other] >= subtracted[rank_jet]@@subtracted[other] > subtracted[rank_jet]"
+  "pileup_rounding@@sum_jet[subtract_jet], 6'd31}@@sum_jet[subtract_jet], 6'd32}"
+  "zero_clamp@@else if (difference[21])@@else if (1'b0)"
+  "density_clamp@@rounded[24:14] != 11'd0@@rounded[24:15] != 10'd0"
   "busy_sample@@busy_event       <= busy_current;@@busy_event       <= busy_level;"
   "area_class_4@@5'd4,  5'd15: area_class = 3'd4;@@5'd4,  5'd15: area_class = 3'd5;"
+  "area_80@@5'd4,  5'd15: area_value = 7'd80;@@5'd4,  5'd15: area_value = 7'd81;"
   "lane_order@@.D0(lane_word[4*lane + 3]), .D1(lane_word[4*lane + 2]),@@.D0(lane_word[4*lane + 2]), .D1(lane_word[4*lane + 3]),"
   "group_clock@@.ECLK(tx_eclk[lane / 5])@@.ECLK(tx_eclk[0])"
 )

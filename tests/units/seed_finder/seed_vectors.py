@@ -16,6 +16,8 @@ from jfmodel.generator import merge_settings, generate_event                 # n
 
 ROWS, COLUMNS = 20, 32
 MAX_SEEDS = 12
+LAST_COLUMN_CYCLE = 77
+PATTERNS = ("release1", "six_in_five")
 
 
 class Stimulus:
@@ -199,6 +201,23 @@ def all_events(seed, random_count):
     return events
 
 
+# COLUMN CADENCE
+# Release 1 reads one word per cycle and presents column p in cycle 15 + 2p. The six-in-five
+# pattern reads word k in cycle floor(5 (k + phase) / 6) from some origin, so columns come three
+# in five cycles and two of them back to back. The origin is set so that column 31, which
+# follows word 67, is still presented in cycle 77. The phase moves from event to event.
+
+def column_cycles(pattern, index):
+    if pattern == "release1":
+        return [15 + 2 * phi for phi in range(COLUMNS)]
+    phase = 2 * (index % 3)
+
+    def word_cycle(word):
+        return (5 * (word + phase)) // 6
+
+    return [LAST_COLUMN_CYCLE - word_cycle(67) + word_cycle(5 + 2 * phi) for phi in range(COLUMNS)]
+
+
 # VECTOR FILE
 
 def expected(stimulus):
@@ -214,13 +233,14 @@ def column_word(towers, phi):
     return word
 
 
-def write(events, path):
+def write(events, path, pattern):
     with open(path, "w") as out:
         out.write(f"{len(events)}\n")
-        for stimulus in events:
+        for index, stimulus in enumerate(events):
             seeds, overflow, _ = expected(stimulus)
             late = sum(1 << row for row in range(ROWS) if stimulus.late[row])
             out.write(f"{stimulus.threshold} {late:05x} {len(seeds)} {int(overflow)}\n")
+            out.write(" ".join(str(cycle) for cycle in column_cycles(pattern, index)) + "\n")
             for phi in range(COLUMNS):
                 out.write(f"{column_word(stimulus.towers, phi):040x}\n")
             for eta, phi in seeds:
@@ -233,10 +253,11 @@ def main():
     parser.add_argument("--names", help="list of event names to write")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=24, help="number of random pileup events")
+    parser.add_argument("--pattern", choices=PATTERNS, default="release1")
     args = parser.parse_args()
 
     events = all_events(args.seed, args.random)
-    write(events, args.output)
+    write(events, args.output, args.pattern)
     if args.names:
         with open(args.names, "w") as out:
             for index, stimulus in enumerate(events):

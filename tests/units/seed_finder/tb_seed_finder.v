@@ -1,12 +1,16 @@
-// Seed finder testbench: streams events on the release-1 schedule and checks the seeds.
+// Seed finder testbench: streams events at the cadence given per event and checks the seeds.
 `timescale 1ns / 1ps
 
 module tb_seed_finder;
 
-    localparam MAX_EVENTS = 512;
-    localparam FRAME      = 72;
-    localparam RISE_TICK  = 5;      // frame_valid rises mid-frame, as after the aligning BCR
-    localparam RESET_END  = 10;
+    localparam MAX_EVENTS  = 512;
+    localparam FRAME       = 72;
+    localparam START       = 3 * FRAME;   // cycle of T0 of event 0
+    localparam RISE_TICK   = 5;           // frame_valid rises mid-frame, as after the aligning BCR
+    localparam RESET_END   = 10;
+    localparam SEEDS_CYCLE = 83;
+    localparam VERDICT     = 81;
+    localparam SPAN        = 128;         // event cycles that can hold a column
 
     reg          clk;
     reg          rst;
@@ -22,6 +26,7 @@ module tb_seed_finder;
     wire [59:0]  seed_eta;
     wire [59:0]  seed_phi;
     wire         seed_overflow;
+    wire         seeds_ready;
 
     seed_finder dut (
         .clk            (clk),
@@ -36,18 +41,21 @@ module tb_seed_finder;
         .seed_valid     (seed_valid),
         .seed_eta       (seed_eta),
         .seed_phi       (seed_phi),
-        .seed_overflow  (seed_overflow)
+        .seed_overflow  (seed_overflow),
+        .seeds_ready    (seeds_ready)
     );
 
     always #4 clk = ~clk;
 
     // VECTORS
-    reg [159:0] columns   [0:MAX_EVENTS*32-1];
-    reg [11:0]  threshold [0:MAX_EVENTS-1];
-    reg [19:0]  late      [0:MAX_EVENTS-1];
-    reg [11:0]  want_valid [0:MAX_EVENTS-1];
-    reg [59:0]  want_eta  [0:MAX_EVENTS-1];
-    reg [59:0]  want_phi  [0:MAX_EVENTS-1];
+    reg [159:0] columns       [0:MAX_EVENTS*32-1];
+    integer     column_at     [0:MAX_EVENTS*SPAN-1];   // phi + 1 of the column in that cycle, or 0
+    integer     first_column  [0:MAX_EVENTS-1];
+    reg [11:0]  threshold     [0:MAX_EVENTS-1];
+    reg [19:0]  late          [0:MAX_EVENTS-1];
+    reg [11:0]  want_valid    [0:MAX_EVENTS-1];
+    reg [59:0]  want_eta      [0:MAX_EVENTS-1];
+    reg [59:0]  want_phi      [0:MAX_EVENTS-1];
     reg         want_overflow [0:MAX_EVENTS-1];
 
     integer events;
@@ -57,6 +65,7 @@ module tb_seed_finder;
     integer phi;
     integer count;
     integer seed;
+    integer at;
     reg          overflow;
     reg [4:0]    eta_value;
     reg [4:0]    phi_value;
@@ -64,14 +73,13 @@ module tb_seed_finder;
     reg [19:0]   late_word;
     reg [1023:0] path;
 
-    integer cycle;
-    integer start;              // first cycle of event 0
-    integer elapsed;
-    integer frame;
-    integer checked;
-    integer failures;
-    integer reset_mid;          // event with a reset in its cycles 40 to 42, or -1
-    integer reset_edge;         // event with a reset in its cycles 12 to 14, or -1
+    task give_up;
+        input [8*64-1:0] text;
+        begin
+            $display("RESULT FAIL %0s, event %0d", text, index);
+            $finish;
+        end
+    endtask
 
     initial begin
         clk            = 1'b0;
@@ -83,54 +91,50 @@ module tb_seed_finder;
         column_phi     = 5'd0;
         row_late_fail  = 20'd0;
         seed_threshold = 12'd0;
-        cycle          = 0;
-        start          = -1;
-        checked        = 0;
-        failures       = 0;
-        if (!$value$plusargs("reset_mid=%d", reset_mid))
-            reset_mid = -1;
-        if (!$value$plusargs("reset_edge=%d", reset_edge))
-            reset_edge = -1;
-        if (!$value$plusargs("vectors=%s", path)) begin
-            $display("RESULT FAIL no +vectors=FILE given");
-            $finish;
-        end
+        index          = 0;
+        if (!$value$plusargs("vectors=%s", path))
+            give_up("no +vectors=FILE given");
         file = $fopen(path, "r");
-        if (file == 0) begin
-            $display("RESULT FAIL cannot open %0s", path);
-            $finish;
-        end
+        if (file == 0)
+            give_up("cannot open the vector file");
         status = $fscanf(file, "%d", events);
-        if (status != 1 || events < 1 || events > MAX_EVENTS) begin
-            $display("RESULT FAIL bad event count in %0s", path);
-            $finish;
-        end
+        if (status != 1 || events < 1 || events > MAX_EVENTS)
+            give_up("bad event count");
+        for (at = 0; at < MAX_EVENTS * SPAN; at = at + 1)
+            column_at[at] = 0;
+
         for (index = 0; index < events; index = index + 1) begin
             status = $fscanf(file, "%d %h %d %d", count, late_word, seed, overflow);
-            if (status != 4 || seed > 12) begin
-                $display("RESULT FAIL bad header of event %0d", index);
-                $finish;
-            end
+            if (status != 4 || seed > 12)
+                give_up("bad event header");
             threshold[index]     = count[11:0];
             late[index]          = late_word;
             want_overflow[index] = overflow;
+
+            // column cycles, each after the one before and before the verdict
+            first_column[index] = 0;
+            for (phi = 0; phi < 32; phi = phi + 1) begin
+                status = $fscanf(file, "%d", at);
+                if (status != 1 || at < 1 || at >= VERDICT || (phi > 0 && at <= first_column[index]))
+                    give_up("bad column cycle");
+                column_at[SPAN*index + at] = phi + 1;
+                if (phi == 0)
+                    first_column[index] = at;
+            end
             for (phi = 0; phi < 32; phi = phi + 1) begin
                 status = $fscanf(file, "%h", word);
-                if (status != 1) begin
-                    $display("RESULT FAIL bad column %0d of event %0d", phi, index);
-                    $finish;
-                end
+                if (status != 1)
+                    give_up("bad column");
                 columns[32*index+phi] = word;
             end
+
             want_valid[index] = 12'd0;
             want_eta[index]   = 60'd0;
             want_phi[index]   = 60'd0;
             for (count = 0; count < seed; count = count + 1) begin
                 status = $fscanf(file, "%d %d", eta_value, phi_value);
-                if (status != 2) begin
-                    $display("RESULT FAIL bad seed %0d of event %0d", count, index);
-                    $finish;
-                end
+                if (status != 2)
+                    give_up("bad seed");
                 want_valid[index][count]      = 1'b1;
                 want_eta[index][5*count +: 5] = eta_value;
                 want_phi[index][5*count +: 5] = phi_value;
@@ -140,138 +144,192 @@ module tb_seed_finder;
     end
 
     // RESETS
-    // A reset between cycle 15 and cycle 85 of an event loses that event. A reset while an
-    // event's seeds are shown clears them from the next cycle on. The reset in cycles 12 to
-    // 14 ends just before column 0, which is then the first input after it.
+    // reset_mid puts a reset in cycles 40 to 42 of that event, which loses the event.
+    // reset_edge ends a reset in the cycle before the event's column 0, so that column is the
+    // first input after it and the event must come out whole.
+    integer reset_mid;
+    integer reset_edge;
+
+    initial begin
+        if (!$value$plusargs("reset_mid=%d", reset_mid))
+            reset_mid = -1;
+        if (!$value$plusargs("reset_edge=%d", reset_edge))
+            reset_edge = -1;
+    end
+
     function in_reset;
-        input integer at;       // cycle from the start of event 0
+        input integer cycle_at;
+        integer offset;
         begin
-            in_reset = (reset_mid >= 0 && at >= FRAME * reset_mid + 40 && at <= FRAME * reset_mid + 42) ||
-                       (reset_edge >= 0 && at >= FRAME * reset_edge + 12 && at <= FRAME * reset_edge + 14);
+            offset = cycle_at - START;
+            in_reset = cycle_at < RESET_END ||
+                       (reset_mid >= 0 && offset >= FRAME*reset_mid + 40 && offset <= FRAME*reset_mid + 42) ||
+                       (reset_edge >= 0 && offset >= FRAME*reset_edge + first_column[reset_edge] - 3 &&
+                        offset < FRAME*reset_edge + first_column[reset_edge]);
         end
     endfunction
 
-    function reset_between;
+    // An event is lost when a reset falls between its column 0 and its seeds.
+    function lost;
+        input integer number;
+        integer cycle_at;
+        begin
+            lost = 1'b0;
+            for (cycle_at = START + FRAME*number + first_column[number];
+                 cycle_at <= START + FRAME*number + SEEDS_CYCLE; cycle_at = cycle_at + 1)
+                if (in_reset(cycle_at))
+                    lost = 1'b1;
+        end
+    endfunction
+
+    // A reset leaves the seed outputs undefined until the next event that is not lost.
+    function reset_since;
         input integer first;
         input integer last;
-        integer       at;
+        integer cycle_at;
         begin
-            reset_between = 1'b0;
-            for (at = first; at <= last; at = at + 1)
-                if (in_reset(at))
-                    reset_between = 1'b1;
+            reset_since = 1'b0;
+            for (cycle_at = first; cycle_at <= last; cycle_at = cycle_at + 1)
+                if (in_reset(cycle_at))
+                    reset_since = 1'b1;
         end
     endfunction
 
-    // SCHEDULE
-    // Inputs change on the falling edge, so a value set while cycle is c is sampled at the
-    // end of cycle c, and the outputs seen just after the increment are those of cycle c.
-    // Event i starts in the frame in which frame_valid rises, plus i. Its column p is in
-    // event cycle 15 + 2p, its late-failed rows from cycle 81 and its seeds from cycle 86.
+    // CHECKS
+    // Inputs change on the falling edge, so a value set in cycle c is sampled at the end of
+    // cycle c, and the outputs seen at the falling edge are those held in cycle c. Event i
+    // owns the outputs from its cycle 83 to the cycle before the next event's cycle 83, and
+    // seeds_ready is high in cycle 83 only.
+    integer cycle;
+    integer phase;
     integer owner;
     integer slot;
+    integer checked;
+    integer lost_events;
+    integer failures;
+    integer strobe_failures;
     reg     bad;
-    reg [159:0] noise_word;
-    reg [11:0]  expect_valid;
-    reg [59:0]  expect_eta;
-    reg [59:0]  expect_phi;
-    reg         expect_overflow;
+    reg     judged;
+
+    initial begin
+        cycle           = 0;
+        checked         = 0;
+        lost_events     = 0;
+        failures        = 0;
+        strobe_failures = 0;
+    end
+
+    task report_mismatch;
+        begin
+            $display("MISMATCH cycle %0d event %0d: ready %b valid %h overflow %b, expected ready %b valid %h overflow %b",
+                     cycle, owner, seeds_ready, seed_valid, seed_overflow,
+                     cycle == START + FRAME*owner + SEEDS_CYCLE, want_valid[owner], want_overflow[owner]);
+            for (slot = 0; slot < 12; slot = slot + 1)
+                if (seed_valid[slot] || want_valid[owner][slot])
+                    $display("  seed %0d: (%0d, %0d) expected (%0d, %0d)", slot,
+                             seed_eta[5*slot +: 5], seed_phi[5*slot +: 5],
+                             want_eta[owner][5*slot +: 5], want_phi[owner][5*slot +: 5]);
+        end
+    endtask
 
     always @(negedge clk) begin
         cycle = cycle + 1;
 
-        // CHECKS
-        // Event i owns the outputs from its cycle 86 to the next event's cycle 85, and
-        // before the first event and after the last one no seed may show.
-        if (cycle > RESET_END) begin
-            owner = -1;
-            if (start >= 0 && cycle - start >= 86)
-                owner = (cycle - start - 86) / FRAME;
-            if (owner >= 0 && owner < events &&
-                !reset_between(FRAME * owner + 15, FRAME * owner + 85) &&
-                !reset_between(FRAME * owner + 86, cycle - start - 1)) begin
-                expect_valid    = want_valid[owner];
-                expect_eta      = want_eta[owner];
-                expect_phi      = want_phi[owner];
-                expect_overflow = want_overflow[owner];
-            end else begin
-                expect_valid    = 12'd0;
-                expect_eta      = 60'd0;
-                expect_phi      = 60'd0;
-                expect_overflow = 1'b0;
+        if (cycle >= START) begin
+            owner = (cycle - START - SEEDS_CYCLE) / FRAME;
+            if (cycle - START < SEEDS_CYCLE)
+                owner = -1;
+
+            // no strobe out of a reset
+            if (in_reset(cycle - 1) && seeds_ready !== 1'b0) begin
+                strobe_failures = strobe_failures + 1;
+                $display("MISMATCH cycle %0d: seeds_ready %b in the first cycle after a reset edge",
+                         cycle, seeds_ready);
             end
-            bad = (^{seed_valid, seed_eta, seed_phi, seed_overflow} === 1'bx) ||
-                  seed_valid !== expect_valid || seed_overflow !== expect_overflow;
-            for (slot = 0; slot < 12; slot = slot + 1)
-                if (expect_valid[slot] && (seed_eta[5*slot +: 5] !== expect_eta[5*slot +: 5] ||
-                                           seed_phi[5*slot +: 5] !== expect_phi[5*slot +: 5]))
-                    bad = 1'b1;
-            if (owner >= 0 && owner < events && (cycle - start - 86) % FRAME == 0)
-                checked = checked + 1;
-            if (bad) begin
-                failures = failures + 1;
-                if (failures <= 20 || (owner >= 0 && (cycle - start - 86) % FRAME == 0)) begin
-                    $display("MISMATCH cycle %0d event %0d: valid %h overflow %b, expected %h %b",
-                             cycle, owner, seed_valid, seed_overflow, expect_valid, expect_overflow);
-                    for (slot = 0; slot < 12; slot = slot + 1)
-                        if (seed_valid[slot] || expect_valid[slot])
-                            $display("  seed %0d: (%0d, %0d) expected (%0d, %0d)", slot,
-                                     seed_eta[5*slot +: 5], seed_phi[5*slot +: 5],
-                                     expect_eta[5*slot +: 5], expect_phi[5*slot +: 5]);
+
+            judged = owner < 0 ? !reset_since(RESET_END, cycle - 1) :
+                     owner < events && !lost(owner) &&
+                     !reset_since(START + FRAME*owner + SEEDS_CYCLE, cycle - 1);
+            if (owner >= 0 && owner < events && cycle == START + FRAME*owner + SEEDS_CYCLE) begin
+                if (lost(owner))
+                    lost_events = lost_events + 1;
+                else
+                    checked = checked + 1;
+            end
+
+            if (owner < 0 && judged && seeds_ready !== 1'b0) begin
+                strobe_failures = strobe_failures + 1;
+                $display("MISMATCH cycle %0d: seeds_ready %b before the first event's seeds",
+                         cycle, seeds_ready);
+            end
+
+            if (owner >= 0 && judged) begin
+                bad = (^{seed_valid, seed_eta, seed_phi, seed_overflow, seeds_ready} === 1'bx) ||
+                      seeds_ready !== (cycle == START + FRAME*owner + SEEDS_CYCLE) ||
+                      seed_valid !== want_valid[owner] || seed_overflow !== want_overflow[owner];
+                for (slot = 0; slot < 12; slot = slot + 1)
+                    if (want_valid[owner][slot] &&
+                        (seed_eta[5*slot +: 5] !== want_eta[owner][5*slot +: 5] ||
+                         seed_phi[5*slot +: 5] !== want_phi[owner][5*slot +: 5]))
+                        bad = 1'b1;
+                if (bad) begin
+                    failures = failures + 1;
+                    if (failures <= 20 || cycle == START + FRAME*owner + SEEDS_CYCLE)
+                        report_mismatch;
                 end
             end
-            if (start >= 0 && cycle - start == 86 + FRAME * (events + 1)) begin
-                if (failures == 0 && checked == events)
-                    $display("RESULT PASS events %0d cycles %0d", checked, cycle);
+
+            if (owner == events) begin
+                if (failures == 0 && strobe_failures == 0 && checked + lost_events == events)
+                    $display("RESULT PASS events %0d lost %0d cycles %0d", checked, lost_events, cycle);
                 else
-                    $display("RESULT FAIL events %0d of %0d, failing cycles %0d", checked, events,
-                             failures);
+                    $display("RESULT FAIL events %0d lost %0d of %0d, failing cycles %0d, strobe errors %0d",
+                             checked, lost_events, events, failures, strobe_failures);
                 $finish;
             end
         end
 
         // STIMULUS
-        if (cycle == RESET_END)
-            rst <= 1'b0;
-        if (start >= 0) begin
-            rst <= in_reset(cycle - start);
-            if (in_reset(cycle - start) && !in_reset(cycle - start - 1))
-                $display("RESET cycle %0d, event %0d cycle %0d", cycle, (cycle - start) / FRAME,
-                         (cycle - start) % FRAME);
-        end
-        event_tick <= (event_tick == FRAME - 1) ? 7'd0 : event_tick + 7'd1;
-        if (!frame_valid && cycle > RESET_END + FRAME && cycle % FRAME == RISE_TICK) begin
+        rst <= in_reset(cycle);
+        if (in_reset(cycle) && !in_reset(cycle - 1) && cycle > RESET_END)
+            $display("RESET cycle %0d, event %0d cycle %0d", cycle, (cycle - START) / FRAME,
+                     (cycle - START) % FRAME);
+        phase = (cycle - START + 100 * FRAME) % FRAME;
+        event_tick <= phase[6:0];
+        if (cycle == START + RISE_TICK)
             frame_valid <= 1'b1;
-            start        = cycle - RISE_TICK;
-        end
 
-        noise_word   = {$random, $random, $random, $random, $random};
+        word         = {$random, $random, $random, $random, $random};
         column_valid <= 1'b0;
-        column_et    <= noise_word;
-        column_phi   <= noise_word[36:32];
-        if (start < 0) begin
-            row_late_fail  <= noise_word[59:40];
-            seed_threshold <= threshold[0];
-        end else begin
-            elapsed = cycle - start;
-            frame = elapsed / FRAME;
-            if (frame < events && elapsed % FRAME >= 15 && elapsed % FRAME % 2 == 1) begin
-                phi = (elapsed % FRAME - 15) / 2;
+        column_et    <= word;
+        column_phi   <= word[36:32];
+        if (cycle < START + VERDICT)
+            row_late_fail <= word[59:40];
+        if (cycle < START)
+            seed_threshold <= word[71:60];
+
+        if (cycle >= START) begin
+            index = (cycle - START) / FRAME;
+            at = (cycle - START) % FRAME;
+            if (index < events && column_at[SPAN*index + at] != 0)
+                phi = column_at[SPAN*index + at] - 1;
+            else if (index >= 1 && index <= events && column_at[SPAN*(index-1) + at + FRAME] != 0) begin
+                index = index - 1;
+                phi = column_at[SPAN*index + at + FRAME] - 1;
+            end else
+                phi = -1;
+            if (phi >= 0) begin
                 column_valid <= 1'b1;
                 column_phi   <= phi[4:0];
-                column_et    <= columns[32*frame+phi];
+                column_et    <= columns[32*index+phi];
             end
-            if (frame >= 1 && frame <= events && elapsed % FRAME <= 5 && elapsed % FRAME % 2 == 1) begin
-                phi = (elapsed % FRAME + FRAME - 15) / 2;
-                column_valid <= 1'b1;
-                column_phi   <= phi[4:0];
-                column_et    <= columns[32*(frame-1)+phi];
-            end
-            if (elapsed % FRAME == 81 - FRAME && frame >= 1 && frame <= events)
-                row_late_fail <= late[frame-1];
-            // the next event's threshold is set after this event sampled its own
-            if (elapsed % FRAME == 40 && frame + 1 < events)
-                seed_threshold <= threshold[frame+1];
+
+            // settings apply from event_tick 0, the verdict of the event before is due in 81
+            index = (cycle - START) / FRAME;
+            if (at == 0 && index < events)
+                seed_threshold <= threshold[index];
+            if (at == VERDICT - FRAME && index >= 1 && index <= events)
+                row_late_fail <= late[index-1];
         end
     end
 
