@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# Usage: tests/units/readout/faults.sh [-s verilator|icarus] [-b build_dir]
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/units/readout
+simulator=verilator
+build=$root/build/readout_tests/faults
+
+while getopts "s:b:" option; do
+  case $option in
+    s) simulator=$OPTARG ;;
+    b) build=$OPTARG ;;
+    *) echo "usage: $0 [-s simulator] [-b build_dir]" >&2; exit 2 ;;
+  esac
+done
+cd "$root" || exit 1
+
+passed=0
+failed=0
+pass() { echo "PASS $*"; passed=$((passed + 1)); }
+fail() { echo "FAIL $*"; failed=$((failed + 1)); }
+
+# FAULTS
+# Name, scenarios, file, text and replacement, split by @@, with \\n for a new line. Each
+# fault is the one that the table of planned tests names for its test.
+faults=(
+  "publish_in_one_step@@fifo_pointer@@fragment_fifo.v@@            published           <= published + 12'd1;\\n            fragment_write_gray <= to_gray(published + 12'd1);@@            published           <= base;\\n            fragment_write_gray <= to_gray(base);"
+  "copy_suppresses_zeros@@worst_zs worst_raw@@event_buffer.v@@                .write_enable (copy_write),@@                .write_enable (copy_write && copy_frame_data[9*block +: 9] != 9'd0),"
+  "timeout_one_short@@trigger_type@@ttype_match.v@@    wire [17:0] push_deadline = crossing + {2'd0, ttype_timeout};@@    wire [17:0] push_deadline = crossing + {2'd0, ttype_timeout} - 18'd1;"
+  "ecr_resets_published@@event_counter_reset@@fragment_fifo.v@@        end else if (published != base) begin@@        end else if (abort) begin\\n            published           <= 12'd0;\\n            fragment_write_gray <= 12'd0;\\n        end else if (published != base) begin"
+  "word_flag_without_clear_level@@busy@@busy_control.v@@    wire word_off = fifo_words < busy_words_on && fifo_words < busy_words_off;@@    wire word_off = fifo_words < busy_words_on;"
+  "write_side_left_out_of_eth_reset@@reset_eth@@fragment_fifo.v@@    wire write_reset_cause = rst | eth_reset_seen;@@    wire write_reset_cause = rst;"
+)
+
+# CLEAN DESIGN
+# A test judges its fault only when the unchanged design passes it.
+scenarios=$(for entry in "${faults[@]}"; do rest=${entry#*@@}; echo "${rest%%@@*}"; done | tr ' ' '\n' | sort -u | tr '\n' ' ')
+rm -rf "$build"
+mkdir -p "$build"
+cp -r rtl "$build/rtl"
+"$here/run.sh" -s $simulator -b "$build/clean" -r "$build/rtl" -t "$scenarios" > "$build/clean.log" 2>&1
+declare -A clean
+for scenario in $scenarios; do
+  if grep -q "^PASS $simulator $scenario " "$build/clean.log"; then
+    clean[$scenario]=1
+  else
+    clean[$scenario]=0
+  fi
+done
+
+for entry in "${faults[@]}"; do
+  name=${entry%%@@*}; rest=${entry#*@@}
+  tests=${rest%%@@*}; rest=${rest#*@@}
+  file=${rest%%@@*}; rest=${rest#*@@}
+  text=${rest%%@@*}; replacement=${rest#*@@}
+  work=$build/$name
+  mkdir -p "$work"
+  cp -r "$build/rtl" "$work/rtl"
+  if ! python3 - "$work/rtl/$file" "$text" "$replacement" > "$work/plant.log" 2>&1 <<'EOF'
+import re
+import sys
+path, old, new = sys.argv[1:]
+old, new = old.replace("\\n", "\n"), new.replace("\\n", "\n")
+source = open(path).read()
+# spacing inside a line may differ from the table, line breaks may not
+pattern = re.compile(r"[ \t]+".join(re.escape(part) for part in re.split(r"[ \t]+", old)))
+found = pattern.findall(source)
+if len(found) != 1:
+    sys.exit(f"the text occurs {len(found)} times in {path}")
+open(path, "w").write(pattern.sub(lambda match: new, source))
+EOF
+  then
+    fail "$name not planted, see $work/plant.log"
+    continue
+  fi
+  diff "$build/rtl/$file" "$work/rtl/$file" >> "$work/plant.log"
+  judged=""
+  for scenario in $tests; do
+    [ "${clean[$scenario]}" = 1 ] && judged="$judged $scenario"
+  done
+  if [ -z "$judged" ]; then
+    fail "$name not judged, the design itself fails $tests"
+    continue
+  fi
+  "$here/run.sh" -s $simulator -b "$work/run" -r "$work/rtl" -t "${judged# }" > "$work/run.log" 2>&1
+  caught=$(grep -o "^FAIL $simulator [a-z_]*, see" "$work/run.log" | awk '{print $3}' | tr -d , | tr '\n' ' ')
+  if grep -q "build, see" "$work/run.log"; then
+    fail "$name does not build, see $work/run.log"
+  elif [ -n "$caught" ]; then
+    pass "$name caught by ${caught% }: $(grep -m 1 "ERROR" "$work/run.log" | sed 's/^ *ERROR //' | cut -c1-90)"
+  else
+    fail "$name passed${judged}"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ] && [ $passed -gt 0 ]

@@ -1,0 +1,848 @@
+import argparse
+import re
+import sys
+from dataclasses import dataclass, field, replace
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+import jfmodel                                        # noqa: E402
+from jfmodel import readout                           # noqa: E402
+from jfmodel.link import crc16_value                  # noqa: E402
+from jfmodel.readout import Message, Settings         # noqa: E402
+
+BCR_CROSSING = 30              # the alignment frame starts in the crossing after it
+ALIGN = BCR_CROSSING + 1
+CROSSING_NS = 25
+PROC_NS = 25 / 3
+GEO_ADDR = 0x15
+BUSY_TOLERANCE = 60            # proc cycles around an expected BUSY change
+WORD_MARGIN = 64               # error of W in the model, which places writes before the commit
+INITIAL_RESET_NS = 50          # the bench releases every reset after this
+BENCH_OFFSET_NS = 12.5         # bench time of the start of model cycle 0 is -12.5 ns
+# Commits and datagram starts are taken from the run, so only the latencies from the line
+# to proc and from a free slot to the copy are left open.
+OBSERVED_GRID = {"accept": (8, 11, 14), "ecr": (8, 11, 14), "ttype": (11,), "build_gap": (0,),
+                 "copy_start": (0, 2, 4), "commit": (0,), "publish_sync": (3,), "read_sync": (3,)}
+SETTING_PORTS = {
+    "accept_latency": 9, "ttype_timeout": 16, "ttype_default": 8, "busy_events": 5,
+    "busy_words_on": 12, "busy_words_off": 12, "jet_cap": 4, "readout_mode": 2,
+    "source_id": 32, "run_number": 32,
+}
+STICKY_OWNED = (5, 6, 7, 8, 11)
+
+
+def start_of(count, align=ALIGN):
+    return align + 24 * count
+
+
+# RECORDS
+
+def ten_ticks(result):
+    """Record in the ten-tick layout: 28-bit jet slots in a 360-bit payload, CRC at the end."""
+    ticks = result.ticks
+    if len(ticks) == 10:
+        return list(ticks)
+    slots = [0] * 12
+    for jet in result.jets:
+        slots[jet.rank] = ((1 << 27) | (int(jet.saturated) << 26) | (int(jet.clipped) << 25)
+                           | (jet.eta << 20) | (jet.phi << 15) | jet.E_sub)
+    payload = 0
+    for word in slots:
+        payload = (payload << 28) | word
+    payload <<= 24
+    payload |= crc16_value((ticks[0] << 344) | (payload >> 16), 40 + 344)
+    return [ticks[0]] + [(payload >> (360 - 40 * tick)) & (2 ** 40 - 1) for tick in range(1, 10)]
+
+
+# SCENARIO
+
+@dataclass
+class Epoch:
+    align: int                                  # crossing of the alignment frame start
+    events: dict = field(default_factory=dict)  # count to ReadoutEvent
+
+
+@dataclass
+class Scenario:
+    name: str
+    settings: Settings
+    epochs: list
+    messages: list = field(default_factory=list)
+    changes: list = field(default_factory=list)     # (epoch, count, Settings)
+    reads_held: list = field(default_factory=list)  # (from ns, to ns)
+    resets: list = field(default_factory=list)      # (domain, from ns, to ns)
+    end_ns: int = 0
+    notes: list = field(default_factory=list)
+
+    def add_event(self, count, towers, faults=(), busy=False, epoch=0):
+        align = self.epochs[epoch].align
+        start = start_of(count, align)
+        bcn = (start - align) % 3564
+        result = jfmodel.process_event({"towers": towers, "faults": list(faults), "bcn": bcn,
+                                        "sequence": count & 3, "busy": busy})
+        event = readout.readout_event(result, count, start, ten_ticks(result))
+        self.epochs[epoch].events[count] = event
+        return event
+
+    def accept(self, count, latency=None, epoch=0, offset=0):
+        latency = self.settings.accept_latency if latency is None else latency
+        crossing = start_of(count, self.epochs[epoch].align) + latency + offset
+        self.messages.append(Message(crossing, "accept"))
+        return crossing
+
+    def broadcast(self, crossing, kind, data=0):
+        self.messages.append(Message(crossing, kind, data))
+        return crossing
+
+    def check_line(self):
+        # A broadcast message takes twelve crossings on the line.
+        ends = sorted(message.crossing for message in self.messages if message.kind != "accept")
+        for first, second in zip(ends, ends[1:]):
+            if second - first < 12:
+                raise ValueError(f"{self.name}: broadcast messages end in crossings {first} "
+                                 f"and {second}, closer than 12")
+
+
+def towers_of(kind, generator):
+    towers = np.zeros((20, 32), dtype=np.int64)
+    if kind == "full":
+        towers = generator.integers(1, 256, (20, 32))
+    elif kind == "sparse":
+        for _ in range(int(generator.integers(1, 40))):
+            row, phi = generator.integers(0, 20), generator.integers(0, 32)
+            towers[row, phi] = generator.integers(1, 256)
+    elif kind.startswith("pairs"):
+        count = int(kind[5:])
+        cells = generator.choice(320, count, replace=False)
+        for cell in cells:
+            row, pair = divmod(int(cell), 16)
+            towers[row, 2 * pair + int(generator.integers(0, 2))] = generator.integers(1, 256)
+    return towers
+
+
+def base_scenario(name, settings, ecr_before_bcr=False):
+    scenario = Scenario(name=name, settings=settings, epochs=[Epoch(align=ALIGN)])
+    if ecr_before_bcr:
+        scenario.broadcast(BCR_CROSSING - 15, "ecr")
+    scenario.broadcast(BCR_CROSSING, "bcr")
+    scenario.broadcast(ALIGN + 40, "ecr")
+    return scenario
+
+
+# SCENARIOS
+
+def fifo_pointer():
+    settings = Settings(readout_mode=1, ttype_timeout=60, ttype_default=0x3C, source_id=0x80A55A01,
+                        run_number=0x0B000123, jet_cap=10)
+    scenario = base_scenario("fifo_pointer", settings)
+    generator = np.random.default_rng(11)
+    kinds = ["empty", "full", "pairs1", "full", "sparse", "pairs160", "full", "empty", "full",
+             "full", "pairs319", "sparse", "full", "empty", "full", "pairs60", "full", "full",
+             "sparse", "full", "empty", "pairs300", "full", "full"]
+    # Own accepts every fourth event, so that the builder keeps up with full events and
+    # commits the fragments back to back.
+    timeout_events = {1, 10}
+    ecr_event = 3 + 4 * 9
+    for index, kind in enumerate(kinds):
+        count = 3 + 4 * index
+        faults = [(5, "crc", 3, 0x10)] if index % 7 == 5 else []
+        scenario.add_event(count, towers_of(kind, generator), faults, busy=bool(index % 5 == 2))
+        crossing = scenario.accept(count)
+        # a type after the timeout is late but keeps the matching in step
+        delay = 70 if index in timeout_events else 12
+        scenario.broadcast(crossing + delay, "ttype", 0x40 + index)
+    # ECR at the model's fastest commit of a full fragment, inside the design's build
+    trial = readout.run_readout(model_run(scenario))
+    target = next(accept for accept in trial.accepts if accept.event
+                  and accept.event.count == ecr_event)
+    middle = target.commit // 3
+    busy_line = {message.crossing for message in scenario.messages if message.kind != "accept"}
+    while any(abs(middle - crossing) < 12 for crossing in busy_line):
+        middle += 1
+    scenario.broadcast(middle, "ecr")
+    scenario.notes.append(f"ECR in crossing {middle}, in the build of event {ecr_event}")
+    scenario.end_ns = int(start_of(3 + 4 * len(kinds) + 2) * CROSSING_NS + 150000)
+    return scenario
+
+
+def worst_case(name, mode):
+    settings = Settings(readout_mode=mode, accept_latency=256)
+    scenario = base_scenario(name, settings)
+    generator = np.random.default_rng(7)
+    for count in range(2, 26):
+        # raw mode copies failed rows too, so a few of its events carry a CRC error
+        faults = [(count % 20, "crc", 7, 0x21)] if mode == 3 and count % 5 == 0 else []
+        scenario.add_event(count, towers_of("full", generator), faults, busy=bool(count % 3 == 0))
+        crossing = scenario.accept(count)
+        scenario.broadcast(crossing + 12, "ttype", count)
+    scenario.end_ns = int(start_of(30) * CROSSING_NS + 24 * 12000 + 20000)
+    return scenario
+
+
+def trigger_type():
+    settings = Settings(readout_mode=1, ttype_timeout=100, ttype_default=0x5D)
+    scenario = base_scenario("trigger_type", settings)
+    generator = np.random.default_rng(5)
+    for count in range(2, 40):
+        scenario.add_event(count, towers_of("sparse", generator))
+
+    # last crossing of the timeout, then one crossing later
+    first = scenario.accept(2)
+    scenario.broadcast(first + 100, "ttype", 0x01)
+    second = scenario.accept(3)
+    scenario.broadcast(second + 101, "ttype", 0x02)
+
+    # a foreign accept consumes its type
+    scenario.messages.append(Message(start_of(8) + 107, "accept"))
+    scenario.broadcast(start_of(8) + 125, "ttype", 0x03)
+    third = scenario.accept(9)
+    scenario.broadcast(third + 30, "ttype", 0x04)
+
+    # late after the default was used, then a type with no accept waiting
+    fourth = scenario.accept(12)
+    scenario.broadcast(fourth + 150, "ttype", 0x05)
+    scenario.broadcast(fourth + 170, "ttype", 0x06)
+    scenario.broadcast(fourth + 190, "ecr")
+
+    # across an ECR: one type owed is taken late, then the new period matches
+    fifth = scenario.accept(22)
+    scenario.broadcast(fifth + 15, "ttype", 0x07)
+    sixth = scenario.accept(24)
+    ecr = scenario.broadcast(sixth + 30, "ecr")
+    seventh = scenario.accept(26)
+    scenario.broadcast(ecr + 20, "ttype", 0x08)
+    scenario.broadcast(seventh + 30, "ttype", 0x09)
+
+    # an owed type that never comes is written off
+    eighth = scenario.accept(30)
+    ecr = scenario.broadcast(eighth + 20, "ecr")
+    scenario.accept(32)
+    scenario.broadcast(ecr + 110, "ttype", 0x0A)
+    scenario.end_ns = int(start_of(45) * CROSSING_NS + 20000)
+    return scenario
+
+
+def event_counter_reset():
+    settings = Settings(readout_mode=1, ttype_timeout=700)
+    scenario = base_scenario("event_counter_reset", settings)
+    generator = np.random.default_rng(9)
+    for count in range(2, 60):
+        scenario.add_event(count, towers_of("full" if count in (5, 24) else "sparse", generator))
+
+    # ECR during a partial fragment, after a committed one. The design commits later than
+    # the model at its fastest, so an ECR at the model's commit lands inside the build.
+    crossing = scenario.accept(2)
+    scenario.broadcast(crossing + 12, "ttype", 0x10)
+    crossing = scenario.accept(5)
+    scenario.broadcast(crossing + 12, "ttype", 0x11)
+    trial = readout.run_readout(model_run(scenario))
+    build = next(accept for accept in trial.accepts if accept.event and accept.event.count == 5)
+    partial = build.commit // 3
+    scenario.broadcast(partial, "ecr")
+    scenario.notes.append(f"ECR in crossing {partial}, in the build of event 5")
+
+    # ECR in the crossing of an accept
+    crossing = scenario.accept(12)
+    scenario.broadcast(crossing, "ecr")
+    scenario.broadcast(crossing + 12, "ttype", 0x18)
+    crossing = scenario.accept(12, offset=1)
+    scenario.accept(13)
+    scenario.broadcast(crossing + 30, "ttype", 0x12)
+    scenario.broadcast(crossing + 45, "ttype", 0x17)
+
+    # a committed fragment held back by Ethernet, then events waiting in the buffer for types
+    crossing = scenario.accept(18)
+    scenario.broadcast(crossing + 12, "ttype", 0x13)
+    hold_from = crossing * CROSSING_NS
+    for count in range(19, 24):
+        scenario.accept(count)
+    crossing = scenario.accept(24)
+    ecr = scenario.broadcast(crossing + 50, "ecr")
+    scenario.reads_held.append((hold_from, (ecr + 100) * CROSSING_NS))
+
+    # the six types owed come first and are late, then L1ID 0 and 1 get theirs
+    for index in range(6):
+        scenario.broadcast(ecr + 20 + 12 * index, "ttype", 0x60 + index)
+    first = scenario.accept(28)
+    scenario.accept(29)
+    scenario.broadcast(first + 46, "ttype", 0x15)
+    scenario.broadcast(first + 58, "ttype", 0x16)
+    scenario.end_ns = int(start_of(44) * CROSSING_NS + 30000)
+    return scenario
+
+
+def busy():
+    settings = Settings(readout_mode=1, ttype_timeout=3000, busy_events=3, busy_words_on=600,
+                        busy_words_off=300)
+    scenario = base_scenario("busy", settings, ecr_before_bcr=True)
+    generator = np.random.default_rng(13)
+    for count in range(2, 120):
+        scenario.add_event(count, towers_of("full" if count >= 60 else "sparse", generator))
+
+    # event flag: two, then three events waiting for their types
+    accepts = [scenario.accept(count) for count in (3, 4, 5, 6)]
+    release = start_of(20)
+    for index, crossing in enumerate(accepts):
+        scenario.broadcast(release + 12 * index, "ttype", 0x20 + index)
+
+    # thresholds changed while BUSY is asserted
+    accepts = [scenario.accept(count) for count in (24, 25, 26)]
+    scenario.changes.append((0, 30, replace(settings, busy_events=5)))
+    scenario.changes.append((0, 36, replace(settings, busy_events=2)))
+    scenario.changes.append((0, 42, settings))
+    for index, crossing in enumerate(accepts):
+        scenario.broadcast(start_of(46) + 12 * index, "ttype", 0x30 + index)
+
+    # word flag: fragments pile up while Ethernet is held, then drain through both levels
+    wide = replace(settings, busy_events=16)
+    scenario.changes.append((0, 55, wide))
+    hold_from = start_of(60) * CROSSING_NS
+    for count in range(60, 66):
+        crossing = scenario.accept(count)
+        scenario.broadcast(crossing + 12, "ttype", 0x40 + count)
+    scenario.reads_held.append((hold_from, start_of(95) * CROSSING_NS))
+    # OFF lowered while the word flag is set
+    scenario.changes.append((0, 100, replace(wide, busy_words_off=200)))
+    scenario.end_ns = 150000
+    return scenario
+
+
+def reset_scenario(domain):
+    settings = Settings(readout_mode=1)
+    scenario = base_scenario(f"reset_{domain}", settings)
+    generator = np.random.default_rng({"proc": 17, "eth": 19, "bunch": 23}[domain])
+    for count in range(2, 40):
+        scenario.add_event(count, towers_of("full" if count % 4 == 0 else "sparse", generator))
+    for count in range(3, 22):
+        crossing = scenario.accept(count)
+        scenario.broadcast(crossing + 12, "ttype", count)
+    reset_from = (start_of(21) + 50) * CROSSING_NS
+    reset_to = reset_from + 3000
+    scenario.resets.append((domain, reset_from, reset_to))
+    first = reset_to // CROSSING_NS + 1
+
+    # accept and type in the first crossing after the release
+    scenario.messages = [message for message in scenario.messages
+                         if not reset_from <= message.crossing * CROSSING_NS < reset_to + 1000]
+    scenario.messages.append(Message(first, "accept"))
+    bcr = first + 200
+    if domain == "proc":
+        # frames align again at this BCR, a new epoch of events
+        scenario.epochs.append(Epoch(align=bcr + 1))
+        later = 1
+        for count in range(2, 30):
+            scenario.add_event(count, towers_of("sparse", generator), epoch=later)
+    else:
+        later = 0
+        # bunch count after the release is not the orbit's, so no own accept until the BCR
+    # Outside a proc reset the BCR loads the count that the orbit already has.
+    scenario.broadcast(bcr - 30, "ecr")
+    scenario.broadcast(bcr, "bcr", 0 if domain == "proc" else (bcr + 1 - ALIGN) % 3564)
+    ecr = scenario.broadcast(bcr + 60, "ecr")
+    align = scenario.epochs[later].align
+    counts = [count for count in scenario.epochs[later].events
+              if start_of(count, align) + 100 > ecr + 20 and start_of(count, align) > bcr + 1][:8]
+    for count in counts:
+        crossing = scenario.accept(count, epoch=later)
+        scenario.broadcast(crossing + 12, "ttype", 0x80 + count)
+    scenario.end_ns = int((ecr + 24 * 12) * CROSSING_NS + 100000)
+    return scenario
+
+
+SCENARIOS = {
+    "fifo_pointer": fifo_pointer,
+    "worst_zs": lambda: worst_case("worst_zs", 1),
+    "worst_raw": lambda: worst_case("worst_raw", 3),
+    "trigger_type": trigger_type,
+    "event_counter_reset": event_counter_reset,
+    "busy": busy,
+    "reset_proc": lambda: reset_scenario("proc"),
+    "reset_eth": lambda: reset_scenario("eth"),
+    "reset_bunch": lambda: reset_scenario("bunch"),
+}
+
+
+# MODEL RUNS
+
+def model_run(scenario, epoch=0, messages=None, valid=False):
+    align = scenario.epochs[epoch].align
+    changes = [(start_of(count, scenario.epochs[index].align), settings)
+               for index, count, settings in scenario.changes if index == epoch]
+    return readout.Run(events=list(scenario.epochs[epoch].events.values()),
+                       messages=list(scenario.messages if messages is None else messages),
+                       settings=scenario.settings, changes=changes, geo_addr=GEO_ADDR,
+                       bunch_origin=(align, 0), l1id_valid=valid,
+                       reads_held=list(scenario.reads_held))
+
+
+# STIMULUS
+
+def write_stimulus(scenario, path):
+    scenario.check_line()
+    lines = [f"# {note}" for note in scenario.notes]
+    for name, value in sorted(vars(scenario.settings).items()):
+        lines.append(f"P {name} {value:x}")
+    lines.append(f"G {GEO_ADDR:x}")
+    base = 0
+    for index, epoch in enumerate(scenario.epochs):
+        lines.append(f"O {index:x} {base:x}")
+        for count, event in sorted(epoch.events.items()):
+            number = base + count
+            lines.append(f"V {number:x} {event.row_good:x} {event.uncovered:x} "
+                         f"{int(event.seed_overflow):x}")
+            for row, frame in enumerate(event.frames):
+                lines.append(f"F {number:x} {row:x} {frame:072x}")
+            for tick, word in enumerate(event.ticks):
+                lines.append(f"T {number:x} {tick:x} {word:010x}")
+        base += 1 + max(epoch.events, default=0)
+    for epoch, count, settings in sorted(scenario.changes, key=lambda change: change[:2]):
+        for name, value in sorted(vars(settings).items()):
+            lines.append(f"S {epoch:x} {count:x} {name} {value:x}")
+    tags = {"accept": "A", "bcr": "B", "ecr": "K", "ttype": "Y"}
+    order = sorted(scenario.messages, key=lambda message: (message.crossing, message.kind != "accept"))
+    for message in order:
+        lines.append(f"{tags[message.kind]} {message.crossing:x} {message.data:x}")
+    for first, last in scenario.reads_held:
+        lines.append(f"H {int(first):x} {int(last):x}")
+    for domain, first, last in scenario.resets:
+        lines.append(f"R {domain} {int(first):x} {int(last):x}")
+    lines.append(f"X {int(scenario.end_ns):x}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+# BENCH OUTPUT
+
+@dataclass
+class Dump:
+    fragments: list = field(default_factory=list)   # (start ns, end ns, words)
+    partial: list = field(default_factory=list)     # (start ns, words read)
+    abandoned: list = field(default_factory=list)   # (ns, length) read before a reset
+    busy: list = field(default_factory=list)        # (proc cycle, value)
+    commits: list = field(default_factory=list)     # (proc cycle, fragment_count)
+    fifo_reset: list = field(default_factory=list)  # (proc cycle, fragment_fifo_reset)
+    commit_count: int = 0
+    counters: dict = field(default_factory=dict)
+    sticky: dict = field(default_factory=dict)
+    errors: list = field(default_factory=list)
+    finished: bool = False
+
+
+def read_dump(path):
+    dump = Dump()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        tag = fields[0]
+        try:
+            if tag == "D":
+                start, end, length = (int(value, 16) for value in fields[1:4])
+                words = [int(value, 16) for value in fields[4:]]
+                if len(words) != length:
+                    dump.errors.append(f"line {number}: {len(words)} words for length {length}")
+                dump.fragments.append((start, end, words))
+            elif tag == "P":
+                dump.partial.append((int(fields[1], 16), int(fields[2], 16)))
+            elif tag == "L":
+                dump.abandoned.append((int(fields[1], 16), int(fields[2], 16)))
+            elif tag == "M":
+                # a commit steps the count by one, a reset or clear takes it back to 0
+                cycle, count = int(fields[1], 16), int(fields[2], 16)
+                if count == dump.commit_count + 1:
+                    dump.commits.append((cycle, count))
+                dump.commit_count = count
+            elif tag == "F":
+                dump.fifo_reset.append((int(fields[1], 16), int(fields[2], 16)))
+            elif tag == "U":
+                dump.busy.append((int(fields[1], 16), int(fields[2], 16)))
+            elif tag == "C":
+                dump.counters[fields[1]] = int(fields[2], 16)
+            elif tag == "Z":
+                dump.sticky[int(fields[1], 16)] = int(fields[2], 16)
+            elif tag == "E":
+                dump.errors.append(" ".join(fields[1:]))
+            elif tag == "END":
+                dump.finished = True
+            else:
+                dump.errors.append(f"line {number}: unknown tag {tag}")
+        except ValueError:
+            dump.errors.append(f"line {number}: cannot parse '{line}'")
+    return dump
+
+
+# CHECKS
+
+def describe(words, expected):
+    if len(words) != len(expected):
+        return f"{len(words)} words, expected {len(expected)}"
+    for index, (got, want) in enumerate(zip(words, expected)):
+        if got != want:
+            return f"word {index} is {got:08x}, expected {want:08x}"
+    return "equal"
+
+
+def match_fragments(received, candidates, report):
+    """Index of the first candidate result whose fragments are the received ones."""
+    for index, result in enumerate(candidates):
+        if [list(words) for words in result.fragments] == received:
+            return index
+    best = max(candidates, key=lambda result: common_prefix(result.fragments, received))
+    prefix = common_prefix(best.fragments, received)
+    report.append(f"fragments differ from every allowed timing: {len(received)} received, "
+                  f"{len(best.fragments)} expected, first {prefix} equal")
+    if prefix < min(len(received), len(best.fragments)):
+        report.append(f"fragment {prefix}: {describe(received[prefix], best.fragments[prefix])}")
+        header = received[prefix][:9]
+        report.append("received header " + " ".join(f"{word:08x}" for word in header))
+    report.append(f"nearest timing {best.latency}")
+    return None
+
+
+def common_prefix(first, second):
+    count = 0
+    for one, two in zip(first, second):
+        if list(one) != list(two):
+            break
+        count += 1
+    return count
+
+
+def check_counters(dump, expected, names, report):
+    for name in names:
+        if name not in dump.counters:
+            report.append(f"counter {name} missing from the bench output")
+        elif dump.counters[name] != expected[name]:
+            report.append(f"counter {name} is {dump.counters[name]}, expected {expected[name]}")
+
+
+def check_sticky(dump, expected, report, owned=STICKY_OWNED):
+    seen = {bit for bit, count in dump.sticky.items() if count}
+    for bit in owned:
+        if (bit in seen) != (bit in expected):
+            report.append(f"sticky bit {bit} {'set' if bit in seen else 'not set'}, "
+                          f"expected {'set' if bit in expected else 'not set'}")
+    # bit 4 follows BUSY itself
+    values = [value for _, value in sorted(dump.busy)]
+    rises = sum(1 for first, second in zip(values, values[1:]) if not first and second)
+    if rises and not dump.sticky.get(4):
+        report.append(f"BUSY rose {rises} times but sticky bit 4 never pulsed")
+
+
+def level_at(steps, cycle):
+    level = 0
+    for step_cycle, value in steps:
+        if step_cycle > cycle:
+            break
+        level = value
+    return level
+
+
+def expected_busy(scenario, result, released, last_cycle, fifo_reset=()):
+    """BUSY per proc cycle, 2 where the word flag depends on the W estimate's error."""
+    values = bytearray(last_cycle + 1)
+    # the fragment FIFO in reset forces BUSY, as its status output shows
+    forced = bytearray(last_cycle + 1)
+    changes = sorted(fifo_reset) + [(last_cycle + 1, 0)]
+    for (cycle, level), (following, _) in zip(changes, changes[1:]):
+        if level:
+            forced[max(cycle, 0):min(following, last_cycle + 1)] = bytes([1]) * (
+                min(following, last_cycle + 1) - max(cycle, 0))
+    event_steps = dict(result.event_level)
+    word_steps = dict(result.word_level)
+    run = model_run(scenario)
+    events = words = 0
+    high = low = False
+    for cycle in range(last_cycle + 1):
+        events = event_steps.get(cycle, events)
+        words = word_steps.get(cycle, words)
+        settings = readout.settings_at(run, cycle // 3)
+        high = word_flag(high, words + WORD_MARGIN, settings)
+        low = word_flag(low, words - WORD_MARGIN, settings)
+        if cycle < released or forced[cycle] or events >= settings.busy_events or low:
+            values[cycle] = 1
+        elif not high:
+            values[cycle] = 0
+        else:
+            values[cycle] = 2
+    return values
+
+
+def word_flag(flag, words, settings):
+    if words >= settings.busy_words_on:
+        return True
+    if words < settings.busy_words_on and words < settings.busy_words_off:
+        return False
+    return flag
+
+
+def check_busy(dump, values, report, tolerance=BUSY_TOLERANCE):
+    if not dump.busy:
+        report.append("no BUSY value in the bench output")
+        return
+    actual = bytearray(len(values))
+    transitions = sorted(dump.busy)
+    index, level = 0, transitions[0][1]
+    for cycle in range(len(values)):
+        while index < len(transitions) and transitions[index][0] <= cycle:
+            level = transitions[index][1]
+            index += 1
+        actual[cycle] = level
+    # A cycle is judged only when the expected value holds for the whole tolerance around it.
+    changes = [cycle for cycle in range(1, len(values)) if values[cycle] != values[cycle - 1]]
+    misses = []
+    position = 0
+    for cycle in range(len(values)):
+        while position < len(changes) and changes[position] < cycle - tolerance:
+            position += 1
+        if position < len(changes) and changes[position] <= cycle + tolerance:
+            continue
+        if values[cycle] < 2 and actual[cycle] != values[cycle]:
+            misses.append(cycle)
+    if misses:
+        spans = []
+        start = previous = misses[0]
+        for cycle in misses[1:] + [None]:
+            if cycle is None or cycle != previous + 1:
+                spans.append((start, previous))
+                if cycle is not None:
+                    start = cycle
+            if cycle is not None:
+                previous = cycle
+        for first, last in spans[:5]:
+            report.append(f"BUSY is {actual[first]} in proc cycles {first} to {last}, "
+                          f"expected {values[first]}")
+    return sum(1 for value in values if value < 2) - len(misses)
+
+
+def check_scenario(scenario, dump, report):
+    if not dump.finished:
+        report.append("bench output has no END line, the simulation did not finish")
+    report.extend(f"bench: {error}" for error in dump.errors[:20])
+    if len(dump.errors) > 20:
+        report.append(f"bench: {len(dump.errors) - 20} more errors")
+    received = [words for _, _, words in dump.fragments]
+    kind = scenario.name
+
+    if kind.startswith("reset_"):
+        return check_reset(scenario, dump, received, report)
+
+    run = model_run(scenario)
+    candidates = readout.run_all(run, OBSERVED_GRID, observed_of(dump))
+    index = match_fragments(received, candidates, report)
+    if dump.partial:
+        report.append(f"{len(dump.partial)} datagrams cut short")
+    if index is None:
+        return
+    result = candidates[index]
+    report.append(f"info: {len(received)} fragments equal the model, timing {result.latency}")
+    names = [name for name in readout.COUNTERS if name in dump.counters]
+    missing = [name for name in readout.COUNTERS if name not in dump.counters]
+    if missing:
+        report.append("counters not bound: " + " ".join(missing))
+    check_counters(dump, result.counters, names, report)
+    check_sticky(dump, result.sticky, report)
+    if dump.counters.get("l1id") != result.l1id:
+        report.append(f"register L1ID is {dump.counters.get('l1id', 0):08x}, "
+                      f"expected {result.l1id:08x}")
+    released = released_cycle(scenario, result)
+    last = int(scenario.end_ns / PROC_NS) - 10
+    values = expected_busy(scenario, result, released, last, dump.fifo_reset)
+    judged = check_busy(dump, values, report)
+    report.append(f"info: BUSY judged in {judged} of {last + 1} proc cycles")
+    check_busy_cycles(dump, scenario, report)
+    sizes = [len(words) for words in received]
+    pairs = zip(dump.commits, dump.commits[1:], sizes[1:])
+    gaps = [second[0] - first[0] for first, second, size in pairs
+            if size >= 349 and second[0] - first[0] < 700]
+    if gaps:
+        report.append(f"info: {len(gaps)} full fragments committed back to back, "
+                      f"{min(gaps)} to {max(gaps)} cycles apart")
+
+
+def check_busy_cycles(dump, scenario, report):
+    # BUSY_CYCLES counts the proc cycles with BUSY asserted since the last proc reset.
+    last = int((scenario.end_ns + BENCH_OFFSET_NS) / PROC_NS)
+    releases = [int((to + BENCH_OFFSET_NS) / PROC_NS) for domain, _, to in scenario.resets
+                if domain == "proc"]
+    since = max(releases + [int((INITIAL_RESET_NS + BENCH_OFFSET_NS) / PROC_NS) + 1])
+    transitions = sorted(dump.busy) + [(last, 0)]
+    total = 0
+    for (cycle, value), (following, _) in zip(transitions, transitions[1:]):
+        if value:
+            total += max(0, min(following, last) - max(cycle, since))
+    counted = dump.counters.get("busy_cycles")
+    if counted is None or abs(counted - total) > 4:
+        report.append(f"BUSY_CYCLES is {counted}, BUSY was asserted for {total} cycles")
+
+
+def observed_of(dump, after=None):
+    commits = [cycle for cycle, _ in dump.commits if after is None or cycle >= after]
+    starts = [start + BENCH_OFFSET_NS for start, _, _ in dump.fragments
+              if after is None or start >= after * PROC_NS]
+    return readout.Observed(commits=commits, datagrams=starts)
+
+
+def released_cycle(scenario, result):
+    # BUSY forced from the start until an ECR follows the first BCR
+    bcr = min(message.crossing for message in scenario.messages if message.kind == "bcr")
+    ecr = min(message.crossing for message in scenario.messages
+              if message.kind == "ecr" and message.crossing > bcr)
+    return 3 * ecr + result.latency.ecr
+
+
+def check_reset(scenario, dump, received, report):
+    domain, reset_from, reset_to = scenario.resets[0]
+    before = [message for message in scenario.messages
+              if message.crossing * CROSSING_NS < reset_from]
+    after = [message for message in scenario.messages if message.crossing * CROSSING_NS >= reset_to]
+    release = int((reset_to + BENCH_OFFSET_NS) / PROC_NS)
+    early = readout.run_readout(model_run(scenario, messages=before), observed=observed_of(dump))
+    arrived_before = [words for start, _, words in dump.fragments if start < reset_to]
+    arrived_after = [words for start, _, words in dump.fragments if start >= reset_to]
+    expected_before = [list(words) for words in early.fragments]
+    if arrived_before != expected_before[:len(arrived_before)]:
+        report.append(f"fragments before the release are not the first {len(arrived_before)} "
+                      "of the model's")
+    report.append(f"info: {len(arrived_before)} of {len(expected_before)} fragments of the "
+                  "traffic before the reset arrived")
+
+    if domain == "proc":
+        run = model_run(scenario, epoch=1, messages=[message for message in after])
+        late = readout.run_all(run, OBSERVED_GRID, observed_of(dump, after=release))
+        index = match_fragments(arrived_after, late, report)
+        if index is not None:
+            report.append(f"info: {len(arrived_after)} fragments after the release equal the model")
+            names = [name for name in readout.COUNTERS if name in dump.counters]
+            check_counters(dump, late[index].counters, names, report)
+            check_busy_from(scenario, dump, late[index], reset_from, after, report)
+        if dump.partial:
+            report.append("a datagram was cut by the proc reset, it must be sent to its end")
+    elif domain == "eth":
+        # The fragments lost with the FIFO form one gap, the rest arrive in order.
+        whole = [list(words) for words in
+                 readout.run_readout(model_run(scenario), observed=observed_of(dump)).fragments]
+        position = 0
+        for words in arrived_after:
+            while position < len(whole) and whole[position] != words:
+                position += 1
+            if position == len(whole):
+                report.append("a fragment after the eth reset is not in the model's order: "
+                              + " ".join(f"{word:08x}" for word in words[:9]))
+                break
+            position += 1
+        lost = len(whole) - len(arrived_before) - len(arrived_after)
+        report.append(f"info: {lost} fragments lost in the eth reset")
+        if lost and not dump.sticky.get(9):
+            report.append("fragments were lost but sticky bit 9 was never set")
+        if not arrived_after or arrived_after[-1] != whole[-1]:
+            report.append("the last fragment of the run did not arrive")
+    else:
+        messages = [message for message in scenario.messages
+                    if not reset_from <= message.crossing * CROSSING_NS < reset_to]
+        messages.append(Message(reset_from // CROSSING_NS, "invalidate"))
+        run = model_run(scenario, messages=messages)
+        run.bunch_origin = [(ALIGN, 0), (reset_to // CROSSING_NS + 1, 5000)]
+        result = readout.run_readout(run, observed=observed_of(dump))
+        whole = [list(words) for words in result.fragments]
+        if received != whole:
+            report.append(f"fragments around the bunch reset: {len(received)} received, "
+                          f"{len(whole)} expected, first {common_prefix(received, whole)} equal")
+        check_busy_from(scenario, dump, result, reset_from, after, report)
+
+    # BUSY is held from the reset until an ECR follows a BCR, and in the reset itself
+    bcr = min(message.crossing for message in after if message.kind == "bcr")
+    ecr = min(message.crossing for message in after
+              if message.kind == "ecr" and message.crossing > bcr)
+    first = int(reset_from / PROC_NS) + 4
+    last = int(reset_to / PROC_NS) if domain == "eth" else 3 * ecr
+    low = [cycle for cycle, value in dump.busy if value == 0 and first <= cycle <= last]
+    level = level_at(dump.busy, first)
+    if low or not level:
+        report.append(f"BUSY low inside the forced span, proc cycles {first} to {last}")
+    tail = level_at(dump.busy, int(scenario.end_ns / PROC_NS) - 10)
+    if tail:
+        report.append("BUSY still asserted at the end of the run")
+
+
+def check_busy_from(scenario, dump, result, reset_from, after, report):
+    # From the reset on, BUSY is forced until an ECR follows a BCR and then follows E and W.
+    bcr = min(message.crossing for message in after if message.kind == "bcr")
+    ecr = min(message.crossing for message in after
+              if message.kind == "ecr" and message.crossing > bcr)
+    last = int(scenario.end_ns / PROC_NS) - 10
+    values = expected_busy(scenario, result, 3 * ecr + result.latency.ecr, last, dump.fifo_reset)
+    start = int((reset_from + BENCH_OFFSET_NS) / PROC_NS)
+    values[:start] = bytes([2]) * start
+    judged = check_busy(dump, values, report)
+    report.append(f"info: BUSY judged in {judged} proc cycles from the reset on")
+
+
+def design_files(folder, top="readout"):
+    """Verilog files of a module and everything it instantiates, from one folder."""
+    defined = {}
+    for path in sorted(Path(folder).glob("*.v")):
+        for name in re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M):
+            defined[name] = path
+    files, pending = [], [top]
+    while pending:
+        name = pending.pop()
+        path = defined.get(name)
+        if path is None or path in files:
+            continue
+        files.append(path)
+        text = re.sub(r"//.*", "", path.read_text())
+        pending += [word for word in re.findall(r"^\s*(\w+)\s*(?:#\s*\(|\w+\s*\()", text, re.M)
+                    if word in defined]
+    if top not in defined:
+        raise SystemExit(f"module {top} not found in {folder}")
+    return files
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=("stimulus", "check", "list", "files"))
+    parser.add_argument("scenario", nargs="?")
+    parser.add_argument("--stimulus")
+    parser.add_argument("--dump")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"))
+    options = parser.parse_args()
+    if options.action == "list":
+        print(" ".join(SCENARIOS))
+        return 0
+    if options.action == "files":
+        print(" ".join(str(path) for path in design_files(options.rtl)))
+        return 0
+    if options.scenario not in SCENARIOS:
+        print(f"unknown scenario {options.scenario}")
+        return 2
+    scenario = SCENARIOS[options.scenario]()
+    if options.action == "stimulus":
+        write_stimulus(scenario, options.stimulus)
+        print(f"{scenario.name}: {len(scenario.messages)} messages, "
+              f"{sum(len(epoch.events) for epoch in scenario.epochs)} events, "
+              f"end {scenario.end_ns} ns")
+        return 0
+    if not options.dump or not Path(options.dump).is_file():
+        print(f"FAIL {scenario.name}: no bench output {options.dump}")
+        return 1
+    report = []
+    if options.stimulus:
+        # the scenario is built again here, so it must still be the one that was simulated
+        rebuilt = Path(options.dump).with_suffix(".rebuilt")
+        write_stimulus(scenario, rebuilt)
+        if rebuilt.read_text() != Path(options.stimulus).read_text():
+            report.append(f"the stimulus of {scenario.name} has changed since the run")
+    check_scenario(scenario, read_dump(options.dump), report)
+    failures = [line for line in report if not line.startswith("info:")]
+    for line in report:
+        print(("  " if line.startswith("info:") else "  ERROR ") + line)
+    print(f"{'FAIL' if failures else 'PASS'} {scenario.name}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
