@@ -14,7 +14,7 @@ NOT_BUILT ?= flow/not_built.txt
 # A stage without input stops here, successfully only when the not-built list declares it.
 stage_guard = python3 scripts/stage.py --list $(NOT_BUILT) $(1) $(2) --what "$(3)" || exit $$(( $$? == 3 ? 0 : 1 ))
 
-.PHONY: lint synth pack pnr bit pnr-seeds ooc checks model sim tb-short units faults test release
+.PHONY: lint synth pack pnr bit flash-image pnr-seeds ooc ooc-table checks model sim tb-short units faults test release
 
 # LINT
 lint:
@@ -83,6 +83,15 @@ bit:
 	ecppack --compress --input $(PNR_DIR)/$(TOP).config --bit $(PNR_DIR)/$(TOP).bit
 	echo "bit: $(PNR_DIR)/$(TOP).bit"
 
+# FLASH IMAGE
+# Fallback image at address 0 and main image at 4 MB, both the routed design by default.
+FALLBACK ?= $(PNR_DIR)/$(TOP).bit
+MAIN     ?= $(PNR_DIR)/$(TOP).bit
+
+flash-image:
+	mkdir -p $(BUILD)/flash
+	python3 scripts/flash_image.py --fallback $(FALLBACK) --main $(MAIN) --output $(BUILD)/flash/$(TOP)_flash.bin
+
 pnr-seeds:
 	$(call stage_guard,pnr-seeds,$(RTL),no Verilog in rtl/)
 	$(MAKE) --no-print-directory $(SYNTH_DIR)/utilisation.txt
@@ -96,6 +105,7 @@ pnr-seed-%:
 # OUT OF CONTEXT
 UNIT       ?=
 FREQ       ?=
+SCALE      ?= 1
 OOC_UNITS  ?= flow/ooc_units.csv
 OOC_PLACER ?= heap
 OOC_DIR     = $(BUILD)/ooc/$(UNIT)_$(SPEED)
@@ -107,7 +117,7 @@ ooc:
 	mkdir -p $(OOC_DIR)
 	TOP=$(UNIT) SYNTH_DIR=$(OOC_DIR) RTL="$(RTL)" VERILOG_DEFINES="$(DEFINES) $(addprefix -I,$(INCLUDES))" \
 	    yosys -q -l $(OOC_DIR)/yosys.log -c flow/synth.tcl
-	python3 scripts/ooc_clocks.py --units $(OOC_UNITS) --unit $(UNIT) --speed $(SPEED) --freq "$(FREQ)" \
+	python3 scripts/ooc_clocks.py --units $(OOC_UNITS) --unit $(UNIT) --speed $(SPEED) --freq "$(FREQ)" --scale $(SCALE) \
 	    --netlist $(OOC_DIR)/$(UNIT).json --sdc $(OOC_DIR)/clocks.sdc --clocks $(OOC_DIR)/clocks.txt
 	status=0
 	$(NEXTPNR) --out-of-context --sdc $(OOC_DIR)/clocks.sdc $(if $(FREQ),--freq $(FREQ)) \
@@ -118,6 +128,22 @@ ooc:
 	    --routed $(OOC_DIR)/routed.json --sdf $(OOC_DIR)/routed.sdf \
 	    $$(sed 's/^/--expect-clock /' $(OOC_DIR)/clocks.txt) \
 	    --output $(OOC_DIR)/summary.txt --json $(OOC_DIR)/summary.json || status=1
+	exit $$status
+
+# OUT-OF-CONTEXT TABLE
+# Every unit of flow/ooc_units.csv at both grades, a third above its clocks, side by side.
+OOC_TABLE_SCALE ?= 1.3333
+OOC_JOBS        ?= 6
+
+ooc-table:
+	$(call stage_guard,ooc-table,$(RTL),no Verilog in rtl/)
+	units=$$(tail -n +2 $(OOC_UNITS) | cut -d, -f1 | sort -u)
+	status=0
+	for speed in 8 7; do for unit in $$units; do echo "$$unit $$speed"; done; done | \
+	    xargs -P $(OOC_JOBS) -L 1 sh -c '$(MAKE) --no-print-directory ooc UNIT=$$0 SPEED=$$1 SCALE=$(OOC_TABLE_SCALE) \
+	        BUILD=$(BUILD)/ooc_table > /dev/null 2>&1 || true'
+	python3 scripts/ooc_table.py --units $(OOC_UNITS) --build $(BUILD)/ooc_table/ooc \
+	    --output $(BUILD)/ooc_table/table.txt || status=1
 	exit $$status
 
 # CHECKS
@@ -154,7 +180,8 @@ sim:
 # UNIT TESTBENCHES
 # Each runner prints its own 'N passed, N failed' line and exits non-zero on any failure.
 UNIT_BENCHES = tests/ecp5/run.sh tests/units/rx/run.sh tests/units/jet_output/run.sh \
-               $(wildcard tests/units/seed_finder/run.sh tests/units/gather/run.sh)
+               tests/units/seed_finder/run.sh tests/units/gather/run.sh tests/units/readout/run.sh \
+               tests/units/eth/run.sh tests/units/control/run.sh
 
 units:
 	mkdir -p $(BUILD)/units

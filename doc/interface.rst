@@ -346,3 +346,379 @@ specification that holds the rule, or says that the rule is given here only.
    * - reboot command followed by other commands in the same datagram
      - the other commands run and the response is sent before ``reconfig_n`` falls
      - Register map
+
+Configuration flash
+~~~~~~~~~~~~~~~~~~~
+
+The flash is a 128 Mbit SPI NOR flash (W25Q128JV or equal). Flash bytes 0x000000 to 0x3FFFFF
+hold the fallback image, which the board never writes, and 0x400000 to 0x7FFFFF the main
+image. The flash clock runs at 15.6 MHz in SPI mode 0.
+
+Registers
+~~~~~~~~~
+
+Every register of the board, with the rules and contents in the specification's Register map.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset value
+     - Access
+     - Domain
+   * - 0x000
+     - ``BOARD_ID``
+     - 32
+     - 0x4A460001
+     - RO
+     - eth
+   * - 0x004
+     - ``GEO_ADDR``
+     - 6
+     - pins
+     - RO
+     - eth
+   * - 0x008
+     - ``MAC_HIGH``
+     - 16
+     - 0
+     - RW
+     - eth
+   * - 0x00C
+     - ``MAC_LOW``
+     - 32
+     - 0
+     - RW
+     - eth
+   * - 0x010
+     - ``IP_ADDRESS``
+     - 32
+     - 0
+     - RW
+     - eth
+   * - 0x014
+     - ``READOUT_MAC_HIGH``
+     - 16
+     - 0
+     - RW
+     - eth
+   * - 0x018
+     - ``READOUT_MAC_LOW``
+     - 32
+     - 0
+     - RW
+     - eth
+   * - 0x01C
+     - ``READOUT_IP``
+     - 32
+     - 0
+     - RW
+     - eth
+   * - 0x020
+     - ``READOUT_PORT``
+     - 16
+     - 0
+     - RW
+     - eth
+   * - 0x030
+     - ``COMMAND``
+     - 2
+     - 0
+     - WP
+     - eth
+   * - 0x034
+     - ``RESET``
+     - 8
+     - 0
+     - RW
+     - eth
+   * - 0x038
+     - ``PHY_CONTROL``
+     - 1
+     - 0
+     - RW
+     - eth
+   * - 0x03C
+     - ``MDIO_ACCESS``
+     - 32
+     - 0
+     - RW
+     - eth
+   * - 0x100
+     - ``SEED_THRESHOLD``
+     - 12
+     - 16
+     - RW
+     - eth
+   * - 0x104
+     - ``FRAME_PHASE``
+     - 5
+     - 0
+     - RW
+     - eth
+   * - 0x108
+     - ``BCR_VALUE``
+     - 12
+     - 0
+     - RW
+     - eth
+   * - 0x10C
+     - ``LINK_ENABLE``
+     - 20
+     - 0xFFFFF
+     - RW
+     - eth
+   * - 0x110
+     - ``ACCEPT_LATENCY``
+     - 9
+     - 100
+     - RW
+     - eth
+   * - 0x114
+     - ``TTYPE_TIMEOUT``
+     - 16
+     - 512
+     - RW
+     - eth
+   * - 0x118
+     - ``TTYPE_DEFAULT``
+     - 8
+     - 0x00
+     - RW
+     - eth
+   * - 0x11C
+     - ``BUSY_EVENTS``
+     - 5
+     - 8
+     - RW
+     - eth
+   * - 0x120
+     - ``BUSY_WORDS_ON``
+     - 12
+     - 1024
+     - RW
+     - eth
+   * - 0x124
+     - ``BUSY_WORDS_OFF``
+     - 12
+     - 512
+     - RW
+     - eth
+   * - 0x128
+     - ``JET_CAP``
+     - 4
+     - 12
+     - RW
+     - eth
+   * - 0x12C
+     - ``READOUT_MODE``
+     - 2
+     - 0
+     - RW
+     - eth
+   * - 0x130
+     - ``SOURCE_ID``
+     - 32
+     - 0
+     - RW
+     - eth
+   * - 0x134
+     - ``RUN_NUMBER``
+     - 32
+     - 0
+     - RW
+     - eth
+   * - 0x200
+     - ``STATUS``
+     - 15
+     - 0
+     - RO
+     - eth
+   * - 0x204
+     - ``STICKY``
+     - 17
+     - 0x00001
+     - W1C
+     - eth
+   * - 0x208
+     - ``LINK_LOCKED``
+     - 20
+     - 0
+     - RO
+     - proc
+   * - 0x20C
+     - ``ROW_ERRORS``
+     - 20
+     - 0
+     - W1C
+     - eth
+   * - 0x210
+     - ``L1ID``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x220
+     - ``EVENT_COUNT``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x224
+     - ``ACCEPT_COUNT``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x228
+     - ``OWN_ACCEPT_COUNT``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x22C
+     - ``OWN_ACCEPT_IGNORED``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x230
+     - ``FRAGMENT_COUNT``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x234
+     - ``DATAGRAM_COUNT``
+     - 32
+     - 0
+     - RO
+     - eth
+   * - 0x238
+     - ``OVERFLOW_COUNT``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x23C
+     - ``ECR_DISCARD_COUNT``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x240
+     - ``TTYPE_TIMEOUT_COUNT``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x244
+     - ``TTYPE_LATE_COUNT``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x248
+     - ``TTYPE_SPARE_COUNT``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x24C
+     - ``TTYPE_LOST_COUNT``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x250
+     - ``ROW_FAIL_COUNT``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x254
+     - ``BUSY_CYCLES``
+     - 32
+     - 0
+     - RO
+     - proc
+   * - 0x260
+     - ``BCR_COUNT``
+     - 16
+     - 0
+     - RO
+     - bunch
+   * - 0x264
+     - ``ECR_COUNT``
+     - 16
+     - 0
+     - RO
+     - bunch
+   * - 0x268
+     - ``TTYPE_COUNT``
+     - 16
+     - 0
+     - RO
+     - bunch
+   * - 0x26C
+     - ``RESERVED_COUNT``
+     - 16
+     - 0
+     - RO
+     - bunch
+   * - 0x270
+     - ``PARITY_ERROR_COUNT``
+     - 16
+     - 0
+     - RO
+     - bunch
+   * - 0x280
+     - ``RX_FRAME_COUNT``
+     - 32
+     - 0
+     - RO
+     - eth
+   * - 0x284
+     - ``RX_ERROR_COUNT``
+     - 32
+     - 0
+     - RO
+     - eth
+   * - 0x288
+     - ``RX_DROP_COUNT``
+     - 32
+     - 0
+     - RO
+     - eth
+   * - 0x28C
+     - ``REQUEST_DROP_COUNT``
+     - 32
+     - 0
+     - RO
+     - eth
+   * - 0x300
+     - ``FLASH_ADDRESS``
+     - 24
+     - 0
+     - RW
+     - eth
+   * - 0x304
+     - ``FLASH_COMMAND``
+     - 3
+     - 0
+     - WP
+     - eth
+   * - 0x308
+     - ``FLASH_STATUS``
+     - 3
+     - 0
+     - RO
+     - eth
+   * - 0x400 to 0x4FC
+     - ``FLASH_BUFFER``
+     - 32 each
+     - 0
+     - RW
+     - eth

@@ -49,16 +49,17 @@ that cycle.
      - CRC verdict of every row (``row_good``, ``row_late_fail``)
    * - 83
      - the twelve seeds in seed order
-   * - 83 to 85
-     - gather requests, seeds ``4i`` to ``4i + 3`` in cycle ``83 + i``
-   * - 86
+   * - 83, 84
+     - gather requests, seeds 0 to 3 in cycle 83 and 4 to 7 in 84
+   * - 85
      - whole-row request for the uncovered sum
+   * - 86
+     - gather request of seeds 8 to 11
    * - 91
      - uncovered tower count ``n``
-   * - 92
-     - disc sums and saturation flags of all twelve jets
    * - 93
-     - uncovered ET sum ``U`` in the multiplier input register, ``1/n`` beside it
+     - uncovered ET sum ``U`` in the multiplier input register, ``1/n`` beside it, and the
+       disc sums and saturation flags of all twelve jets
    * - 95
      - density ``rho``
    * - 96
@@ -605,9 +606,6 @@ Verilog testbench reads it with ``$fscanf``.
 Accept pipeline
 ---------------
 
-The accept pipeline is not built yet. This section fixes its rules so that it can be built and
-verified against them.
-
 Accepts and event numbers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -634,8 +632,12 @@ Event ring and event buffer
 Every event of this board is written into the event ring, accepted or not. A ring slot holds
 the 72 words of all twenty links as received (``link_word`` of cycles 9 to 80, a missing word
 reads as zero), the ten record ticks and an event entry with ``row_good``, ``n`` and
-``seed_overflow``. Word ``k`` is written in cycle ``9 + k`` of its event, the record ticks in
-cycles 108 to 117. The slot of an event is its event count since the alignment modulo 16.
+``seed_overflow``. Word ``k`` is taken in cycle ``9 + k`` of its event and the record ticks in
+cycles 108 to 117, as they enter the transmit output register. The event entry is taken with
+tick 0 and is stored in the upper bits of its word (``row_good`` in bits 59 to 40, ``n`` in 69
+to 60, ``seed_overflow`` in 70). The ring writes each word one cycle after it is taken, so the
+record is complete in the ring in cycle 118. The slot of an event is its event count since the
+alignment modulo 16.
 
 An own accept copies its event unchanged from the ring into a free slot of the event buffer.
 The frame words move one ring address (80 bits) per cycle, which is the input rate of the
@@ -666,7 +668,7 @@ last word of its fragment is committed to the fragment FIFO.
      - 16 slots of 128 addresses (72 used), 81 bits, 2048 x 9 mode
      - 9
    * - Event ring, record ticks and event entry
-     - 16 slots of 16 addresses (12 used), 72 bits, 512 x 36 mode
+     - 16 slots of 32 addresses (10 used), 72 bits, 512 x 36 mode
      - 2
    * - Event buffer, frame words
      - as the ring
@@ -774,9 +776,13 @@ and BUSY is held.
 BUSY
 ----
 
-The BUSY logic is not built yet. BUSY (``busy_p``, high when the pair reads 1) asks the central
-trigger to hold accepts. It is one register in proc that drives the pad directly and that the
-forcing causes set asynchronously. Its value in cycle 9 of an event (``event_tick`` 9, when
+BUSY (``busy_p``, high when the pair reads 1) asks the central trigger to hold accepts. It is
+one register in proc that drives the pad directly. Its asynchronous set is the OR of the proc
+reset and the reset of the fragment FIFO's write side. Both are flip-flops set asynchronously
+themselves, the proc reset by the main PLL lock and ``RESET`` bit 1, the write side by the eth
+reset through a reset synchronizer, so BUSY holds without any clock. The register also starts
+set at configuration. The flags, the thresholds and the L1ID validity are synchronous in proc,
+and BUSY in a cycle follows the flags of the cycle before. Its value in cycle 9 of an event (``event_tick`` 9, when
 the scheduler has published the event's BCN) is the BUSY bit of that event's record header.
 
 BUSY watches two counts:
@@ -815,7 +821,7 @@ set until ``W`` falls below the new level.
 Readout fragment
 ----------------
 
-The fragment builder and the Ethernet port are not built yet. A fragment has the header and
+A fragment has the header and
 trailer fields of the ROD fragment in the readout driver introduction (Generation of S-Link
 fragments, ROD format User Header, Example S-Link data format). The BOF and EOF control words
 belong to S-Link and are not sent. Every word is 32 bits. The model produces the fragment of
@@ -1119,7 +1125,7 @@ IPv4 allows, and the frame's FCS protects the data.
 Fragment FIFO
 -------------
 
-The fragment FIFO is not built yet. It carries fragments from the builder in proc to the
+The fragment FIFO carries fragments from the builder in proc to the
 readout sender in eth. Its memory is four DP16KD blocks with the write port on proc and the
 read port on eth, and its pointers are 12-bit Gray counts (2048 words). A fragment takes one
 length word (bits 15 to 0, the fragment's word count) followed by its words.
@@ -1175,8 +1181,7 @@ bit per proc cycle, and that eth never reads past a committed end.
 Register bus
 ------------
 
-The register file, the Ethernet port and the flash controller are not built yet. The register
-file and the sticky status live in the eth domain, which runs from the local oscillator, so
+The register file and the sticky status live in the eth domain, which runs from the local oscillator, so
 the configuration survives a loss of the bunch clock and the status stays readable.
 
 Ethernet frames
@@ -1184,13 +1189,21 @@ Ethernet frames
 
 The port runs 1000BASE-T full duplex through the RGMII PHY. A frame is taken when its FCS is
 correct and it is addressed to the board's MAC address or to broadcast. Of those frames the
-board keeps only ARP requests for its IP address and IPv4 UDP datagrams to port 50000
-(register requests).
+board keeps only ARP requests for its IP address, ICMP echo requests to its IP address and
+IPv4 UDP datagrams to port 50000 (register requests).
 An IPv4 header must have no options and no fragmentation, a correct header checksum and the
-board's IP address. A UDP checksum is checked when it is not 0. Every other frame is dropped
-and counted in ``RX_DROP_COUNT``, and frames with a bad FCS or length in ``RX_ERROR_COUNT``.
-Register responses leave from port 50000 to the address and port of the request, readout
-datagrams from port 50001 to ``READOUT_MAC``, ``READOUT_IP`` and ``READOUT_PORT``.
+board's IP address. A UDP checksum is checked when it is not 0, and an ICMP checksum always.
+Every other frame is dropped and counted in ``RX_DROP_COUNT``, and frames with a bad FCS or
+length in ``RX_ERROR_COUNT``. A frame is taken into the receive buffer only when the buffer
+has room for a frame of 1518 bytes when its start-of-frame delimiter arrives. A frame refused
+for room is counted in ``RX_DROP_COUNT`` once the line is idle and the buffer has two free
+entries.
+Each echo request is answered by one echo reply with the request's identifier, sequence
+number and data, at most 1472 data bytes. ARP replies, echo replies and register responses
+leave from the MAC and IP address to which their request was sent. Register responses leave
+from port 50000 to the address and port of the request, with UDP checksum 0, readout
+datagrams from port 50001 to ``READOUT_MAC``, ``READOUT_IP`` and ``READOUT_PORT``. Every IPv4
+header sent has identification 0, DF set and TTL 64.
 
 Request and response
 ~~~~~~~~~~~~~~~~~~~~
@@ -1280,6 +1293,14 @@ so no other request can come between its read and its write.
    * - 6
      - unknown opcode
      - none
+
+When several status codes apply, the first of 6, 2, 3, 1, 5, 4 is given. An address that is not
+a multiple of 4 or lies above 0xFFF answers status 2. A read-modify-write follows every rule of
+a write.
+
+A read-modify-write on a W1C register writes ``(old & ~mask) | (data & mask)`` as its clear
+mask, so it clears every bit set in that value, also those outside the mask. A plain write is
+the usual way to clear a W1C bit.
 
 Ordering and retries
 ~~~~~~~~~~~~~~~~~~~~
@@ -1777,14 +1798,49 @@ A write outside a register's range returns status 4 and changes nothing. A read 
 owned by proc or bunch returns the most recent snapshot, taken at most 1 us earlier. Sticky
 bits are set within 1 us of their event.
 
-The fallback image occupies flash bytes 0x000000 to 0x3FFFFF. The controller refuses a program
-or erase command whose page or sector lies in that region, sets ``FLASH_STATUS`` bit 1 and
-leaves the flash untouched. The flash clock is the eth clock divided by 8 (15.6 MHz), driven
-through USRMCLK. A reboot drives ``reconfig_n`` low for 1 us, 1 ms after the response to the
-command has been sent.
+The flash is a 128 Mbit SPI NOR flash (W25Q128JV or equal) with 256-byte pages and 64 KB
+blocks. The fallback image occupies flash bytes 0x000000 to 0x3FFFFF and the main image
+0x400000 to 0x7FFFFF. Bytes 0x800000 to 0xFFFFFF are unused. The controller refuses a program
+or erase command whose page or block lies in the fallback region, sets ``FLASH_STATUS`` bit 1
+and leaves the flash untouched. The flash clock is the eth clock divided by 8 (15.6 MHz), SPI
+mode 0, driven through USRMCLK. ``scripts/flash_image.py`` builds the flash image from the two
+bitstreams with ecpmulti (``make flash-image``). A reboot drives ``reconfig_n`` low for 1 us,
+starting 1 ms after the last command of the request that wrote ``COMMAND`` bit 1 has
+completed. The response to that request leaves within tens of microseconds, so it has been
+sent by then.
 
 After the eth domain leaves reset, ``phy_reset_n`` stays low for 10 ms. It is also low while
 ``PHY_CONTROL`` bit 0 is set. MDC runs at the eth clock divided by 64 (1.95 MHz).
+
+Notes on the register map:
+
+- ``SOURCE_ID``: bits 30 to 24 are ignored on a write and read 0.
+- ``MDIO_ACCESS``: a write while a frame is under way completes when that frame has ended and
+  then starts its own, up to 33 us later. Bits other than 28 and 25 to 0 are ignored.
+- ``PHY_CONTROL``: clearing bit 0 releases ``phy_reset_n`` at once. The 10 ms low time applies
+  only after the eth reset.
+- ``FLASH_COMMAND``: the values 0 and 5 to 7 answer status 4. A page command uses
+  ``FLASH_ADDRESS`` bits 23 to 8 and an erase bits 23 to 16, the lower bits are ignored.
+- ``FLASH_STATUS``: bits 1 and 2 are cleared by the next command taken. A command whose flash
+  still reports busy after 2^29 eth cycles (4.3 s) ends with bit 2 clear.
+- While ``FLASH_STATUS`` bit 0 is set, writes to ``FLASH_ADDRESS``, ``FLASH_COMMAND`` and
+  ``FLASH_BUFFER`` and reads of ``FLASH_BUFFER`` answer status 5. Reads of the other flash
+  registers are answered.
+- ``STATUS`` bits 3 to 7 read 0, 0, 1, 0, 0 while the proc registers answer status 1.
+- The registers from 0x260 to 0x270 (domain bunch) also answer status 1 while the proc
+  registers do, because their snapshot passes through proc.
+
+Fallback boot
+~~~~~~~~~~~~~
+
+ecpmulti marks the image at address 0 for multiple boot with the next image at 0x400000. We
+rely on the behaviour that the ECP5 and ECP5-5G sysCONFIG Usage Guide describes in its Dual
+Boot and Multi-Boot sections, which must still be confirmed on a board: the device configures
+from address 0 at power-up, a low pulse on PROGRAMN loads the next image, and an image that
+fails its CRC or preamble check makes the device load the image at address 0 again. The board
+therefore starts in the fallback image after a power cycle and reaches the main image through
+a ``COMMAND`` bit 1 reboot. A main image that fails its check leaves the board in the fallback,
+which answers on the register bus and can rewrite the main region.
 
 Settings crossing
 ~~~~~~~~~~~~~~~~~
@@ -1803,7 +1859,9 @@ cycle of ``event_tick`` 0 waits for the next event. A setting written during an 
 takes effect at the start of a later event and never in the middle of one. ``FRAME_PHASE`` is
 used only at the alignment. ``ACCEPT_LATENCY`` applies to the accepts seen from that cycle on,
 and the readout mode, ``JET_CAP``, ``SOURCE_ID`` and ``RUN_NUMBER`` are captured with each own
-accept. The counter clear applies in the cycle of the capture, without waiting.
+accept. The counter clear (``counter_clear``) is high in the proc cycle after the capture, without
+waiting for ``event_tick`` 0. Every proc counter is cleared at the end of that cycle, and an
+increment in the same cycle is kept.
 
 Proc launches a status snapshot in every cycle in which the previous one has been
 acknowledged. A counter clear completes when its acknowledge has returned and eth has then
@@ -1845,16 +1903,23 @@ which its request was sent.
 Transmit arbitration
 ~~~~~~~~~~~~~~~~~~~~
 
-Three sources share the transmitter: ARP replies, register responses and readout datagrams. The
-choice is made only between frames, and a frame once started is sent to its end. When several
-wait, the order is fixed:
+Four sources share the transmitter: ARP replies, register responses, echo replies and readout
+datagrams. The choice is made only between frames, and a frame once started is sent to its
+end. When several wait, the order is fixed:
 
 1. ARP replies, which are short and keep the board reachable
 2. register responses, which are short and for which a client waits with a timeout
-3. readout datagrams, which are long, buffered, and held back by BUSY rather than lost
+3. echo replies, which are diagnostics and are sent from the receive buffer, so that holding
+   them behind readout would hold every request behind them in that buffer
+4. readout datagrams, which are long, buffered, and held back by BUSY rather than lost
 
-ARP replies and register responses each answer one received frame, so they can hold readout
-back only while the network floods the board with requests.
+ARP replies, register responses and echo replies each answer one received frame, so they can
+hold readout back only while the network floods the board with requests.
+
+A register request's three bytes after the opcode (bits 23 to 0 of word ``1 + 4 i``) are not
+checked. Every frame counted in ``RX_ERROR_COUNT`` also sets ``STICKY`` bit 16. An ARP reply
+and an echo reply carry the board addresses at the time their request was decided, and a
+readout datagram the addresses at its own start.
 
 Resets
 ------
@@ -1864,8 +1929,7 @@ synchronizer of at least two flip-flops on its own clock. Both sides of every Gr
 reset together when either domain resets, and the write side is released first. After a proc
 reset the read side of the fragment FIFO enters reset only at the end of a datagram under way
 (see Fragment FIFO). Both sides of the settings handshake are reset with proc (see Settings
-crossing). The resets of the readout, Ethernet and register units are not built yet, and their
-rows below are rules for those units.
+crossing).
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -2407,10 +2471,10 @@ figures are in the run records.
        7 another at their own rotation, in each of the two store reads of a cycle
      - 3
      - twelve seeds are issued in three cycles instead of six, with four disc trees
-   * - whole-row read for ``U`` through the four disc trees in the cycle after the last
-       seeds, in place of a separate 320-term tree
+   * - whole-row read for ``U`` through the four disc trees, issued before the last seed
+       group, in place of a separate 320-term tree
      - 1
-     - ``U`` leaves the trees one cycle after the last discs
+     - ``U`` leaves the trees before the last discs, which are needed only by the subtraction
    * - final sum of ``U`` written straight into the input register of the multiplier
      - 1
      - ``U`` has no register of its own

@@ -208,7 +208,7 @@ slots on ``event_tick = 0`` of each valid frame. The store's read side serves on
    * - ``jet_valid``
      - out
      - 12
-     - from cycle 92 or 93 (with ``jets_ready``), in seed order
+     - from cycle 93 (with ``jets_ready``), in seed order
    * - ``jets_ready``
      - out
      - 1

@@ -1,4 +1,4 @@
-// Jet finder board top level: pins, clocks, resets and the main path.
+// Jet finder board top level: pins, clocks, resets, the main path, readout and control.
 module jf_top (
     // TIMING
     input  wire        bunch_clk_p,
@@ -33,13 +33,6 @@ module jf_top (
     output wire        reconfig_n
 );
 
-    // REGISTER DEFAULTS
-    // The register file is not built yet, so every setting is its specified default.
-    localparam [11:0] SEED_THRESHOLD = 12'd16;
-    localparam [4:0]  FRAME_PHASE    = 5'd0;
-    localparam [11:0] BCR_VALUE      = 12'd0;
-    localparam [19:0] LINK_ENABLE    = 20'hFFFFF;
-
     // CLOCKS
     wire       clk_bunch, clk_proc, clk_read, clk_eth;
     wire [1:0] tx_eclk;
@@ -60,11 +53,27 @@ module jf_top (
     );
 
     // RESETS
-    wire rst_bunch, rst_proc, rst_eth;
+    // reset_hold is the RESET register, one bit per domain, and asserts a domain's reset
+    // asynchronously like the PLL lock.
+    wire       rst_bunch, rst_proc, rst_eth;
+    wire [7:0] reset_hold;
 
-    reset_sync #(.STAGES(3)) bunch_reset (.clk(clk_bunch), .arst(~main_lock), .rst(rst_bunch));
-    reset_sync #(.STAGES(3)) proc_reset  (.clk(clk_proc),  .arst(~main_lock), .rst(rst_proc));
-    reset_sync #(.STAGES(3)) eth_reset   (.clk(clk_eth),   .arst(~eth_lock),  .rst(rst_eth));
+    reset_sync #(.STAGES(3)) bunch_reset (.clk(clk_bunch), .arst(~main_lock | reset_hold[0]), .rst(rst_bunch));
+    reset_sync #(.STAGES(3)) proc_reset  (.clk(clk_proc),  .arst(~main_lock | reset_hold[1]), .rst(rst_proc));
+    reset_sync #(.STAGES(3)) eth_reset   (.clk(clk_eth),   .arst(~eth_lock),                  .rst(rst_eth));
+
+    // SETTINGS
+    wire [11:0] seed_threshold, bcr_value, busy_words_on, busy_words_off;
+    wire [4:0]  frame_phase, busy_events;
+    wire [19:0] link_enable;
+    wire [8:0]  accept_latency;
+    wire [15:0] ttype_timeout;
+    wire [7:0]  ttype_default;
+    wire [3:0]  jet_cap;
+    wire [1:0]  readout_mode;
+    wire [31:0] source_id, run_number;
+    wire [5:0]  geo_addr_proc;
+    wire        counter_clear, timing_counter_clear;
 
     // TIMING LINE
     wire        crossing_toggle, bunch_reset_seen;
@@ -78,7 +87,8 @@ module jf_top (
         .clk(clk_bunch),
         .rst(rst_bunch),
         .ttc_data_p(ttc_data_p),
-        .bcr_value(BCR_VALUE),
+        .bcr_value(bcr_value),
+        .counter_clear(timing_counter_clear),
         .crossing_toggle(crossing_toggle),
         .bunch_count(bunch_count),
         .bunch_reset(bunch_reset_seen),
@@ -106,7 +116,7 @@ module jf_top (
     event_scheduler scheduler (
         .clk(clk_proc),
         .rst(rst_proc),
-        .frame_phase(FRAME_PHASE),
+        .frame_phase(frame_phase),
         .crossing_toggle(crossing_toggle),
         .bunch_count(bunch_count),
         .bunch_reset(bunch_reset_seen),
@@ -137,7 +147,7 @@ module jf_top (
             rx_group #(.GROUP(group)) links (
                 .rx_clk_p(rx_clk_p[group]),
                 .rx_data_p(rx_data_p[5*group +: 5]),
-                .rx_reset_in(rst_proc),
+                .rx_reset_in(rst_proc | reset_hold[2 + group]),
                 .proc_clk(clk_proc),
                 .proc_rst(rst_proc),
                 .fifo_read(fifo_read[5*group +: 5]),
@@ -162,7 +172,7 @@ module jf_top (
         .event_tick(event_tick),
         .frame_valid(frame_valid),
         .bunch_bits(event_bcn[4:0]),
-        .link_enable(LINK_ENABLE),
+        .link_enable(link_enable),
         .fifo_data(fifo_data),
         .fifo_valid(fifo_valid),
         .fifo_read(fifo_read),
@@ -179,7 +189,7 @@ module jf_top (
     // SEED FINDER
     wire [11:0] seed_valid;
     wire [59:0] seed_eta, seed_phi;
-    wire        seed_overflow;
+    wire        seed_overflow, seeds_ready;
 
     seed_finder seeds (
         .clk(clk_proc),
@@ -190,11 +200,12 @@ module jf_top (
         .column_valid(column_valid),
         .column_phi(column_phi),
         .row_late_fail(row_late_fail),
-        .seed_threshold(SEED_THRESHOLD),
+        .seed_threshold(seed_threshold),
         .seed_valid(seed_valid),
         .seed_eta(seed_eta),
         .seed_phi(seed_phi),
-        .seed_overflow(seed_overflow)
+        .seed_overflow(seed_overflow),
+        .seeds_ready(seeds_ready)
     );
 
     // TOWER STORE AND GATHER
@@ -202,39 +213,41 @@ module jf_top (
     wire [179:0]  jet_sum;
     wire [59:0]   jet_eta, jet_phi;
     wire [9:0]    uncovered_count;
-    wire [17:0]   uncovered_sum;
+    wire [17:0]   uncovered_sum_next;
+    wire          jets_ready, count_ready, uncovered_sum_load;
 
     gather disc (
         .clk(clk_proc),
         .read_clk(clk_read),
         .rst(rst_proc),
-        .event_tick(event_tick),
-        .frame_valid(frame_valid),
         .column_et(column_et),
         .column_valid(column_valid),
         .column_phi(column_phi),
         .row_good(row_good),
+        .seeds_ready(seeds_ready),
         .seed_valid(seed_valid),
         .seed_eta(seed_eta),
         .seed_phi(seed_phi),
+        .jets_ready(jets_ready),
         .jet_valid(jet_valid),
         .jet_sum(jet_sum),
         .jet_saturated(jet_saturated),
         .jet_eta(jet_eta),
         .jet_phi(jet_phi),
+        .count_ready(count_ready),
         .uncovered_count(uncovered_count),
-        .uncovered_sum(uncovered_sum)
+        .uncovered_sum_load(uncovered_sum_load),
+        .uncovered_sum_next(uncovered_sum_next)
     );
 
-    // BUSY
-    // The accept pipeline is not built, so BUSY shows only that the board cannot take events.
-    wire busy_level = rst_proc | ~frame_valid;
-
-    assign busy_p = busy_level;
-
     // JET OUTPUT
-    wire [39:0] lane_word;
+    wire [39:0] record_tick;
+    wire        record_tick_valid;
     wire [13:0] density;
+    wire [19:0] event_row_good;
+    wire [9:0]  event_uncovered_count;
+    wire        event_seed_overflow;
+    wire        busy;
 
     jet_output output_record (
         .clk(clk_proc),
@@ -244,34 +257,256 @@ module jf_top (
         .frame_valid(frame_valid),
         .event_bcn(event_bcn),
         .event_sequence(event_sequence),
-        .busy_level(busy_level),
+        .busy_level(busy),
         .row_good(row_good),
         .seed_overflow(seed_overflow),
+        .jets_ready(jets_ready),
         .jet_valid(jet_valid),
         .jet_sum(jet_sum),
         .jet_saturated(jet_saturated),
         .jet_eta(jet_eta),
         .jet_phi(jet_phi),
         .uncovered_count(uncovered_count),
-        .uncovered_sum(uncovered_sum),
+        .uncovered_sum_load(uncovered_sum_load),
+        .uncovered_sum_next(uncovered_sum_next),
         .tx_data(tx_data_p),
         .tx_clk(tx_clk_p),
-        .lane_word(lane_word),
-        .density(density)
+        .record_tick(record_tick),
+        .record_tick_valid(record_tick_valid),
+        .density(density),
+        .event_row_good(event_row_good),
+        .event_uncovered_count(event_uncovered_count),
+        .event_seed_overflow(event_seed_overflow)
     );
 
-    // ETHERNET AND FLASH IDLE
-    // The Ethernet port and the flash controller are not built. The transmit clock runs and the
-    // transmitter idles, the PHY is held in reset and the flash is deselected.
-    ODDRX1F transmit_clock (.D0(1'b1), .D1(1'b0), .SCLK(clk_eth), .RST(rst_eth), .Q(rgmii_txc));
+    // EVENT STATUS
+    wire [19:0] link_locked, row_errors_set;
+    wire [31:0] event_count, row_fail_count;
 
-    assign rgmii_txd    = 4'd0;
-    assign rgmii_tx_ctl = 1'b0;
-    assign phy_mdc      = 1'b0;
-    assign phy_mdio     = 1'bz;
-    assign phy_reset_n  = 1'b0;
-    assign flash_cs_n   = 1'b1;
-    assign flash_mosi   = 1'b0;
-    assign reconfig_n   = 1'b1;
+    event_status status (
+        .clk(clk_proc),
+        .rst(rst_proc),
+        .event_tick(event_tick),
+        .frame_valid(frame_valid),
+        .link_enable(link_enable),
+        .row_good(row_good),
+        .fifo_data(fifo_data),
+        .fifo_valid(fifo_valid),
+        .group_down(group_down),
+        .counter_clear(counter_clear),
+        .link_locked(link_locked),
+        .row_errors_set(row_errors_set),
+        .event_count(event_count),
+        .row_fail_count(row_fail_count)
+    );
+
+    // READOUT
+    wire [11:0] frag_level;
+    wire [31:0] frag_data;
+    wire        frag_read, frag_sending, fragment_fifo_reset;
+    wire        busy_event_flag, busy_word_flag, l1id_valid;
+    wire [31:0] l1id, accept_count, own_accept_count, own_accept_ignored, fragment_count;
+    wire [31:0] overflow_count, ecr_discard_count, ttype_timeout_count, ttype_late_count;
+    wire [31:0] ttype_spare_count, ttype_lost_count, busy_cycles;
+    wire [16:0] sticky_set;
+
+    readout accept_pipeline (
+        .clk(clk_proc),
+        .rst(rst_proc),
+        .clk_eth(clk_eth),
+        .rst_eth(rst_eth),
+        .event_tick(event_tick),
+        .frame_valid(frame_valid),
+        .event_bcn(event_bcn),
+        .accept_strobe(accept_strobe),
+        .accept_bcn(accept_bcn),
+        .ecr_strobe(ecr_strobe),
+        .trigger_type_strobe(trigger_type_strobe),
+        .trigger_type_data(trigger_type_data),
+        .bunch_reset(bunch_reset_seen),
+        .bunch_rst(rst_bunch),
+        .link_word(link_word),
+        .link_word_valid(link_word_valid),
+        .record_tick(record_tick),
+        .record_tick_valid(record_tick_valid),
+        .event_row_good(event_row_good),
+        .event_uncovered_count(event_uncovered_count),
+        .event_seed_overflow(event_seed_overflow),
+        .accept_latency(accept_latency),
+        .ttype_timeout(ttype_timeout),
+        .ttype_default(ttype_default),
+        .busy_events(busy_events),
+        .busy_words_on(busy_words_on),
+        .busy_words_off(busy_words_off),
+        .jet_cap(jet_cap),
+        .readout_mode(readout_mode),
+        .source_id(source_id),
+        .run_number(run_number),
+        .counter_clear(counter_clear),
+        .geo_addr(geo_addr_proc),
+        .frag_level(frag_level),
+        .frag_read(frag_read),
+        .frag_data(frag_data),
+        .frag_sending(frag_sending),
+        .fragment_fifo_reset(fragment_fifo_reset),
+        .busy(busy),
+        .event_flag(busy_event_flag),
+        .word_flag(busy_word_flag),
+        .l1id_valid(l1id_valid),
+        .l1id(l1id),
+        .accept_count(accept_count),
+        .own_accept_count(own_accept_count),
+        .own_accept_ignored(own_accept_ignored),
+        .fragment_count(fragment_count),
+        .overflow_count(overflow_count),
+        .ecr_discard_count(ecr_discard_count),
+        .ttype_timeout_count(ttype_timeout_count),
+        .ttype_late_count(ttype_late_count),
+        .ttype_spare_count(ttype_spare_count),
+        .ttype_lost_count(ttype_lost_count),
+        .busy_cycles(busy_cycles),
+        .sticky_set(sticky_set)
+    );
+
+    assign busy_p = busy;
+
+    // REGISTER FILE
+    wire        reg_request, reg_last, reg_done;
+    wire [7:0]  reg_opcode, reg_status;
+    wire [31:0] reg_address, reg_mask, reg_write_data, reg_read_data;
+    wire [47:0] mac_address, readout_mac;
+    wire [31:0] ip_address, readout_ip;
+    wire [15:0] readout_port;
+    wire        count_rx_frame, count_rx_error, count_rx_drop, count_request_drop, count_datagram_sent;
+    wire        eth_rx_reset;
+    wire        phy_mdio_out, phy_mdio_oe;
+
+    reg_file registers (
+        .clk_eth(clk_eth),
+        .rst_eth(rst_eth),
+        .clk_proc(clk_proc),
+        .rst_proc(rst_proc),
+        .clk_bunch(clk_bunch),
+        .rst_bunch(rst_bunch),
+        .reg_request(reg_request),
+        .reg_opcode(reg_opcode),
+        .reg_address(reg_address),
+        .reg_mask(reg_mask),
+        .reg_write_data(reg_write_data),
+        .reg_last(reg_last),
+        .reg_done(reg_done),
+        .reg_status(reg_status),
+        .reg_read_data(reg_read_data),
+        .mac_address(mac_address),
+        .ip_address(ip_address),
+        .readout_mac(readout_mac),
+        .readout_ip(readout_ip),
+        .readout_port(readout_port),
+        .count_rx_frame(count_rx_frame),
+        .count_rx_error(count_rx_error),
+        .count_rx_drop(count_rx_drop),
+        .count_request_drop(count_request_drop),
+        .count_datagram_sent(count_datagram_sent),
+        .fragment_fifo_reset(fragment_fifo_reset),
+        .main_lock(main_lock),
+        .group_reset(group_down),
+        .eth_rx_reset(eth_rx_reset),
+        .reset_hold(reset_hold),
+        .geo_addr(geo_addr),
+        .phy_reset_n(phy_reset_n),
+        .phy_mdc(phy_mdc),
+        .phy_mdio_out(phy_mdio_out),
+        .phy_mdio_oe(phy_mdio_oe),
+        .phy_mdio_in(phy_mdio),
+        .flash_cs_n(flash_cs_n),
+        .flash_mosi(flash_mosi),
+        .flash_miso(flash_miso),
+        .reconfig_n(reconfig_n),
+        .event_tick(event_tick),
+        .geo_addr_proc(geo_addr_proc),
+        .seed_threshold(seed_threshold),
+        .frame_phase(frame_phase),
+        .link_enable(link_enable),
+        .accept_latency(accept_latency),
+        .ttype_timeout(ttype_timeout),
+        .ttype_default(ttype_default),
+        .busy_events(busy_events),
+        .busy_words_on(busy_words_on),
+        .busy_words_off(busy_words_off),
+        .jet_cap(jet_cap),
+        .readout_mode(readout_mode),
+        .source_id(source_id),
+        .run_number(run_number),
+        .counter_clear(counter_clear),
+        .link_locked(link_locked),
+        .l1id(l1id),
+        .event_count(event_count),
+        .accept_count(accept_count),
+        .own_accept_count(own_accept_count),
+        .own_accept_ignored(own_accept_ignored),
+        .fragment_count(fragment_count),
+        .overflow_count(overflow_count),
+        .ecr_discard_count(ecr_discard_count),
+        .ttype_timeout_count(ttype_timeout_count),
+        .ttype_late_count(ttype_late_count),
+        .ttype_spare_count(ttype_spare_count),
+        .ttype_lost_count(ttype_lost_count),
+        .row_fail_count(row_fail_count),
+        .busy_cycles(busy_cycles),
+        .bcr_count(bcr_count),
+        .ecr_count(ecr_count),
+        .ttype_count(trigger_type_count),
+        .reserved_count(reserved_count),
+        .parity_error_count(parity_error_count),
+        .frames_aligned(frame_valid),
+        .l1id_valid(l1id_valid),
+        .busy(busy),
+        .busy_event_flag(busy_event_flag),
+        .busy_word_flag(busy_word_flag),
+        .sticky_set(sticky_set),
+        .row_errors_set(row_errors_set),
+        .bcr_value(bcr_value),
+        .timing_counter_clear(timing_counter_clear)
+    );
+
+    // MANAGEMENT PIN
+    assign phy_mdio = phy_mdio_oe ? phy_mdio_out : 1'bz;
+
+    // ETHERNET
+    eth_port ethernet (
+        .clk_eth(clk_eth),
+        .rst_eth(rst_eth),
+        .rgmii_txc(rgmii_txc),
+        .rgmii_txd(rgmii_txd),
+        .rgmii_tx_ctl(rgmii_tx_ctl),
+        .rgmii_rxc(rgmii_rxc),
+        .rgmii_rxd(rgmii_rxd),
+        .rgmii_rx_ctl(rgmii_rx_ctl),
+        .rx_hold(reset_hold[6]),
+        .rx_in_reset(eth_rx_reset),
+        .mac_address(mac_address),
+        .ip_address(ip_address),
+        .readout_mac(readout_mac),
+        .readout_ip(readout_ip),
+        .readout_port(readout_port),
+        .reg_request(reg_request),
+        .reg_opcode(reg_opcode),
+        .reg_address(reg_address),
+        .reg_mask(reg_mask),
+        .reg_write_data(reg_write_data),
+        .reg_last(reg_last),
+        .reg_done(reg_done),
+        .reg_status(reg_status),
+        .reg_read_data(reg_read_data),
+        .frag_level(frag_level),
+        .frag_read(frag_read),
+        .frag_data(frag_data),
+        .frag_sending(frag_sending),
+        .count_rx_frame(count_rx_frame),
+        .count_rx_error(count_rx_error),
+        .count_rx_drop(count_rx_drop),
+        .count_request_drop(count_request_drop),
+        .count_datagram_sent(count_datagram_sent)
+    );
 
 endmodule

@@ -6,6 +6,7 @@ module timing_rx #(
     input  wire        rst,
     input  wire        ttc_data_p,
     input  wire [11:0] bcr_value,             // register BCR_VALUE
+    input  wire        counter_clear,         // COMMAND bit 0, after its bunch handshake
 
     // two crossings after the pins
     output reg         crossing_toggle,
@@ -134,16 +135,13 @@ module timing_rx #(
             if (type_seen)
                 trigger_type <= message[7:0];
 
-            if (bcr_seen)
-                bcr_count <= bcr_count + 16'd1;
-            if (ecr_seen)
-                ecr_count <= ecr_count + 16'd1;
-            if (type_seen)
-                trigger_type_count <= trigger_type_count + 16'd1;
-            if (reserved_seen)
-                reserved_count <= reserved_count + 16'd1;
-            if (message_end && !parity_ok)
-                parity_error_count <= parity_error_count + 16'd1;
+            // An event in the cycle of a clear counts after it.
+            bcr_count          <= (counter_clear ? 16'd0 : bcr_count) + {15'd0, bcr_seen};
+            ecr_count          <= (counter_clear ? 16'd0 : ecr_count) + {15'd0, ecr_seen};
+            trigger_type_count <= (counter_clear ? 16'd0 : trigger_type_count) + {15'd0, type_seen};
+            reserved_count     <= (counter_clear ? 16'd0 : reserved_count) + {15'd0, reserved_seen};
+            parity_error_count <= (counter_clear ? 16'd0 : parity_error_count) +
+                                  {15'd0, message_end && !parity_ok};
         end
 
 endmodule

@@ -35,6 +35,27 @@ CHECKS = {
     "lpf": "python3 {tree}/scripts/check_pinplan.py --lpf {tree}/constraints/jf_top.lpf",
 }
 
+# A fault in a unit that the top-level short set does not drive (the readout and control
+# units have no traffic there) is also checked by that unit's own testbench.
+UNIT_CHECKS = [
+    (r"rtl/(eth_[a-z0-9_]+)\.v$", "tests/units/eth/run.sh"),
+    (r"rtl/(reg_file|reg_bunch_link|settings_link|status_link|mdio_master|flash_[a-z_]+)\.v$",
+     "tests/units/control/run.sh"),
+    (r"rtl/(readout|accept_[a-z_]+|event_ring[a-z_]*|event_buffer|fragment_[a-z_]+|ttype_[a-z_]+|busy_[a-z_]+)\.v$",
+     "tests/units/readout/run.sh"),
+    (r"rtl/(seed_[a-z_]+)\.v$", "tests/units/seed_finder/run.sh"),
+    (r"rtl/(gather[a-z_]*|tower_store|store_bank)\.v$", "tests/units/gather/run.sh"),
+    (r"rtl/(jet_record|jet_output)\.v$", "tests/units/jet_output/run.sh"),
+]
+
+
+def check_command(row):
+    command = CHECKS[row["check"]]
+    for pattern, bench in UNIT_CHECKS:
+        if re.match(pattern, row["file"]):
+            return command + " && {tree}/" + bench
+    return command
+
 # A fault that does not build is no test of the checks, so its row leaves the table.
 BUILDS = {
     "rtl": "make -C {tree} lint BUILD={tree}/build",
@@ -171,7 +192,7 @@ def command_run(args):
                 missed += 1
                 continue
 
-        command = CHECKS[row["check"]].format(tree=tree)
+        command = check_command(row).format(tree=tree)
         try:
             result = subprocess.run(command, shell=True, cwd=tree, capture_output=True, text=True,
                                     timeout=args.timeout)

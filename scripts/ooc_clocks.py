@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--unit", required=True)
     parser.add_argument("--speed", required=True, choices=sorted(RELEASE_COLUMN))
     parser.add_argument("--freq", default="", help="MHz for every clock, instead of the table")
+    parser.add_argument("--scale", type=float, default=1.0, help="factor on the table's frequencies")
     parser.add_argument("--netlist", required=True, help="yosys JSON of the unit")
     parser.add_argument("--sdc", required=True, help="SDC file to write")
     parser.add_argument("--clocks", required=True, help="list of constrained clocks to write")
@@ -62,9 +63,9 @@ def main():
             mhz = float(text)
         except ValueError:
             sys.exit(f"ooc_clocks: {args.unit}.{port}: frequency '{text}' is not a number")
-        if mhz <= 0:
-            sys.exit(f"ooc_clocks: {args.unit}.{port}: frequency must be positive")
-        clocks.append((port, mhz))
+        if mhz <= 0 or args.scale <= 0:
+            sys.exit(f"ooc_clocks: {args.unit}.{port}: frequency and scale must be positive")
+        clocks.append((port, mhz if args.freq else mhz * args.scale))
 
     with open(args.sdc, "w") as handle:
         for port, mhz in clocks:

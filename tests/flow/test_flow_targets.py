@@ -245,3 +245,30 @@ def test_release_needs_a_clean_checkout(tmp_path):
     assert result.returncode != 0
     assert "release: FAIL, the checkout is not clean" in result.stdout
     assert "rtl/" in result.stdout
+
+
+def test_ooc_table(tool, tmp_path):
+    units = tmp_path / "units.csv"
+    units.write_text("unit,clock_port,release_1_mhz,release_2_mhz\nalpha,clk,120,100\nbeta,clk,120,100\n")
+    for unit, mhz in (("alpha", 170.0), ("beta", 150.0)):
+        directory = tmp_path / "ooc" / f"{unit}_8"
+        os.makedirs(directory)
+        figures = {"clocks": [{"clock": "clk", "constraint_mhz": 160.0, "achieved_mhz": mhz}],
+                   "utilisation": {"TRELLIS_COMB": {"used": 100}}}
+        json.dump(figures, open(directory / "summary.json", "w"))
+    output = tmp_path / "table.txt"
+    result = tool("ooc_table.py", "--units", units, "--build", tmp_path / "ooc", "--speeds", "8",
+                  "--output", output)
+    assert result.returncode == 1
+    assert "beta grade 8 clk: 150.0 MHz against 160.0" in result.stdout
+    assert "alpha" in output.read_text() and "met" in output.read_text()
+
+    result = tool("ooc_table.py", "--units", units, "--build", tmp_path / "ooc", "--speeds", "8 7",
+                  "--output", output)
+    assert result.returncode == 1
+    assert "alpha grade 7" in result.stdout and "NO RESULT" in output.read_text()
+
+    units.write_text("unit,clock_port,release_1_mhz,release_2_mhz\nalpha,clk,120,100\n")
+    result = tool("ooc_table.py", "--units", units, "--build", tmp_path / "ooc", "--speeds", "8",
+                  "--output", output)
+    assert result.returncode == 0, result.stdout

@@ -228,6 +228,7 @@ module tb_timing;
         .rst                (bunch_rst),
         .ttc_data_p         (ttc_data),
         .bcr_value          (bcr_value[11:0]),
+        .counter_clear      (1'b0),
         .crossing_toggle    (crossing_toggle),
         .bunch_count        (bunch_count),
         .bunch_reset        (bunch_reset),
