@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Planted-fault check: draw faults into a committed table, then prove the checks catch each."""
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -152,6 +153,53 @@ def locate(path, row):
     return lines, None
 
 
+
+def plant_and_check(row, args):
+    """Plant one fault in its own copy of the tree and run its check."""
+    lines_out = []
+    tree = os.path.join(args.workdir, f"fault_{row['id']}")
+    if os.path.exists(tree):
+        shutil.rmtree(tree)
+    for path in subprocess.run(["git", "ls-files"], cwd=ROOT, check=True, capture_output=True,
+                               text=True).stdout.split():
+        target = os.path.join(tree, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(os.path.join(ROOT, path), target)
+
+    target = os.path.join(tree, row["file"])
+    lines, index = locate(target, row)
+    if index is None:
+        return False, [f"fault {row['id']}: line gone from {row['file']}, FAIL"]
+    indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
+    lines[index] = indent + row["mutant"]
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines))
+
+    build = BUILDS[row["check"]]
+    if build:
+        result = subprocess.run(build.format(tree=tree), shell=True, cwd=tree,
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            return False, [f"fault {row['id']}: does not build, FAIL (remove the row and draw another)",
+                           result.stdout[-1500:] + result.stderr[-1500:]]
+
+    command = check_command(row).format(tree=tree)
+    for word in command.split():
+        if word.startswith(tree) and word.endswith(".sh") and not os.path.isfile(word):
+            return False, [f"fault {row['id']}: check {word} is missing, FAIL"]
+    try:
+        result = subprocess.run(command, shell=True, cwd=tree, capture_output=True, text=True,
+                                timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        return False, [f"fault {row['id']}: check timed out after {args.timeout} s, FAIL"]
+    caught = result.returncode != 0
+    lines_out.append(f"fault {row['id']} {row['operator']} {row['file']}:{index + 1}: "
+                     f"{'caught' if caught else 'MISSED'} by {command.split()[0]} "
+                     f"{' '.join(command.split()[1:4])}")
+    if not caught:
+        lines_out.append(result.stdout[-2000:])
+    return caught, lines_out
+
 def command_run(args):
     rows = [row for row in read_table() if not args.ids or row["id"] in args.ids]
     for row in rows:
@@ -160,52 +208,12 @@ def command_run(args):
     rows = [row for row in rows if not row["status"].startswith("equivalent")]
     if not rows:
         sys.exit("no planted faults to run")
-    missed = 0
-    for row in rows:
-        tree = os.path.join(args.workdir, f"fault_{row['id']}")
-        if os.path.exists(tree):
-            shutil.rmtree(tree)
-        for path in subprocess.run(["git", "ls-files"], cwd=ROOT, check=True, capture_output=True,
-                                   text=True).stdout.split():
-            target = os.path.join(tree, path)
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            shutil.copy2(os.path.join(ROOT, path), target)
-
-        target = os.path.join(tree, row["file"])
-        lines, index = locate(target, row)
-        if index is None:
-            print(f"fault {row['id']}: line gone from {row['file']}, FAIL")
-            missed += 1
-            continue
-        indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
-        lines[index] = indent + row["mutant"]
-        with open(target, "w") as handle:
-            handle.write("\n".join(lines))
-
-        build = BUILDS[row["check"]]
-        if build:
-            result = subprocess.run(build.format(tree=tree), shell=True, cwd=tree,
-                                    capture_output=True, text=True)
-            if result.returncode != 0:
-                print(f"fault {row['id']}: does not build, FAIL (remove the row and draw another)")
-                print(result.stdout[-1500:] + result.stderr[-1500:])
-                missed += 1
-                continue
-
-        command = check_command(row).format(tree=tree)
-        try:
-            result = subprocess.run(command, shell=True, cwd=tree, capture_output=True, text=True,
-                                    timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            print(f"fault {row['id']}: check timed out after {args.timeout} s, FAIL")
-            missed += 1
-            continue
-        caught = result.returncode != 0
-        print(f"fault {row['id']} {row['operator']} {row['file']}:{index + 1}: "
-              f"{'caught' if caught else 'MISSED'} by {command.split()[0]}")
-        if not caught:
-            missed += 1
-            print(result.stdout[-2000:])
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for row, (ok, lines) in zip(rows, pool.map(lambda row: plant_and_check(row, args), rows)):
+            results[row["id"]] = ok
+            print("\n".join(lines), flush=True)
+    missed = sum(1 for ok in results.values() if not ok)
     print(f"{len(rows) - missed} passed, {missed} failed")
     sys.exit(1 if missed else 0)
 
@@ -220,6 +228,7 @@ draw.set_defaults(handler=command_draw)
 run = sub.add_parser("run", help="plant each fault in a copy of the tree and run its check")
 run.add_argument("--workdir", default=os.path.join(ROOT, "build", "mutation"))
 run.add_argument("--timeout", type=int, default=1800)
+run.add_argument("--jobs", type=int, default=4)
 run.add_argument("ids", nargs="*")
 run.set_defaults(handler=command_run)
 args = parser.parse_args()
