@@ -5,7 +5,8 @@ Each row is a fault shown on a concrete case, either in the architecture before 
 (R1 to R12), in a later change to it (R13 to R26), or in the re-plan of the main path to the
 second release's stage count (S1 to S5 from the first reading of it, T1 to T15 from the
 reading of the re-plan itself). The fix is the one now in the
-specification, or the reason why there is none. Tests named "planned" do not exist yet.
+specification, or the reason why there is none. Tests named "planned" do not exist yet, and a
+row says so where its case is not driven.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +42,9 @@ specification, or the reason why there is none. Tests named "planned" do not exi
      - breaks timing at both grades
      - The 88 store blocks are instantiated with OUTREG, and one bank is timed out of context
        to confirm the clock of both data halves.
-     - ``scripts/check_outreg.py`` in ``make checks``, out-of-context runs of the store
-       (``flow/ooc_units.csv``). A test that shows the check failing on a NOREG block is
-       planned.
+     - ``scripts/check_outreg.py`` in ``make checks``, seen to fail on a NOREG build
+       (``tests/flow/test_check_outreg.py``), out-of-context runs of the store
+       (``flow/ooc_units.csv``)
    * - R4
      - Raw mode, accept latency 256, accepts on four consecutive own events. At one 32-bit
        word per cycle a 198-word fragment takes 198 cycles while events come every 72, so the
@@ -51,7 +52,9 @@ specification, or the reason why there is none. Tests named "planned" do not exi
      - serious risk
      - Accepted events leave the ring at 80 bits per cycle, before any formatting (see R18),
        and BUSY counts buffered events and FIFO words.
-     - planned accept ring worst case test
+     - ``worst_zs`` and ``worst_raw`` of ``tests/units/readout`` (24 own events at accept
+       latency 256, every tower non-zero, line-rate drain), which ``faults.sh`` shows failing
+       on a copy that suppresses zeros on the way
    * - R5
      - Every tower at ET 2. A rule relative to the stream direction fails the strict
        comparison in every column, so the event has no seed.
@@ -96,15 +99,19 @@ specification, or the reason why there is none. Tests named "planned" do not exi
      - Both sides of every Gray FIFO reset together, write side released first. Tower FIFOs
        carry a frame-start tag, and the fragment FIFO publishes only committed words (see
        R15).
-     - ``tb_rx_reset``, ``tests/units/rx/tb_gray_fifo.v``, planned fragment FIFO and ECR
-       tests
+     - ``tb_rx_reset``, ``tests/units/rx/tb_gray_fifo.v``, and ``fifo_pointer``,
+       ``event_counter_reset``, ``reset_proc`` and ``reset_eth`` of ``tests/units/readout``
+       (every fragment word and every Gray step checked)
    * - R11
      - The bunch clock is gone for 2 ms. The main PLL unlocks, proc resets, every setting
        returns to its default, status reads fail and BUSY shows its reset value.
      - serious risk
      - Register file and sticky status sit in the eth domain and reach proc through a listed
        handshake. BUSY is forced while proc is in reset, until a BCR and an ECR.
-     - planned register bus and resets tests, with a main PLL unlock in mid-traffic
+     - ``tests/units/control`` (first access after every domain reset, counter clear into a
+       proc reset, status readable while proc is in reset) and ``reset_proc`` of
+       ``tests/units/readout`` (BUSY while proc is in reset). A main PLL unlock at the top
+       level is not driven.
    * - R12
      - The oscillator pin on ULC_GPLL1 (bank 0) feeds the upper-left PLL, which also takes the
        bunch clock.
@@ -131,8 +138,9 @@ specification, or the reason why there is none. Tests named "planned" do not exi
        words never written.
      - serious risk
      - The published pointer steps one word per proc cycle up to the committed end
-       (specification, Fragment FIFO). Not built.
-     - planned fragment FIFO pointer test
+       (specification, Fragment FIFO).
+     - ``fifo_pointer`` of ``tests/units/readout``, which ``faults.sh`` shows failing on a
+       build that publishes a committed end in one step
    * - R16
      - Bunch to proc and store read to proc are transfers between outputs of one PLL with no
        synchronizer. nextpnr reports their paths but does not hold them to the time between
@@ -140,8 +148,8 @@ specification, or the reason why there is none. Tests named "planned" do not exi
      - serious risk
      - ``scripts/check_crossings.py`` checks every such path, setup and hold, against its
        edge window, and fails when the PLL outputs do not share their edges.
-     - ``make checks`` on the routed design. A test that shows the script failing on a bad
-       path is planned.
+     - ``make checks`` on the routed design, seen to fail on a slow related transfer and on
+       misaligned PLL outputs (``tests/flow/test_check_crossings.py``)
    * - R17
      - A jet seeded at (9, 11) with a CRC error in row 7. Its block sum uses rows 8 to 10, so
        it is a maximum of the zeroed event too, yet dropping two rows either side removed it.
@@ -156,16 +164,19 @@ specification, or the reason why there is none. Tests named "planned" do not exi
        words that the event 16 frames later has overwritten.
      - serious risk
      - The copy is unchanged at the input rate, and zero suppression is applied when the
-       buffer is read (specification, Accept pipeline). Not built.
-     - planned accept ring worst case test
+       buffer is read (specification, Accept pipeline).
+     - ``worst_zs`` and ``worst_raw`` of ``tests/units/readout``, which ``faults.sh`` shows
+       failing on a copy that suppresses zeros on the way
    * - R19
      - The specified release-1 schedule has 28 proc stages from the read of the last CRC word
        (cycle 79) to the record (cycle 107) and no cycle to spare. At 10 ns, with the phase of
        the proc clock and the handover to tx, the record ends 1,077 to 1,085 ns after ``T0``.
      - breaks the latency in release 2
-     - None yet. Eight or nine cycles must come out, not three. The named candidates give
-       four and the further changes listed in the specification bring eight, with no margin.
-     - planned release-2 closure run and grade-7 out-of-context runs of the changed stages
+     - The main path was re-planned to 21 stages to the header and 24 to the payload, counted
+       from word 67 (S1 to S5, T1 to T15), so release 2 keeps at least 10.7 ns at every
+       record tick (specification, Second release).
+     - the re-planned schedule in the top-level and unit testbenches, grade-7 out-of-context
+       runs (``make ooc-table``); release-2 closure run planned
    * - R20
      - A bunch domain reset ends during a trigger type message with data 0x00. The decoder is
        ready after two crossings, takes the first data bit as a start bit and decodes a BCR
@@ -173,8 +184,10 @@ specification, or the reason why there is none. Tests named "planned" do not exi
        false BCR and every row is down or fails its header from then on.
      - serious risk
      - After a reset the decoder takes a start bit only after twelve idle bits
-       (specification, Resets). ``rtl/timing_rx.v`` does not do this yet.
-     - planned timing decoder restart test
+       (specification, Resets).
+     - ``timing_restart`` of ``tests/units/control`` (bunch reset released at 30 positions
+       inside a type message with data 0x00), which ``faults.sh`` shows failing on a decoder
+       that waits only two crossings
    * - R21
      - The network duplicates a counter clear and the board runs both copies, so one send
        clears the counters twice. A read sent before a write and delivered after it returns
@@ -182,28 +195,30 @@ specification, or the reason why there is none. Tests named "planned" do not exi
      - serious risk
      - The board drops a request whose sequence number is 0 to 32767 behind the last one run,
        compared when the request runs, and counts it in ``REQUEST_DROP_COUNT``
-       (specification, Ordering and retries). Not built.
+       (specification, Ordering and retries).
      - ``register_bus.m`` in its default configuration (run ``register_bus``), with the
-       protocol as first specified and a check on receipt as faulty copies. RTL test planned
-       (duplicated clear, reordered read and write, sequence wrap).
+       protocol as first specified and a check on receipt as faulty copies, and ``sequence``
+       of ``tests/units/eth`` (duplicated, late and reordered requests, the wrap, two requests
+       arriving in reverse order while a slow command runs)
    * - R22
      - A proc reset returns proc's acknowledge toggle to 0 while the acknowledge is in eth's
        synchronizer. Eth sees an acknowledge without a transfer and then waits for a transfer
        that was never sent.
      - serious risk
      - Both sides of the settings handshake are reset with proc, and eth's side is released
-       after eth sees proc leave reset (specification, Settings crossing). Not built.
-     - ``register_crossing.m`` in its default configuration (run ``register_crossing``). RTL
-       test planned (proc reset between the acknowledge leaving proc and its arrival in eth).
+       after eth sees proc leave reset (specification, Settings crossing).
+     - ``register_crossing.m`` in its default configuration (run ``register_crossing``), and
+       the proc reset and first-access tests of ``tests/units/control``. The reset in the exact
+       cycle between the acknowledge leaving proc and its arrival in eth is not driven in RTL.
    * - R23
      - A counter clear is under way when the main PLL unlocks. It waits for an acknowledge
        for as long as the unlock lasts, and every later request waits behind it, so the
        status cannot be read.
      - breaks "the status stays readable"
      - A counter clear completes when eth sees proc in reset, since that reset clears the
-       proc counters (specification, Settings crossing). Not built.
+       proc counters (specification, Settings crossing).
      - ``register_crossing.m`` in its default configuration, with a 39-cycle bound on every
-       command. RTL test planned (clear with the main PLL unlocked after the request toggle).
+       command, and the counter clear into a proc reset of ``tests/units/control``
    * - R24
      - The counter holds 1 and proc captures the clear in a cycle in which it launches a
        snapshot of the old count. That snapshot reaches eth with the acknowledge, and a read
@@ -211,28 +226,32 @@ specification, or the reason why there is none. Tests named "planned" do not exi
      - breaks the counter clear
      - A counter clear completes after its acknowledge and two further snapshots, and proc
        launches a snapshot in every cycle in which the previous one is acknowledged
-       (specification, Settings crossing). Not built.
+       (specification, Settings crossing).
      - ``register_crossing.m`` in its default configuration, with zero and one snapshot as
-       faulty copies. RTL test planned (capture in a snapshot launch cycle, read at once).
+       faulty copies. The RTL counter clear test of ``tests/units/control`` passes, but it
+       does not fail on a copy without the two-snapshot wait, because a fresh snapshot has
+       arrived before its next read starts, so this case is not covered in RTL.
    * - R25
      - An ECR in the cycle of a commit. The commit moves the committed end from 0 to 2 while
        the ECR moves the write position back to 0, and the next fragment overwrites the one
        just committed.
      - serious risk
      - The ECR wins. The fragment is not committed and is counted in ``ECR_DISCARD_COUNT``
-       (specification, Event-counter reset and Fragment FIFO). Not built.
-     - ``fragment_fifo.m`` and ``fragment_pipeline.m`` in their default configuration. RTL
-       test planned (ECR in the proc cycle of a commit).
+       (specification, Event-counter reset and Fragment FIFO).
+     - ``fragment_fifo.m`` and ``fragment_pipeline.m`` in their default configuration, and
+       ``event_counter_reset`` of ``tests/units/readout`` (ECR during a partial fragment and
+       with events in the buffer, failing on an ECR that resets the published pointer). An
+       ECR in exactly the proc cycle of a commit is not driven in RTL.
    * - R26
      - A proc reset while the sender is inside a datagram at read pointer 1. The write side
        restarts at word 0 and the builder overwrites words that the datagram has still to
        send.
      - serious risk
      - The read side enters reset only when its datagram ends, and the write side stays in
-       reset until then (specification, Fragment FIFO). Not built.
-     - ``fragment_fifo.m`` and ``fragment_pipeline.m`` in their default configuration. RTL
-       test planned (proc reset during a readout datagram, fragment built at once after the
-       release).
+       reset until then (specification, Fragment FIFO).
+     - ``fragment_fifo.m`` and ``fragment_pipeline.m`` in their default configuration, and
+       ``reset_proc`` of ``tests/units/readout`` (proc reset during a readout datagram, every
+       datagram word checked)
    * - S1
      - The seeds wait for tower column 31 (word 67, read in cycle 75), not for the CRC verdict.
        Word 67 of the latest link is read at about 638 ns in release 2, and with 32 stages to
@@ -281,7 +300,8 @@ specification, or the reason why there is none. Tests named "planned" do not exi
        and (10, 0) seed at (10, 31) by the specification and at (10, 0) by the plan.
      - breaks the bit-exact record
      - The plan follows the specification's ring rule.
-     - seed finder testbench with the two-tower case
+     - ``tests/units/seed_finder`` on 301 model events; the two-tower case itself is not a
+       separate event yet
    * - T2
      - A late-failed row is in the store as received, because its last chunk is written in
        cycle 79 and the verdict comes in 81. A tower of 255 in failed row 7 inside the disc
@@ -289,7 +309,9 @@ specification, or the reason why there is none. Tests named "planned" do not exi
      - breaks "a CRC error zeroes that row"
      - The disc clear bits include ``row_good``, which is known two cycles before the first
        request.
-     - ``crc_beside_jet.case`` and ``tb_crc_rows`` at the top level
+     - ``crc_beside_jet.case`` and ``tb_crc_rows`` at the top level and the gather testbench's
+       late-failed rows; a tower of 255 in the failed row inside a kept disc is not a separate
+       event yet
    * - T3
      - The handover was budgeted from the end of the write to the transmit register. The tx
        side reads one tick earlier, at a fixed edge, so the margin of tick 1 is 11.7 ns and not
@@ -316,7 +338,7 @@ specification, or the reason why there is none. Tests named "planned" do not exi
        gives tree sums of 36,975 and 38,760, above 15 bits.
      - serious risk
      - The trees give 16-bit sums and ``U`` has 18 bits.
-     - ``uniform.case`` with ET 255 in the gather testbench
+     - gather testbench events from the model; a uniform event of 255 is not among them yet
    * - T7
      - The last stage of ``U`` holds tree levels 7 and 8, the four-way sum and the route to
        the multiplier, four ripple adders in series.
@@ -329,7 +351,8 @@ specification, or the reason why there is none. Tests named "planned" do not exi
        list has one cycle less to take pair 26-27 before the last merge.
      - serious risk
      - The seed finder is tested with columns in consecutive cycles at the end of the event.
-     - seed finder testbench with the six-in-five pattern
+     - ``tests/units/seed_finder`` with the six-in-five pattern, one phase of which brings
+       column 29 three cycles before column 31
    * - T9
      - After a proc reset between cycles 75 and 99, the tx side of release 2 reads the
        previous record from the handover block RAM and sends it again with a good CRC.
@@ -350,7 +373,8 @@ specification, or the reason why there is none. Tests named "planned" do not exi
        candidate when five of the first 16 are dropped.
      - breaks the bit-exact record if built so
      - The list is cut to 16 before the drop.
-     - seed finder testbench with 17 candidates and five dropped
+     - ``late_fail_second_candidate.case`` and the seed finder's model events; the exact
+       case of 17 candidates with five dropped is not a separate event yet
    * - T12
      - The record CRC left the bit order of the header and payload open.
      - minor
@@ -369,7 +393,8 @@ specification, or the reason why there is none. Tests named "planned" do not exi
        the RAM holds there.
      - minor
      - Those inputs are always cleared.
-     - gather testbench with non-zero data written to the unused addresses
+     - not covered by a test yet: the gather testbench does not write data to the unused
+       addresses
    * - T15
      - The known deviation claimed that every kept candidate is a seed of the zeroed event. A
        new seed of the zeroed event at (10, 10) pushes a kept candidate out of its twelve.

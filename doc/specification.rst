@@ -2492,10 +2492,13 @@ changed.
 Tests of the readout and control units
 --------------------------------------
 
-These units are not built, so their tests are planned. Each test below must also fail once on
-a copy of the design with the fault named in its last column.
+Each test below must also fail once on a copy of the design with the fault named in its last
+column. The readout tests are in ``tests/units/readout``, the register bus, flash, decoder and
+reset tests in ``tests/units/control``, and the arbitration and Ethernet reset tests in
+``tests/units/eth``. The ``faults.sh`` of each folder plants the named faults in copies of the
+RTL and fails unless each is caught.
 
-.. list-table:: Planned tests
+.. list-table:: Tests of the readout and control units
    :header-rows: 1
    :widths: 24 46 30
 
