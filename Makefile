@@ -134,14 +134,15 @@ ooc:
 # Every unit of flow/ooc_units.csv at both grades, a third above its clocks, side by side.
 OOC_TABLE_SCALE ?= 1.3333
 OOC_JOBS        ?= 6
+OOC_TIMEOUT     ?= 2400
 
 ooc-table:
 	$(call stage_guard,ooc-table,$(RTL),no Verilog in rtl/)
 	units=$$(tail -n +2 $(OOC_UNITS) | cut -d, -f1 | sort -u)
 	status=0
 	for speed in 8 7; do for unit in $$units; do echo "$$unit $$speed"; done; done | \
-	    xargs -P $(OOC_JOBS) -L 1 sh -c '$(MAKE) --no-print-directory ooc UNIT=$$0 SPEED=$$1 SCALE=$(OOC_TABLE_SCALE) \
-	        BUILD=$(BUILD)/ooc_table > /dev/null 2>&1 || true'
+	    xargs -P $(OOC_JOBS) -L 1 sh -c 'timeout $(OOC_TIMEOUT) $(MAKE) --no-print-directory ooc UNIT=$$0 SPEED=$$1 \
+	        SCALE=$(OOC_TABLE_SCALE) BUILD=$(BUILD)/ooc_table > /dev/null 2>&1 || true'
 	python3 scripts/ooc_table.py --units $(OOC_UNITS) --build $(BUILD)/ooc_table/ooc \
 	    --output $(BUILD)/ooc_table/table.txt || status=1
 	exit $$status

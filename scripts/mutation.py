@@ -47,6 +47,8 @@ UNIT_CHECKS = [
     (r"rtl/(seed_[a-z_]+)\.v$", "tests/units/seed_finder/run.sh"),
     (r"rtl/(gather[a-z_]*|tower_store|store_bank)\.v$", "tests/units/gather/run.sh"),
     (r"rtl/(jet_record|jet_output)\.v$", "tests/units/jet_output/run.sh"),
+    (r"rtl/event_scheduler\.v$", "tests/units/readout/run.sh"),
+    (r"rtl/timing_rx\.v$", "tests/units/control/run.sh"),
 ]
 
 
