@@ -6,7 +6,9 @@ with the vector files of the reference model. It reads nothing inside the design
 clock, the timing line, the twenty tower links and their four forwarded clocks are generated
 from one time base, and a monitor recovers the ticks from the ten output lanes, checks the idle
 words between records, compares the eleven ticks of every record and measures when its last
-bit ends. The ECP5 primitives of the design run as the behavioural models of ``sim/ecp5``.
+bit ends. A network host on the RGMII pins sets the registers, reads them back and receives
+the readout datagrams, whose fragments are compared word for word with the readout model. The
+ECP5 primitives of the design run as the behavioural models of ``sim/ecp5``.
 
 Verilator (``--binary --timing``) runs every test. Icarus (``-g2012``) runs the same sources
 for the four-state check. Both use a time precision of 1 fs in the testbench, so the bench
@@ -28,6 +30,9 @@ Testbench
      - one receive group: forwarded clock and five links
    * - ``sim/tb/record_monitor.sv``
      - tick recovery, idle check, record compare, latency
+   * - ``sim/tb/rgmii_host.sv``
+     - network host on the RGMII pins: register requests, echo requests, frame checks,
+       readout datagrams
    * - ``sim/tb/tb_top.sv``
      - pins, oscillators, four-state check, end of run
    * - ``sim/tb/jf_standin.sv``
@@ -35,7 +40,9 @@ Testbench
    * - ``sim/tb/run.py``
      - builds the stimulus, runs the model and the simulators, reports
    * - ``sim/tb/scenarios/*.scn``
-     - the tests: cases, clock settings, skews, clock stops, messages
+     - the tests: cases, clock settings, skews, clock stops, messages, registers, accepts
+   * - ``sim/tb/readout_cases.py``
+     - generator of ``tests/cases/tb_readout_mix.case`` and ``tb_readout_rate.case``
 
 Time base
 ~~~~~~~~~
@@ -110,6 +117,63 @@ every link is within 300 ps of the centre of its group's clock. The runner refus
 that breaks either rule and the testbench checks them again. The links of a group whose clock
 stops share one whole-bit offset, so the stop word is the same on all five.
 
+Register bus and readout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host drives the receive pins with the receive clock 2 ns after each data change and samples
+the transmit pins 2 ns after each edge of ``rgmii_txc``, with 1 ns of setup and 0.8 ns of hold
+checked on every sample. It skips the 10 ms wait for ``phy_reset_n``. Every frame from the
+board must have a good preamble, FCS, addresses and checksums, and every register response
+must answer a request that was sent. Any error of the host fails the run.
+
+.. list-table:: Scenario lines of the readout
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``register NAME VALUE``
+     - a readout setting (``ACCEPT_LATENCY`` to ``RUN_NUMBER``) written before the alignment,
+       which makes the scenario a readout scenario
+   * - ``own_accept E [L]``
+     - accepts for case events ``E`` to ``L``, each ``ACCEPT_LATENCY`` crossings after its
+       frame start
+   * - ``accept E C``
+     - an accept ``C`` crossings after the frame start of case event ``E`` (foreign unless
+       ``C`` is the latency)
+   * - ``write E C NAME VALUE``
+     - a register write when the bunch clock reaches that crossing
+   * - ``pings E C N B G``
+     - ``N`` echo requests of ``B`` data bytes from that crossing, ``G`` idle bytes added to
+       each gap
+   * - ``check_busy``
+     - judge the timing of ``busy_p`` against the model
+
+A readout scenario lists its settings as ``register`` lines. The testbench starts 6 us after
+power-up, because the eth PLL model locks after 2.56 us and a request that arrives in the eth
+reset is lost. It reads ``BOARD_ID``, writes the readout destination of the host (MAC
+02:00:00:00:00:20, IP 192.168.1.20, port 50100) and the scenario's settings, and reads every
+one back. This takes about 45 us, so these scenarios send 100 frames before the aligning BCR
+and fail if the settings are not in place by then.
+
+During the run the testbench makes the writes of the scenario's ``write`` lines (a
+``READOUT_PORT`` of 0 holds every datagram in the FIFO) and sends its bursts of echo requests.
+A burst is queued while the host holds its transmitter and then leaves back to back, and the
+echo replies take the transmitter ahead of the readout. Once every datagram that the model
+expects has arrived, or at the deadline that the runner derives from the line rate, the
+testbench waits 1.5 us for the proc snapshot and reads the counters.
+
+The runner then builds the readout model's run from the same vector file, accepts, messages
+and settings. Accepts and messages keep their crossing numbers, and the slot of the alignment
+frame is event count 0. Because the commits of the board cannot be seen at the pins, the
+model's datagram ``k`` is held until the time at which the board started it, and the model is
+run over its grid of implementation latencies. The result with the most equal fragments is
+the reference.
+
+The model writes every record with the BUSY bit clear. The monitor therefore also accepts the
+record with that bit set and its CRC taken again, when ``busy_p`` was high at some time from
+40 to 120 ns after the frame start, which contains cycle 9. The runner gives the model the
+BUSY bit of every record as it arrived.
+
 Checks
 ------
 
@@ -140,6 +204,22 @@ Checks
    * - Four-state
      - from slot 0 on, ``busy_p``, ``tx_data_p``, ``tx_clk_p``, ``phy_reset_n``,
        ``flash_cs_n`` and ``reconfig_n`` are never X or Z (Icarus only)
+   * - Register read-back
+     - status 0 on every access, ``BOARD_ID`` 0x4A460001, every setting reads as written
+   * - Host frames
+     - RGMII setup and hold, inter-frame gap, preamble, FCS, addresses, checksums, datagram
+       numbers from 0 without a gap
+   * - Fragments
+     - datagram ``k`` holds exactly the words of the model's fragment ``k``
+   * - Counters
+     - ``L1ID``, ``ACCEPT_COUNT`` to ``TTYPE_SPARE_COUNT`` equal the model's, and
+       ``DATAGRAM_COUNT`` the number of fragments
+   * - BUSY released
+     - ``busy_p`` is low at the end of a readout run
+   * - BUSY timing (``check_busy``)
+     - from the ECR that releases BUSY, ``busy_p`` equals the event flag or the word flag of
+       the model's ``E`` and ``W`` wherever the expected value holds for 60 proc cycles either
+       side, with ``W`` taken 64 words early and late
 
 The monitor samples each lane half a bit after the edge that starts it, because the forwarded
 clocks are edge aligned. The end of a record is the clock edge that closes its last bit. The
@@ -251,17 +331,48 @@ that did not finish or a time-out.
      - no unknown control output after reset, Icarus only
      - Resets
      - I 4/4, no X or Z
+   * - ``tb_readout_zs``
+     - ``tb_readout_mix``
+     - zero-suppressed readout at latency 150, jet cap 3, source and run number set, foreign
+       accepts, a type after the timeout, the readout port closed until the FIFO fills and
+       BUSY rises, an ECR, a burst of four echo requests
+     - Accept pipeline, Readout fragment, Fragment FIFO, Register bus
+     - V 134/134, fragments 24/24, counters, BUSY released
+   * - ``tb_readout_raw``
+     - ``tb_readout_mix``
+     - raw readout at latency 40 with failed rows, the readout port closed while fourteen
+       accepts arrive, BUSY from ``BUSY_EVENTS`` 6 and the word levels 600 and 300, an ECR, a
+       burst of five echo requests
+     - Readout fragment, Fragment FIFO, BUSY, Register bus
+     - V 144/144, fragments 22/22, counters, BUSY timing
+   * - ``tb_readout_zs_busy``
+     - ``tb_readout_mix``
+     - ``tb_readout_zs`` with the BUSY timing judged
+     - BUSY
+     - V 134/134, fragments 24/24, counters, BUSY timing fails
+   * - ``tb_readout_rate``
+     - ``tb_readout_rate``
+     - 44 events with every tower non-zero, own accepts on every one at latency 256, types
+       12 crossings after each, Ethernet at line rate, ``BUSY_EVENTS`` 6, word levels 1200 and
+       400
+     - Sizes and the worst case, BUSY, R4, R18
+     - V 44/44, fragments 32/44, counters and BUSY timing fail
 
 The status gives the events that matched in the last runs against the RTL, in Icarus (I) and
 Verilator (V). Every test passes against the stand-in in both simulators, and no check outside
-the records failed against the RTL. Every event passes in both simulators (Verilator
-``--all``: 404 of 404). An earlier Verilator run failed every row until its receive group had
+the records failed against the RTL. Every record passes in both simulators (Verilator
+``--all``: 404 of 404 before the readout tests). With the readout tests, Verilator ``--all``
+gives 967 passed and 15 failed, all 15 in ``tb_readout_rate`` and ``tb_readout_zs_busy``, which
+stay in as listed misses (see the findings below). The readout tests have run in Verilator
+only.
+The fragments, counters and BUSY of the last four rows are judged by the runner, each fragment
+as one result. An earlier Verilator run failed every row until its receive group had
 been reset once, because the reset synchronizers powered up released and an asynchronous
 reset that is already high gives no edge. The synchronizer flops now power up in reset.
 
 The short set (``--short``) holds every test except ``tb_back_to_back``, whose 140 all-zero
-events ahead of the case take most of an Icarus run, and ``tb_fourstate``, which is the Icarus
-run itself.
+events ahead of the case take most of an Icarus run, ``tb_fourstate``, which is the Icarus
+run itself, and ``tb_readout_rate`` and ``tb_readout_zs_busy``, which fail.
 
 Monitor self-tests
 ------------------
@@ -301,12 +412,25 @@ and each of these runs must fail.
      - run fails, did not finish
    * - ``busy_p`` driven X for 100 ns (Icarus)
      - four-state check fails
+   * - record BUSY bit set, CRC taken again, ``busy_p`` low
+     - event fails
+   * - the same with ``busy_p`` high for 60 ns around cycle 9
+     - event passes
+   * - ``tb_readout_zs`` against the RTL, datagram 2 left out of the dump
+     - fragment 2 fails, datagram never came
+   * - the same run, word 9 of the model's fragment 5 flipped
+     - fragment 5 fails at word 9
+   * - the same run, ``OWN_ACCEPT_COUNT`` expected one higher
+     - counters fail
+   * - the same run, ``busy_p`` raised after its last change
+     - BUSY check fails, still asserted at the end
 
 Running
 -------
 
 ``python3 sim/tb/run.py --short`` runs the short set in Verilator, ``--all`` every scenario,
-``--fourstate`` the Icarus run and ``--selftest`` the loopback runs above. A name runs one
+``--fourstate`` the Icarus run and ``--selftest`` the loopback runs above with the readout run
+against the RTL. A name runs one
 scenario, or a case of ``tests/cases`` with default settings. ``--simulator icarus`` runs any of
 them in Icarus and ``--dut standin`` against the stand-in. The work files of a run are in
 ``build/tb/<scenario>_<simulator>_<dut>``: the case with its added events (``full.case``), the
@@ -318,26 +442,89 @@ vector files, the plan read by the testbench and ``sim.log``.
    * - Run
      - Time
    * - Verilator build of the board
-     - 114 s
+     - 124 s
    * - ``--short`` with that build
-     - 191 s
+     - 121 s
    * - ``--fourstate``
      - 25 s
-   * - ``--selftest`` with the stand-in builds
-     - 56 s
+   * - ``--selftest`` with the stand-in builds and the readout run
+     - 113 s
+   * - ``--all`` in Verilator with the build
+     - 5 min 22 s
    * - ``--all --simulator icarus``
      - 21 min
+   * - ``tb_readout_zs`` or ``tb_readout_raw`` with the model
+     - 35 s
+   * - ``tb_readout_rate`` (445 us simulated)
+     - 52 s
 
 Not covered
 -----------
 
-- Registers cannot be written from these pins, so a case with a ``config`` line that differs
-  from the default fails before simulation.
-- Ethernet, the readout fragments, BUSY thresholds and the event-counter reset of partial
-  fragments (R4, R10 for the fragment FIFO, R11) are not checked. Accepts and trigger types
-  are sent, but nothing is compared.
+- The ``config`` lines of a case are not written to the registers, so a case with one that
+  differs from the default fails before simulation. Readout settings are scenario lines.
+- An ECR that falls in a build, and so the discard of partial fragments, is not
+  exercised here. Which events it discards depends on commit times that the pins do not show.
+  Our ECRs come when every fragment has been committed. The readout unit testbench covers it.
+- BUSY timing is judged only in ``tb_readout_raw`` and ``tb_readout_rate``, where every
+  fragment takes about one proc cycle per word to build, as the model assumes. See the open
+  findings for sparse zero-suppressed fragments.
+- The board takes a frame only when its receive buffer has room for 1518 bytes, so some echo
+  requests of a burst are dropped (3 replies to 4 requests in ``tb_readout_zs``, 3 to 5 in
+  ``tb_readout_raw``). The runs print the replies, but nothing checks their number or
+  ``RX_DROP_COUNT``.
+- ARP, MDIO, the flash controller, the ``RESET`` register and the eth reset are left to the
+  unit testbenches of the Ethernet port and the register file.
 - Resets of the proc, eth and bunch domains alone are not exercised. The board has no reset
   pin, and a bunch clock outage would need a second alignment.
 - A case that sets ``first_bcn`` keeps it only as the first case of a scenario.
 - A clock that comes back before the watchdog has reset its group is not tested. The
   specification has the link hunt again in that case too, but gives no mechanism for it.
+
+Open findings
+-------------
+
+The readout runs show three differences between the RTL and the readout model. They are open
+items of the readout unit, and the failing tests stay in ``--all``.
+
+- Accept queue limit (``tb_readout_rate``). The board stops taking own accepts while 32 are
+  outstanding (``accept_control``, ``queue_full``) and counts them in ``OWN_ACCEPT_IGNORED``.
+  L1ID 38, 39, 41, 42 and 43 were ignored, so the run has 39 fragments where the model has 44.
+  The specification names three causes for an ignored accept (Accepts and event numbers) and
+  this is none of them. Either the limit goes into the specification and the model, or the
+  queue must hold every accept that the buffer can still take or overflow.
+- Buffer slot release (``tb_readout_rate``). With the datagram starts held to those of the run,
+  the model copies event 21 at cycle 1100 of its event, 52 cycles before the copy limit, and
+  lets 22 to 25 overflow. The board lets 21 to 23 overflow and copies 24, then 29 and 34 where
+  the model copies 26 and 31. The board therefore frees a buffer slot at least 200 proc cycles
+  later than the model after the FIFO has room. One cause would be a builder that waits for
+  room for the whole fragment before it writes, where the model writes each word as room
+  comes.
+- Build time of sparse fragments (``tb_readout_zs_busy``). ``busy_p`` rises at 90.960 us,
+  10.3 us after the model's ``W`` passes ``BUSY_WORDS_ON`` (1024). The datagram starts are those
+  of the run, so the difference lies in the commits. It fits a builder that takes about as long
+  for a sparse zero-suppressed fragment as for a full one, where the model writes one word per
+  cycle. In raw mode (``tb_readout_raw``) the BUSY timing agrees. The readout unit testbench takes
+  its commits from the design, so it cannot see this.
+
+The rate run itself gave these figures:
+
+.. list-table:: ``tb_readout_rate``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - events, own accepts at 256 crossings
+     - 44, 44
+   * - accepts taken, ignored
+     - 39, 5
+   * - fragments and datagrams, of them buffer overflows
+     - 39, 16
+   * - datagrams
+     - 78.282 to 364.890 us, 8,299 words, 115.8 MB/s of payload
+   * - BUSY asserted
+     - 74.343 us, model ``E`` 6 (``BUSY_EVENTS`` 6)
+   * - BUSY released
+     - 350.702 us, model ``W`` 569 (``BUSY_WORDS_OFF`` 400)
+   * - record latency
+     - 1000.000 ns for every one of the 44 events

@@ -49,6 +49,7 @@ module jf_standin (
   integer drop_event = NONE, late_event = NONE, shift_event = NONE, swap_event = NONE;
   integer swap_to = 1;
   integer unknown_busy = 0;
+  integer busy_event = NONE, busy_pin = 0;
   real shift_ps = 0.0;
 
   initial begin
@@ -63,6 +64,8 @@ module jf_standin (
     if ($value$plusargs("swap_event=%d", swap_event))
       void'($value$plusargs("swap_to=%d", swap_to));
     void'($value$plusargs("unknown_busy=%d", unknown_busy));
+    if ($value$plusargs("busy_event=%d", busy_event))
+      void'($value$plusargs("busy_pin=%d", busy_pin));
   end
 
   // TIMING LINE DECODE
@@ -158,6 +161,10 @@ module jf_standin (
                                               alternative_tick[base + t] : expected_tick[base + t];
       if (event_index == flip_event) record[40 * (TICKS - 1 - flip_tick) + flip_bit] =
                                      ~record[40 * (TICKS - 1 - flip_tick) + flip_bit];
+      if (event_index == busy_event) begin
+        record[40 * (TICKS - 1) + 4] = 1'b1;
+        record[15:0] = crc16({128'd0, record[399:16]}, 384);
+      end
     end else begin
       record = 0;
       record[399:360] = {8'hF0, frame_bcn[pre_frames + slot][11:0], 18'd0, slot[1:0]};
@@ -226,6 +233,17 @@ module jf_standin (
       #(bunch_time(xcheck_crossing + 48) - $realtime);
       busy_p = 1'bx;
       #(100000.0);
+      busy_p = 1'b0;
+    end
+  end
+
+  // BUSY AROUND ONE EVENT
+  initial begin
+    if (busy_event != NONE && busy_pin != 0) begin
+      wait (plan_loaded);
+      #(slot_start(first_slot + busy_event) + 50000.0 - $realtime);
+      busy_p = 1'b1;
+      #(60000.0);
       busy_p = 1'b0;
     end
   end
@@ -330,10 +348,10 @@ module jf_standin (
                       message_count));
     if (decoded_accepts != accept_count)
       error($sformatf("stand-in: %0d accepts decoded, %0d sent", decoded_accepts, accept_count));
-    $display({"stand-in: %0d of %0d frames found, %0d missing, skew %0.1f to %0.1f ps, ",
-              "%0d messages, %0d accepts"},
-             frames_found, expected_frames, missing, skew_min, skew_max, decoded_messages,
-             decoded_accepts);
+    $write("stand-in: %0d of %0d frames found, %0d missing, ", frames_found, expected_frames,
+           missing);
+    $display("skew %0.1f to %0.1f ps, %0d messages, %0d accepts", skew_min, skew_max,
+             decoded_messages, decoded_accepts);
   endtask
 
 endmodule

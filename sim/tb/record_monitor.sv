@@ -214,6 +214,18 @@ module record_monitor (
     return 1;
   endfunction
 
+  // The model writes every record with the BUSY bit clear. A record whose BUSY bit is set
+  // passes when busy_p was high around cycle 9 of its event, with the CRC taken again.
+  function automatic bit busy_record_matches(input integer event_index, input real frame_at);
+    reg [40*TICKS-1:0] want;
+    integer t;
+    for (t = 0; t < TICKS; t = t + 1)
+      want[40 * (TICKS - 1 - t) +: 40] = expected_tick[event_index * TICKS + t];
+    want[40 * (TICKS - 1) + 4] = 1'b1;
+    want[15:0] = crc16({128'd0, want[399:16]}, 384);
+    return record === want && busy_level_seen(1'b1, frame_at + 40000.0, frame_at + 120000.0);
+  endfunction
+
   task automatic judge_record(input real finish);
     integer slot, frame, event_index, k, t, matched, differences;
     real latency, deviation, from_first_bit;
@@ -260,12 +272,14 @@ module record_monitor (
     event_index = slot - first_slot;
     matched = -1;
     if (record_matches(event_index, 0)) matched = 0;
+    else if (busy_record_matches(event_index, slot_start(slot))) matched = 0;
     else if (window[event_index])
       for (k = 1; k <= alternative_count && matched < 0; k = k + 1)
         if (record_matches(event_index, k)) matched = k;
 
     note = "";
     if (matched > 0) note = $sformatf(" relock alternative %0d", matched);
+    if (record[40 * (TICKS - 1) + 4]) note = {note, " busy"};
     if (deviation > latency_tolerance || deviation < -latency_tolerance)
       note = {note, $sformatf(" latency off by %0.1f ps", deviation)};
 
@@ -304,10 +318,10 @@ module record_monitor (
                    event_bcn[slot - first_slot][11:0]);
         end else error($sformatf("no record for warm-up frame slot %0d", slot));
       end
-    $display({"monitor: %0d records, %0d outside the case, latency %0.3f to %0.3f ns, ",
-              "worst %0.3f ps from T0 + 40 crossings"},
-             records_seen, warmup_records, latency_min / 1000.0, latency_max / 1000.0,
-             worst_deviation);
+    // The line is split because Verilator prints a concatenated format string as numbers.
+    $write("monitor: %0d records, %0d outside the case, ", records_seen, warmup_records);
+    $display("latency %0.3f to %0.3f ns, worst %0.3f ps from T0 + 40 crossings",
+             latency_min / 1000.0, latency_max / 1000.0, worst_deviation);
   endtask
 
 endmodule

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import json
 import os
 import random
 import re
@@ -15,7 +16,8 @@ TB = os.path.join(ROOT, "sim", "tb")
 CASES = os.path.join(ROOT, "tests", "cases")
 SCENARIOS = os.path.join(TB, "scenarios")
 BUILD = os.path.join(ROOT, "build", "tb")
-TB_SOURCES = ["tb_pkg.sv", "timing_tx.sv", "link_tx.sv", "record_monitor.sv", "tb_top.sv"]
+TB_SOURCES = ["tb_pkg.sv", "timing_tx.sv", "link_tx.sv", "record_monitor.sv", "rgmii_host.sv",
+              "tb_top.sv"]
 STANDIN_SOURCES = ["jf_standin.sv"]
 
 ORBIT = 3564
@@ -29,6 +31,34 @@ RELOCK_FRAMES = 12
 ROWS = 20
 DOWN = 1
 COMMANDS = {"bcr": 0, "ecr": 1, "trigger_type": 2, "reserved": 3}
+GEO_ADDR = 0x3F
+
+# READOUT REGISTERS
+# name: (address, field of the model's readout settings)
+REGISTERS = {
+    "READOUT_MAC_HIGH": (0x014, None), "READOUT_MAC_LOW": (0x018, None),
+    "READOUT_IP": (0x01C, None), "READOUT_PORT": (0x020, None),
+    "ACCEPT_LATENCY": (0x110, "accept_latency"), "TTYPE_TIMEOUT": (0x114, "ttype_timeout"),
+    "TTYPE_DEFAULT": (0x118, "ttype_default"), "BUSY_EVENTS": (0x11C, "busy_events"),
+    "BUSY_WORDS_ON": (0x120, "busy_words_on"), "BUSY_WORDS_OFF": (0x124, "busy_words_off"),
+    "JET_CAP": (0x128, "jet_cap"), "READOUT_MODE": (0x12C, "readout_mode"),
+    "SOURCE_ID": (0x130, "source_id"), "RUN_NUMBER": (0x134, "run_number"),
+}
+# the host's own readout destination
+READOUT_DESTINATION = {"READOUT_MAC_HIGH": 0x0200, "READOUT_MAC_LOW": 0x00000020,
+                       "READOUT_IP": 0xC0A80114, "READOUT_PORT": 50100}
+COUNTERS = {
+    0x210: "l1id", 0x224: "accept_count", 0x228: "own_accept_count",
+    0x22C: "own_accept_ignored", 0x230: "fragment_count", 0x234: "datagram_count",
+    0x238: "overflow_count", 0x23C: "ecr_discard_count", 0x240: "ttype_timeout_count",
+    0x244: "ttype_late_count", 0x248: "ttype_spare_count",
+}
+ACCESS_CROSSINGS = 200         # allowance for one register access at the end of a run
+
+
+sys.path.insert(0, os.path.join(ROOT, "model"))
+from jfmodel import readout as readout_model            # noqa: E402
+from jfmodel.link import truncate_frame                 # noqa: E402
 
 
 class SetupError(Exception):
@@ -56,6 +86,15 @@ class Scenario:
     restarts: list = field(default_factory=list)      # (group, event, word)
     messages: list = field(default_factory=list)      # (command, event, crossing, data, parity)
     accepts: list = field(default_factory=list)       # (event, crossing)
+    registers: dict = field(default_factory=dict)     # name: value, set before the alignment
+    writes: list = field(default_factory=list)        # (event, crossing, name, value)
+    pings: list = field(default_factory=list)         # (event, crossing, count, bytes, gap)
+    own_accepts: list = field(default_factory=list)   # event
+    check_busy: bool = False
+
+    @property
+    def readout(self):
+        return bool(self.registers)
 
 
 def number(text):
@@ -125,6 +164,22 @@ def parse_scenario_line(scenario, key, args):
                                   number(args[2]) if len(args) > 2 else 0, 0, 0))
     elif key == "accept":
         scenario.accepts.append((number(args[0]), number(args[1]) if len(args) > 1 else 0))
+    elif key == "own_accept":
+        first = number(args[0])
+        last = number(args[1]) if len(args) > 1 else first
+        scenario.own_accepts += range(first, last + 1)
+    elif key == "register":
+        if args[0] not in REGISTERS:
+            raise ValueError(args[0])
+        scenario.registers[args[0]] = number(args[1])
+    elif key == "write":
+        if args[2] not in REGISTERS:
+            raise ValueError(args[2])
+        scenario.writes.append((number(args[0]), number(args[1]), args[2], number(args[3])))
+    elif key == "check_busy":
+        scenario.check_busy = True
+    elif key == "pings":
+        scenario.pings.append(tuple(number(arg) for arg in args[:5]))
     else:
         raise ValueError(key)
 
@@ -278,15 +333,15 @@ def run_model(case_path, vector_path):
 
 
 def check_registers(vector_path):
-    """The pins give no register access, so every register line must hold its default."""
+    """The config lines of a case are not written to the board, so each must hold its default."""
     sys.path.insert(0, os.path.join(ROOT, "model"))
     from jfmodel.event import DEFAULT_CONFIG
     with open(vector_path) as handle:
         for line in handle:
             words = line.split()
             if words and words[0] == "C" and DEFAULT_CONFIG.get(words[1]) != int(words[2], 16):
-                raise SetupError(f"the case sets {words[1]} to {int(words[2], 16)}, and registers "
-                                 f"cannot be set from these pins")
+                raise SetupError(f"the case sets {words[1]} to {int(words[2], 16)}, and config "
+                                 f"lines are not written to the board")
 
 
 def read_vectors(path):
@@ -495,6 +550,21 @@ def prepare(scenario, work):
 
     total_frames = pre + first_slot + len(entries) + 2
     end_crossing = FRAME_CROSSINGS * (pre + first_slot + len(entries) - 1) + 44
+    readout_lines = []
+    if scenario.readout:
+        latency = scenario.registers.get("ACCEPT_LATENCY", 100)
+        accepts = sorted(accepts + [crossing_of(reference, latency)
+                                    for reference in scenario.own_accepts])
+        plan = {"pre": pre, "first_slot": first_slot, "accepts": accepts,
+                "messages": [list(message) for message in messages],
+                "registers": scenario.registers}
+        with open(os.path.join(work, "readout.json"), "w") as handle:
+            json.dump(plan, handle)
+        readout_lines, drain = readout_plan(scenario, work, plan, crossing_of, end_crossing)
+        end_crossing = drain + ACCESS_CROSSINGS * (len(COUNTERS) + 2)
+        total_frames = end_crossing // FRAME_CROSSINGS + 2
+    elif scenario.own_accepts or scenario.writes or scenario.pings:
+        raise SetupError("own accepts, writes and pings need register lines for the readout")
     bunch = 0
     counts = []
     resets = {start + 11 for start, command, _, parity in messages if command == 0 and parity}
@@ -534,9 +604,343 @@ def prepare(scenario, work):
         lines.append(f"X {crossing}")
     for index in sorted(windows):
         lines.append(f"W {index}")
+    lines += readout_lines
     with open(os.path.join(work, "plan.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return entries, windows, len(masks)
+
+
+# READOUT
+
+def readout_plan(scenario, work, plan, crossing_of, end_crossing):
+    """Plan lines of the register bus, and the crossing by which every datagram is due."""
+    values = dict(READOUT_DESTINATION, **scenario.registers)
+    lines = [f"P {REGISTERS[name][0]} {value:x}" for name, value in values.items()]
+    holds = []
+    for reference, offset, name, value in scenario.writes:
+        crossing = crossing_of(reference, offset)
+        lines.append(f"Q {crossing} {REGISTERS[name][0]} {value:x}")
+        if name == "READOUT_PORT":
+            holds.append((crossing, value))
+    for reference, offset, count, length, gap in scenario.pings:
+        crossing = crossing_of(reference, offset)
+        lines.append(f"B {crossing} {count} {length} {gap}")
+    lines += [f"N {address}" for address in COUNTERS]
+
+    # Datagrams in accept order, each as soon as its fragment can be built and the line is
+    # free, pushed past the READOUT_PORT holds and the echo replies.
+    result = readout_model.run_readout(model_run(plan, read_readout_events(
+        os.path.join(work, "full.vec"), plan, set())))
+    stalls = []
+    hold_from = None
+    for crossing, value in sorted(holds):
+        if value == 0 and hold_from is None:
+            hold_from = crossing
+        elif value and hold_from is not None:
+            stalls.append((hold_from * 25.0, crossing * 25.0 + 5000.0))
+            hold_from = None
+    for reference, offset, count, length, gap in scenario.pings:
+        begin = crossing_of(reference, offset) * 25.0
+        stalls.append((begin, begin + count * (length + 90 + gap) * 8.0 * 2))
+    line_free = 0.0
+    for accept in result.accepts:
+        if not accept.taken or accept.discarded:
+            continue
+        start = max(line_free, accept.crossing * 25.0 + 6000.0)
+        for first, last in stalls:
+            if first <= start < last:
+                start = last
+        line_free = start + (4 * len(accept.words) + 70) * 8.0
+    due = int(line_free / 25.0) + 400
+    due = max(due, end_crossing)
+    lines.append(f"D {len(result.fragments)} {due}")
+    return lines, due
+
+
+def read_readout_events(path, plan, busy_events):
+    """Events of the vector file as the readout model takes them, BUSY bit as seen."""
+    events, current = [], None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "E":
+                slot = plan["first_slot"] + int(words[1], 16)
+                current = {"count": slot, "bcn": int(words[2], 16), "frames": [], "good": 0,
+                           "ticks": []}
+                events.append(current)
+            elif words[0] == "L":
+                row, state, cut, frame = (int(word, 16) for word in words[1:5])
+                if state == DOWN:
+                    frame = 0
+                elif state == 4:
+                    frame = truncate_frame(frame, cut)
+                current["frames"].append(frame)
+                current["good"] |= (state == 0) << row
+            elif words[0] == "R":
+                current["ticks"].append(int(words[2], 16))
+            elif words[0] == "D":
+                current["n"] = int(words[1], 16)
+    result = []
+    for index, event in enumerate(events):
+        ticks = list(event["ticks"])
+        if index in busy_events:
+            ticks[0] |= 1 << 4
+        result.append(readout_model.ReadoutEvent(
+            count=event["count"], start=FRAME_CROSSINGS * (plan["pre"] + event["count"]),
+            bcn=event["bcn"], frames=event["frames"], row_good=event["good"],
+            uncovered=event["n"], seed_overflow=bool((ticks[0] >> 3) & 1), ticks=ticks))
+    return result
+
+
+def read_datagrams(path):
+    datagrams, busy = [], []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[0] == "G":
+                number, start, count = int(words[1]), float(words[2]), int(words[3])
+                values = [int(word, 16) for word in words[4:]]
+                if len(values) != count:
+                    raise SetupError(f"{path}: datagram {number} holds {len(values)} words, "
+                                     f"not {count}")
+                datagrams.append((number, start, values))
+            elif words[0] == "U":
+                busy.append((float(words[1]), int(words[2])))
+            else:
+                raise SetupError(f"{path}: cannot read {line.strip()!r}")
+    return datagrams, busy
+
+
+def check_readout(scenario, work, text, spoil=None):
+    """Fragments, counters and BUSY of a readout run against the readout model."""
+    outcome = Outcome()
+    with open(os.path.join(work, "readout.json")) as handle:
+        plan = json.load(handle)
+    path = os.path.join(work, "readout.txt")
+    if not os.path.exists(path):
+        outcome.failed += 1
+        outcome.lines.append(f"{scenario.name}: no readout.txt, the run did not reach its end")
+        return outcome
+    try:
+        datagrams, busy = read_datagrams(path)
+    except SetupError as error:
+        outcome.failed += 1
+        outcome.lines.append(f"{scenario.name}: {error}")
+        return outcome
+    busy_events = set()
+    for line in text.splitlines():
+        match = EVENT_LINE.match(line)
+        if match and " busy" in match.group(4):
+            busy_events.add(int(match.group(1)))
+    events = read_readout_events(os.path.join(work, "full.vec"), plan, busy_events)
+    run = model_run(plan, events)
+    run.reads_held = pinned_starts(datagrams)
+
+    # the grid of implementation latencies, and the result nearest to the run
+    received = [words for _, _, words in datagrams]
+    candidates = readout_model.run_all(run)
+    spoil = spoil or {}
+    if "fragment" in spoil:
+        index, word = spoil["fragment"]
+        for candidate in candidates:
+            if index < len(candidate.fragments):
+                words = list(candidate.fragments[index])
+                words[word] ^= 1
+                candidate.fragments[index] = words
+    if spoil.get("busy_end") and busy:
+        busy.append((busy[-1][0] + 1000.0, 1))
+
+    def equal_count(candidate):
+        return sum(list(one) == two for one, two in zip(candidate.fragments, received))
+    best = max(candidates, key=equal_count)
+    numbers = [number for number, _, _ in datagrams]
+    expected = best.fragments
+    position = 0
+    for index, words in enumerate(expected):
+        if position < len(datagrams) and numbers[position] == index:
+            got = received[position]
+            start = datagrams[position][1]
+            position += 1
+            if list(words) == got:
+                outcome.passed += 1
+                outcome.lines.append(f"{scenario.name} fragment {index:<3} PASS {len(got)} words, "
+                                     f"datagram at {start / 1.0e6:.3f} us")
+                continue
+            differing = [k for k in range(min(len(words), len(got))) if words[k] != got[k]]
+            note = (f"{len(got)} words, expected {len(words)}" if len(words) != len(got) else
+                    f"word {differing[0]} is {got[differing[0]]:08x}, expected "
+                    f"{words[differing[0]]:08x}, {len(differing)} words differ")
+        else:
+            note = "datagram never came"
+        outcome.failed += 1
+        outcome.lines.append(f"{scenario.name} fragment {index:<3} FAIL {note}")
+    if len(received) > len(expected) or numbers != list(range(len(numbers))):
+        outcome.failed += 1
+        outcome.lines.append(f"{scenario.name}: datagrams {numbers[:8]}... for "
+                             f"{len(expected)} fragments")
+    outcome.lines.append(f"    model timing {best.latency}, {len(candidates)} distinct outcomes "
+                         f"on the grid")
+    if datagrams:
+        overflows = sum(1 for words in received if len(words) > 8 and words[8] & 0xF == 2)
+        total = sum(len(words) for words in received)
+        span = (datagrams[-1][1] - datagrams[0][1]) / 1.0e6
+        outcome.lines.append(f"    {len(received)} datagrams, {overflows} of them buffer "
+                             f"overflows, {total} words from {datagrams[0][1] / 1.0e6:.3f} to "
+                             f"{datagrams[-1][1] / 1.0e6:.3f} us"
+                             + (f", {4 * total / span:.1f} MB/s" if span > 0 else ""))
+
+    # counters
+    read = {}
+    for line in text.splitlines():
+        if line.startswith("COUNTER "):
+            address, value = (int(word, 16) for word in line.split()[1:3])
+            read[COUNTERS.get(address, hex(address))] = value
+    wanted = dict(best.counters, l1id=best.l1id, datagram_count=len(expected))
+    if "counter" in spoil:
+        wanted[spoil["counter"]] += 1
+    wrong = [f"{name} {read.get(name)} expected {wanted[name]}" for name in COUNTERS.values()
+             if read.get(name) != wanted.get(name)]
+    if wrong:
+        outcome.failed += 1
+        outcome.lines.append(f"{scenario.name} counters FAIL " + ", ".join(wrong))
+    else:
+        outcome.passed += 1
+        outcome.lines.append(f"{scenario.name} counters PASS " + " ".join(
+            f"{name}={read[name]}" for name in COUNTERS.values()))
+
+    outcome.lines += busy_report(scenario, plan, best, busy, outcome)
+    return outcome
+
+
+BUSY_TOLERANCE = 60             # proc cycles around an expected change of BUSY
+WORD_MARGIN = 64               # words by which the model's W may be early
+PROC_PS = BUNCH_PERIOD / 3
+
+
+def busy_report(scenario, plan, result, busy, outcome):
+    """busy_p against the event and word flags of the model, from the release by the ECR."""
+    settings = model_run(plan, []).settings
+    bcr = min(start + 11 for start, command, _, parity in plan["messages"]
+              if command == 0 and parity)
+    ecr = min(start + 11 for start, command, _, parity in plan["messages"]
+              if command == 1 and parity and start + 11 > bcr)
+    release = 3 * ecr + result.latency.ecr
+    changes = sorted(busy)
+    last = int((changes[-1][0] - 10000.0) / PROC_PS) + 2000 if changes else release + 2000
+    last = max(last, release + 2000)
+
+    events = dict(result.event_level)
+    words = dict(result.word_level)
+    expected = bytearray(last + 1)
+    level_e = level_w = 0
+    high = low = False
+    for cycle in range(last + 1):
+        level_e = events.get(cycle, level_e)
+        level_w = words.get(cycle, level_w)
+        high = word_flag(high, level_w + WORD_MARGIN, settings)
+        low = word_flag(low, level_w - WORD_MARGIN, settings)
+        if cycle < release or level_e >= settings.busy_events or low:
+            expected[cycle] = 1
+        else:
+            expected[cycle] = 2 if high else 0
+
+    actual = bytearray(last + 1)
+    value, index = 1, 0
+    for cycle in range(last + 1):
+        while index < len(changes) and (changes[index][0] - 10000.0) / PROC_PS <= cycle:
+            value = changes[index][1]
+            index += 1
+        actual[cycle] = value
+    turns = [cycle for cycle in range(1, last + 1) if expected[cycle] != expected[cycle - 1]]
+    misses, judged, position = [], 0, 0
+    for cycle in range(release + BUSY_TOLERANCE, last + 1):
+        while position < len(turns) and turns[position] < cycle - BUSY_TOLERANCE:
+            position += 1
+        if position < len(turns) and turns[position] <= cycle + BUSY_TOLERANCE:
+            continue
+        if expected[cycle] < 2:
+            judged += 1
+            if actual[cycle] != expected[cycle]:
+                misses.append(cycle)
+
+    lines = []
+    for time, value in changes:
+        cycle = int((time - 10000.0) / PROC_PS)
+        lines.append(f"    busy_p {'asserted' if value else 'released'} at {time / 1.0e6:.3f} us, "
+                     f"model E {level_at(result.event_level, cycle)} "
+                     f"W {level_at(result.word_level, cycle)}")
+    rises = sum(1 for time, value in changes
+                if value and (time - 10000.0) / PROC_PS > release)
+    final = changes[-1][1] if changes else 1
+    if final:
+        outcome.failed += 1
+        lines.append(f"{scenario.name} busy FAIL still asserted at the end of the run")
+        return lines
+    if not scenario.check_busy:
+        outcome.passed += 1
+        lines.append(f"{scenario.name} busy PASS released at the end, {rises} rises after the "
+                     f"release by the ECR (timing not judged)")
+        return lines
+    if misses:
+        outcome.failed += 1
+        lines.append(f"{scenario.name} busy FAIL in {len(misses)} of {judged} proc cycles, first "
+                     f"at {(misses[0] * PROC_PS + 10000.0) / 1.0e6:.3f} us, expected "
+                     f"{expected[misses[0]]}")
+    elif scenario.check_busy and not rises:
+        outcome.failed += 1
+        lines.append(f"{scenario.name} busy FAIL never asserted after the release")
+    else:
+        outcome.passed += 1
+        lines.append(f"{scenario.name} busy PASS in {judged} proc cycles, {rises} rises after "
+                     f"the release, thresholds E {settings.busy_events} W on "
+                     f"{settings.busy_words_on} off {settings.busy_words_off}")
+    return lines
+
+
+def word_flag(flag, words, settings):
+    if words >= settings.busy_words_on:
+        return True
+    if words < settings.busy_words_off:
+        return False
+    return flag
+
+
+def level_at(steps, cycle):
+    level = 0
+    for step, value in steps:
+        if step > cycle:
+            break
+        level = value
+    return level
+
+
+def pinned_starts(datagrams):
+    """Model ns windows that hold datagram k back until the time at which the board sent it.
+
+    The commits of the board cannot be seen at the pins, and the buffer slots free with the
+    commits, which wait for room in the FIFO, so the datagram starts are taken from the run.
+    """
+    spans, previous = [], 0.0
+    for _, start, _ in datagrams:
+        begin = start / 1000.0 - 10.0
+        spans.append((previous, begin))
+        previous = begin + 1.0
+    return spans
+
+
+def model_run(plan, events):
+    messages = [readout_model.Message(crossing, "accept") for crossing in plan["accepts"]]
+    kinds = {0: "bcr", 1: "ecr", 2: "ttype"}
+    for start, command, data, parity in plan["messages"]:
+        if parity and command in kinds:
+            messages.append(readout_model.Message(start + 11, kinds[command], data))
+    settings = readout_model.Settings(**{REGISTERS[name][1]: value
+                                         for name, value in plan["registers"].items()
+                                         if REGISTERS[name][1]})
+    return readout_model.Run(events=events, messages=messages, settings=settings,
+                             geo_addr=GEO_ADDR, bunch_origin=(0, 0))
 
 
 # SIMULATORS
@@ -622,7 +1026,7 @@ class Outcome:
 EVENT_LINE = re.compile(r"EVENT (\d+) (PASS|FAIL) bcn (\w+)(.*)")
 
 
-def simulate(scenario, simulator, dut, extra=(), work_name=None):
+def simulate(scenario, simulator, dut, extra=(), work_name=None, spoil=None):
     outcome = Outcome()
     work = os.path.join(BUILD, work_name or f"{scenario.name}_{simulator}_{dut}")
     try:
@@ -687,8 +1091,14 @@ def simulate(scenario, simulator, dut, extra=(), work_name=None):
         outcome.lines.append(f"{scenario.name}: checks outside the records failed")
     outcome.lines += [f"    {line}" for line in details[:20]]
     summary = [line for line in text.splitlines()
-               if line.startswith(("monitor:", "stand-in:", "four-state:"))]
+               if line.startswith(("monitor:", "stand-in:", "four-state:", "host:", "registers:",
+                                   "readout:", "WRITE", "PINGS"))]
     outcome.lines += [f"    {line}" for line in summary]
+    if scenario.readout:
+        readout = check_readout(scenario, work, text, spoil)
+        outcome.passed += readout.passed
+        outcome.failed += readout.failed
+        outcome.lines += readout.lines
     outcome.lines.append(f"    {simulator} {dut}, {len(entries)} events, {alternatives} relock "
                          f"alternatives, {elapsed:.0f} s")
     return outcome
@@ -729,13 +1139,27 @@ def selftest(simulator):
     outcome.lines.append(f"selftest +swap_event={inside} (relock window) must pass: "
                          f"{'PASS' if accepted else 'FAIL'}")
 
+    result = simulate(plain, simulator, "standin", ["+busy_event=3"], work_name="selftest_busy")
+    caught = re.search(r"EVENT 3 FAIL", result.text) is not None
+    outcome.passed += caught
+    outcome.failed += not caught
+    outcome.lines.append(f"selftest +busy_event=3 (busy_p low) must fail: "
+                         f"{'PASS' if caught else 'FAIL'}")
+    result = simulate(plain, simulator, "standin", ["+busy_event=3", "+busy_pin=1"],
+                      work_name="selftest_busy_pin")
+    accepted = re.search(r"EVENT 3 PASS .* busy", result.text) is not None
+    outcome.passed += accepted
+    outcome.failed += not accepted
+    outcome.lines.append(f"selftest +busy_event=3 +busy_pin=1 must pass: "
+                         f"{'PASS' if accepted else 'FAIL'}")
+
     unfinished = read_scenario("tb_back_to_back")
     unfinished.name, unfinished.timeout = "selftest_timeout", 0.2
     register_case = os.path.join(BUILD, "selftest_register.case")
     with open(register_case, "w") as handle:
         handle.write("config SEED_THRESHOLD 20\nevent\ntower 4 4 40\nend\n")
     broken = [(Scenario(name="selftest_missing_case", cases=["no_such_case"]), "is missing"),
-              (Scenario(name="selftest_register", cases=[register_case]), "cannot be set"),
+              (Scenario(name="selftest_register", cases=[register_case]), "not written"),
               (Scenario(name="selftest_skew", cases=["tb_traffic"], links={1: (7, 0.0)}),
                "leaves the window"),
               (unfinished, "timed out")]
@@ -747,6 +1171,27 @@ def selftest(simulator):
         outcome.failed += not caught
         outcome.lines.append(f"selftest {scenario.name:<44} must fail: "
                              f"{'PASS' if caught else 'FAIL'} ({reason.split(': ', 1)[-1]})")
+    return outcome
+
+
+def readout_selftest(simulator):
+    """One readout run against the RTL with a datagram held back and the expectations spoiled."""
+    scenario = read_scenario("tb_readout_zs")
+    spoil = {"fragment": (5, 9), "counter": "own_accept_count", "busy_end": True}
+    result = simulate(scenario, simulator, "rtl", ["+drop_datagram=2"],
+                      work_name="selftest_readout", spoil=spoil)
+    checks = [("+drop_datagram=2", r"fragment 2 +FAIL datagram never came"),
+              ("fragment 5 word 9 spoiled", r"fragment 5 +FAIL word 9 is"),
+              ("OWN_ACCEPT_COUNT spoiled", r"counters FAIL own_accept_count"),
+              ("BUSY asserted at the end", r"busy FAIL still asserted")]
+    outcome = Outcome()
+    text = "\n".join(result.lines)
+    for name, pattern in checks:
+        caught = re.search(pattern, text) is not None
+        outcome.passed += caught
+        outcome.failed += not caught
+        outcome.lines.append(f"selftest readout {name:<34} must fail: "
+                             f"{'PASS' if caught else 'FAIL'}")
     return outcome
 
 
@@ -804,7 +1249,8 @@ def main(argv=None):
         total.failed += outcome.failed
         print("\n".join(outcome.lines), flush=True)
     if args.selftest:
-        for outcome in (selftest(args.simulator), fourstate_selftest()):
+        for outcome in (selftest(args.simulator), fourstate_selftest(),
+                        readout_selftest(args.simulator)):
             total.passed += outcome.passed
             total.failed += outcome.failed
             print("\n".join(outcome.lines), flush=True)

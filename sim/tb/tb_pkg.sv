@@ -12,6 +12,8 @@ package tb_pkg;
   localparam integer MAX_ALTERNATIVES = 32;
   localparam integer MAX_STOPS = 16;
   localparam integer MAX_MESSAGES = 256;
+  localparam integer MAX_WRITES = 64;
+  localparam integer MAX_BUSY_CHANGES = 4096;
   localparam real PI = 3.141592653589793;
   localparam [39:0] IDLE_WORD = 40'hCCCCCCCCCC;
 
@@ -62,6 +64,30 @@ package tb_pkg;
   bit accept_bit [0:MAX_CROSSINGS-1];
   bit broadcast_bit [0:MAX_CROSSINGS-1];
 
+  // REGISTER ACCESS
+  integer setup_count = 0;              // written before the alignment, then read back
+  integer setup_address [0:MAX_WRITES-1];
+  integer setup_value [0:MAX_WRITES-1];
+  integer write_count = 0;              // written when the bunch clock reaches the crossing
+  integer write_crossing [0:MAX_WRITES-1];
+  integer write_address [0:MAX_WRITES-1];
+  integer write_value [0:MAX_WRITES-1];
+  integer counter_count = 0;            // read at the end of the run
+  integer counter_address [0:MAX_WRITES-1];
+  integer ping_count = 0;               // bursts of echo requests
+  integer ping_crossing [0:MAX_WRITES-1];
+  integer ping_total [0:MAX_WRITES-1];
+  integer ping_length [0:MAX_WRITES-1];
+  integer ping_gap [0:MAX_WRITES-1];
+  integer datagrams_due = 0;
+  integer readout_deadline = 0;         // crossing by which every datagram must be in
+
+  // BUSY PIN
+  bit busy_initial = 1'b1;              // level at 1 ps, before any change is logged
+  integer busy_changes = 0;
+  real busy_change_time [0:MAX_BUSY_CHANGES-1];
+  bit busy_change_value [0:MAX_BUSY_CHANGES-1];
+
   // EXPECTED DATA
   integer event_bcn [0:MAX_EVENTS-1];
   integer row_state [0:MAX_EVENTS*ROWS-1];
@@ -75,6 +101,18 @@ package tb_pkg;
   integer error_count = 0;
   integer events_passed = 0;
   integer events_failed = 0;
+
+  // Whether busy_p showed the level at any time between the two instants.
+  function automatic bit busy_level_seen(input bit level, input real from, input real to);
+    integer i;
+    bit current;
+    current = busy_initial;
+    for (i = 0; i < busy_changes && busy_change_time[i] <= to; i = i + 1) begin
+      if (busy_change_time[i] > from && current == level) return 1;
+      current = busy_change_value[i];
+    end
+    return current == level;
+  endfunction
 
   task automatic fail(input string text);
     error_count = error_count + 1;
@@ -272,6 +310,41 @@ package tb_pkg;
             accept_count = accept_count + 1;
           end else code = 0;
         end
+        "P": begin
+          code = $fscanf(fd, "%d %h", a, b) == 2;
+          if (code && setup_count < MAX_WRITES) begin
+            setup_address[setup_count] = a;
+            setup_value[setup_count] = b;
+            setup_count = setup_count + 1;
+          end else code = 0;
+        end
+        "Q": begin
+          code = $fscanf(fd, "%d %d %h", a, b, c) == 3;
+          if (code && write_count < MAX_WRITES) begin
+            write_crossing[write_count] = a;
+            write_address[write_count] = b;
+            write_value[write_count] = c;
+            write_count = write_count + 1;
+          end else code = 0;
+        end
+        "N": begin
+          code = $fscanf(fd, "%d", a) == 1;
+          if (code && counter_count < MAX_WRITES) begin
+            counter_address[counter_count] = a;
+            counter_count = counter_count + 1;
+          end else code = 0;
+        end
+        "B": begin
+          code = $fscanf(fd, "%d %d %d %d", a, b, c, d) == 4;
+          if (code && ping_count < MAX_WRITES) begin
+            ping_crossing[ping_count] = a;
+            ping_total[ping_count] = b;
+            ping_length[ping_count] = c;
+            ping_gap[ping_count] = d;
+            ping_count = ping_count + 1;
+          end else code = 0;
+        end
+        "D": code = $fscanf(fd, "%d %d", datagrams_due, readout_deadline) == 2;
         "W": begin
           code = $fscanf(fd, "%d", a) == 1;
           if (code && a >= 0 && a < MAX_EVENTS) window[a] = 1;
@@ -341,6 +414,16 @@ package tb_pkg;
         end
         "C": code = $fscanf(fd, "%s %h", name, a) == 2 && events_seen == 0 && current < 0;
         "J": code = $fscanf(fd, "%h %h %h %h %h %h %h", a, b, c, d, e, f, g) == 7;
+        "B": begin
+          code = $fscanf(fd, "%d %d %d %d", a, b, c, d) == 4;
+          if (code && ping_count < MAX_WRITES) begin
+            ping_crossing[ping_count] = a;
+            ping_total[ping_count] = b;
+            ping_length[ping_count] = c;
+            ping_gap[ping_count] = d;
+            ping_count = ping_count + 1;
+          end else code = 0;
+        end
         "D": code = $fscanf(fd, "%h %h %h", a, b, c) == 3;
         "Z": begin
           code = current >= 0 && rows_seen == ROWS && ticks_seen == TICKS;

@@ -15,9 +15,9 @@ module tb_top;
   wire        rgmii_txc;
   wire [3:0]  rgmii_txd;
   wire        rgmii_tx_ctl;
-  reg         rgmii_rxc = 1'b0;
-  wire [3:0]  rgmii_rxd = 4'd0;
-  wire        rgmii_rx_ctl = 1'b0;
+  wire        rgmii_rxc;
+  wire [3:0]  rgmii_rxd;
+  wire        rgmii_rx_ctl;
   wire        phy_mdc;
   wire        phy_mdio;
   wire        phy_reset_n;
@@ -46,9 +46,27 @@ module tb_top;
     end
   endgenerate
 
-  // local oscillator and PHY receive clock, unrelated to the bunch clock
+  // local oscillator, unrelated to the bunch clock
   always #20000 osc_25m = ~osc_25m;
-  always #4000 rgmii_rxc = ~rgmii_rxc;
+
+  wire        readout_valid;
+  wire [31:0] readout_word;
+  wire        readout_first;
+  wire        readout_last;
+
+  rgmii_host host (
+    .rgmii_rxc     (rgmii_rxc),
+    .rgmii_rxd     (rgmii_rxd),
+    .rgmii_rx_ctl  (rgmii_rx_ctl),
+    .rgmii_txc     (rgmii_txc),
+    .rgmii_txd     (rgmii_txd),
+    .rgmii_tx_ctl  (rgmii_tx_ctl),
+    .phy_reset_n   (phy_reset_n),
+    .readout_valid (readout_valid),
+    .readout_word  (readout_word),
+    .readout_first (readout_first),
+    .readout_last  (readout_last)
+  );
 
   // BOARD
 `ifdef LOOPBACK
@@ -117,6 +135,122 @@ module tb_top;
   always @(control) if (xcheck_on) check_control();
   always @(posedge bunch_clk_p) if (xcheck_on) check_control();
 
+  // BUSY PIN
+  // A level set at time 0 may give no event, so the level at 1 ps is taken as the start.
+  initial #1 busy_initial = busy_p === 1'b1;
+
+  always begin
+    @(busy_p);
+    if (busy_changes < MAX_BUSY_CHANGES) begin
+      busy_change_time[busy_changes] = $realtime;
+      busy_change_value[busy_changes] = busy_p === 1'b1;
+      busy_changes = busy_changes + 1;
+    end
+  end
+
+  // REGISTER BUS
+  // The PHY reset wait of 10 ms is skipped, so the host talks to the board from the start.
+  reg registers_done = 1'b0;
+  initial host.obey_phy_reset = 1'b0;
+
+  task automatic register_write(input integer address, input integer data);
+    logic [7:0] status;
+    host.write_register(address, data, status);
+    if (status != 8'd0)
+      fail($sformatf("write of %08h to %03h answered status %0d", data, address, status));
+  endtask
+
+  task automatic register_read(input integer address, output logic [31:0] value);
+    logic [7:0] status;
+    host.read_register(address, status, value);
+    if (status != 8'd0) fail($sformatf("read of %03h answered status %0d", address, status));
+  endtask
+
+  initial begin : registers
+    integer i, fd, drop, w;
+    logic [31:0] value;
+    real deadline;
+    wait (plan_loaded);
+    if (setup_count == 0 && write_count == 0 && counter_count == 0 && ping_count == 0) begin
+      registers_done = 1'b1;
+      disable registers;
+    end
+
+    // settings, then read back
+    // The eth PLL model locks after 64 oscillator periods (2.56 us), and a request that
+    // arrives before the eth reset ends is lost.
+    #(6000000.0);
+    register_read(32'h000, value);
+    if (value != 32'h4A460001) fail($sformatf("BOARD_ID reads %08h", value));
+    for (i = 0; i < setup_count; i = i + 1) register_write(setup_address[i], setup_value[i]);
+    for (i = 0; i < setup_count; i = i + 1) begin
+      register_read(setup_address[i], value);
+      if (value != setup_value[i])
+        fail($sformatf("register %03h reads %08h after a write of %08h", setup_address[i],
+                       value, setup_value[i]));
+    end
+    $display("registers: %0d written and read back by %0.3f us", setup_count,
+             $realtime / 1.0e6);
+    if ($realtime > bunch_time(24.0 * pre_frames - 12.0))
+      fail("the settings were not in place before the aligning BCR");
+
+    // writes and host stalls during the run
+    fork
+      for (i = 0; i < write_count; i = i + 1) begin
+        if (bunch_time(write_crossing[i]) > $realtime)
+          #(bunch_time(write_crossing[i]) - $realtime);
+        register_write(write_address[i], write_value[i]);
+        $display("WRITE %0d %03h %08h done at %0.3f ns", write_crossing[i], write_address[i],
+                 write_value[i], $realtime / 1000.0);
+      end
+      for (w = 0; w < ping_count; w = w + 1) ping_burst(w);
+    join
+
+    // every datagram, then the counters
+    deadline = bunch_time(readout_deadline);
+    while (host.datagram_count < datagrams_due && $realtime < deadline) #(100000.0);
+    $display("readout: %0d datagrams of %0d due at %0.3f us", host.datagram_count,
+             datagrams_due, $realtime / 1.0e6);
+    #(1500000.0);
+    for (i = 0; i < counter_count; i = i + 1) begin
+      register_read(counter_address[i], value);
+      $display("COUNTER %03h %08h", counter_address[i], value);
+    end
+
+    // datagrams for the comparison with the model
+    if (!$value$plusargs("drop_datagram=%d", drop)) drop = -1;
+    fd = $fopen("readout.txt", "w");
+    for (i = 0; i < host.frame_count && i < host.MAX_FRAMES; i = i + 1)
+      if (host.frame_kind[i] == host.KIND_READOUT && host.frame_tag[i] != drop) begin
+        $fwrite(fd, "G %0d %0.0f %0d", host.frame_tag[i], host.frame_first[i],
+                host.frame_words[i]);
+        for (w = 0; w < host.frame_words[i]; w = w + 1)
+          $fwrite(fd, " %08h", host.readout_store[host.frame_offset[i] + w]);
+        $fwrite(fd, "\n");
+      end
+    $fwrite(fd, "U 0 %0d\n", busy_initial);
+    for (i = 0; i < busy_changes; i = i + 1)
+      $fwrite(fd, "U %0.0f %0d\n", busy_change_time[i], busy_change_value[i]);
+    $fclose(fd);
+    registers_done = 1'b1;
+  end
+
+  // Identical echo requests queue up while the host holds them and then leave back to back,
+  // so the echo replies, which take the transmitter before readout, hold the datagrams back.
+  task automatic ping_burst(input integer w);
+    integer k, number;
+    if (bunch_time(ping_crossing[w]) > $realtime) #(bunch_time(ping_crossing[w]) - $realtime);
+    host.hold_sending = 1'b1;
+    host.extra_gap = ping_gap[w];
+    for (k = 0; k < ping_total[w]; k = k + 1)
+      host.send_ping(16'h7000 + w, 16'd1, ping_length[w], number);
+    host.hold_sending = 1'b0;
+    host.wait_sent(number);
+    host.extra_gap = 0;
+    $display("PINGS %0d of %0d bytes from crossing %0d sent by %0.3f ns", ping_total[w],
+             ping_length[w], ping_crossing[w], $realtime / 1000.0);
+  endtask
+
   // RUN
   initial begin : run
     string plan_path, vector_path, alternative_prefix;
@@ -154,14 +288,19 @@ module tb_top;
     finish_at = bunch_time(end_crossing);
     #(finish_at - $realtime);
     monitor.finish_checks();
+    if (!registers_done) fail("register accesses were still under way at the end of the run");
 `ifdef LOOPBACK
     dut.finish_checks();
 `endif
     $display("four-state: %0d samples of the control outputs from %0.3f us", xcheck_samples,
              bunch_time(xcheck_crossing) / 1.0e6);
+    $write("host: %0d frames sent, %0d received, %0d responses, ", host.sent_count,
+           host.frame_count, host.response_count);
+    $display("%0d datagrams, %0d echo replies, %0d errors", host.datagram_count,
+             host.echo_replies, host.error_count);
     $display("TB_RESULT %s events %0d passed %0d failed errors %0d",
-             events_failed == 0 && error_count == 0 ? "PASS" : "FAIL", events_passed,
-             events_failed, error_count);
+             events_failed == 0 && error_count == 0 && host.error_count == 0 ? "PASS" : "FAIL",
+             events_passed, events_failed, error_count + host.error_count);
     $finish;
   end
 
