@@ -43,54 +43,76 @@ timing, hold and every clock crossing, packs the bitstream and writes a run reco
 
 ## Status
 
-Figures below come from commit `8572df5` (full-size run) and from the tests at the head commit,
-as each run record says. The record unit changed once after the full-size run (its record phases
-are now decoded a cycle ahead); that change passes the testbenches but has not been placed and
-routed.
+Test figures come from the tests of the head commit, as `doc/verification.rst` records them,
+and full-size figures from the commit that each run record names. The main path was re-planned
+to the second release's stage count (specification, Second release), and the readout, register
+file, Ethernet port and flash controller were built since the first full-size run (commit
+`8572df5`, `runs/2026-12-20-full-size-grade8/`), whose figures describe an older design.
 
 ### Met
 
-- Bit-exact model of every rounding step, with 262 tests written from the specification
-  (`tests/model/`); 52 of 53 planted model faults caught, the other shown equivalent.
+- Bit-exact model of every rounding step and of the readout fragments, with 321 tests written
+  from the specification (`tests/model/`), including the ten-tick record and the review cases
+  S2 and S4.
 - Efficiency, resolution and the late-CRC measure from the model
   (`runs/2026-12-20-model-physics/`).
+- Re-planned main path: seeds in cycle 83, four gather windows per cycle, density in 95, header
+  in 96 and payload in 99, 21 stages from the read of word 67 to the header and 24 to the
+  payload. The second-release budget closes with at least 10.7 ns at every record tick, counted
+  with the handover's write and read edges and an assumed 1.0 ns write-to-read time. The
+  re-plan was reviewed on concrete cases (doc/design_review.rst, S1 to S5 and T1 to T15).
+- Every unit is built and in the top level: receive path, timing receiver and scheduler, seed
+  finder, store and gather, record unit and lanes, readout (accept pipeline, event ring and
+  buffer, fragment builder, fragment FIFO, BUSY), register file with the settings and status
+  crossings, Ethernet port (RGMII, MAC, ARP, ICMP echo, IPv4, UDP, register protocol, readout
+  datagrams) and flash controller. Lint passes on the whole design (commit `3fedc1e`).
+- Board-level testbench at the pins: every record ends exactly 1000 ns after its event's
+  bunch-clock edge. A network host on the RGMII pins writes the registers and reads them back,
+  and every readout datagram is compared word for word with the readout model, in
+  zero-suppressed mode (24 of 24 fragments) and raw mode (22 of 22), with the readout port
+  closed until the fragment FIFO fills and BUSY rises. The Verilator short set passes 572 of
+  572 results (`doc/verification.rst`).
+- Unit testbenches, each run in Verilator and Icarus and each with checks seen to fail on
+  planted faults: receive path, seed finder (11, both column cadences), gather (12), record
+  unit (43), readout (26), Ethernet port (49), register file and control (40). The tests of
+  the specification's table for the readout and control units fail on the faults it names
+  (`faults.sh` in `tests/units/readout`, `eth` and `control`).
+- Planted faults of `tests/mutations/table.csv`: rows 1, 3, 6, 7, 8, 9, 10 and 11 are caught;
+  row 4 is shown equivalent and row 12 was drawn in its place.
 - Top level with every port on its ball and I/O standard, checked against the Trellis iodb by
-  `scripts/check_pinplan.py`; the I/O ring and both PLLs place and route (`flow/io_ring/`).
-- Board-level testbench at the pins: the Verilator short set passes 244 of 244 events and every
-  record ends exactly 1000 ns after the event's bunch-clock edge; in Icarus all 404 events of
-  the 15 scenarios pass. The four-state run shows no X or Z on a control output after reset.
-- Unit testbenches of the receive path, seed finder, gather, record unit and the ECP5 primitive
-  models pass in Verilator and Icarus.
-- The full design places and routes at grade 8 on four seeds with the real I/O; every clock
-  crossing is within its bound, hold is met and every store block carries OUTREG
-  (`runs/2026-12-20-full-size-grade8/`).
-- Planted faults: three of the drawn faults (two in the RTL, one in the constraints) are caught
-  by the checks; four drawn faults are listed as equivalent (`tests/mutations/table.csv`).
+  `scripts/check_pinplan.py`.
 - The register bus and fragment FIFO protocols are model-checked (`make model`, four Murphi
-  models), and their six findings are in the specification.
+  models).
 
 ### Open
 
-- Timing closure at full size: proc reaches 80 to 94 MHz against 120 MHz and the store read
-  clock 184 to 387 MHz against 240 MHz, met on one seed of four
-  (`runs/2026-12-20-full-size-grade8/`, with the causes and the fixes that follow). The bitstream is therefore not packed from a closed run.
-- Out of context, the seed finder (100.7 MHz), gather (119.7 MHz) and record logic (129.8 MHz)
-  are short of the 160 MHz aim at grade 8.
-- Release 2 (grade 7, 100 MHz) is not started. The specification's budget shows that eight or
-  nine proc cycles must come out of the release-1 schedule, not three.
+- Timing closure at full size is not reached. Out of context at grade 8 the seed finder
+  reaches 51.7 MHz (its one-cycle list merge in the tail), the gather 129.4 MHz, the record
+  unit 129.6 MHz and the readout 146 to 153 MHz against the 160 MHz aim; the Ethernet port and
+  register file meet 167 MHz. The whole design synthesizes to about 68,000 logic cells, 91% of
+  the device after packing, because the seed finder grew to about 31,400 cells.
+- The full-size run of the integrated design is recorded in `runs/2026-12-21-full-size-grade8/`.
+- The full-length readout rate run fails against the model: 32 of 44 fragments match, because
+  the readout unit ignores own accepts beyond 32 outstanding and frees buffer slots later than
+  the model (`runs/2026-12-21-readout-rate/`). In zero-suppressed mode BUSY rises 10.3 us after
+  the model's word count passes its level (`tb_readout_zs_busy`). Both tests stay in `--all`
+  as listed misses.
+- The readout tests at the top level have run in Verilator only.
 - Line coverage of the testbench and the smoke test on the synthesized netlist are not measured
   yet.
+- Release 2 (grade 7, 100 MHz) is not built; the main path has its stage count.
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
 | CRC errors found after the seed search | A late CRC error cannot remove the row from the seed search within the latency. Candidates in and next to the row are dropped; 45% of events with such an error at a pileup mean of 1 still differ from the zeroed event (specification, Known deviations). |
-| Accept pipeline, fragment builder, BUSY thresholds | Not built. BUSY shows only proc reset and missing frame alignment, the record's BUSY bit follows that. |
-| Ethernet port, register file, flash controller | Not built. Every register is at its specified default, the PHY is held in reset, the flash is deselected. The protocols are model-checked (`model/murphi/`, `make model`), their six findings are in the specification, and the RTL tests they call for are planned. |
-| Timing decoder armed after twelve idle bits | A directed test of a reset inside a broadcast message is not written yet. |
-| Resource estimates exceeded | The seed finder uses about 18,200 LUT4 equivalents against 6,500 planned and the gather about 15,700 against 12,000, to meet cycle 86 and cycle 99 with the list merge and two discs per cycle. |
-| Timing not closed | See Open above and the run record. |
-| Release-1 schedule has no spare cycle | The chain from the last CRC word to the record uses every cycle to 1000 ns, so any unit that needs another cycle must take it from a neighbour (specification, Second release, finding R19). |
+| Area in the record | The ten-tick record carries a jet's area as its seed eta, not as a field, because an area field needs an eleventh tick that leaves the second release below its 10 ns margin (specification, Area in the record). |
+| Timing not closed | See Open above and the run records. |
+| Resource estimates exceeded | Seed finder about 28,000 LUT4 equivalents against 6,500, gather about 19,400 against 12,000, record unit about 5,400 with 13 multipliers against 2,500 and 2, readout about 4,800 against 4,500, Ethernet port and register file about 5,100 against 3,000 (synthesis of commit `3fedc1e`). |
+| Review cases not yet separate events | The two-tower wrap case (T1), a 255 tower in a failed row inside a kept disc (T2), a uniform event of 255 in the gather (T6), seventeen candidates with five dropped (T11) and data at the unused store addresses (T14) are not yet events of their own (doc/design_review.rst). |
+| RTL cases not driven | A main PLL unlock at the top level, the proc reset in the exact cycle of R22, the two-snapshot wait of the counter clear (R24, whose RTL test does not fail without it) and an ECR in exactly the cycle of a commit (R25). |
+| Fallback boot | The flash layout and the ecpmulti image follow our reading of the ECP5 sysCONFIG Usage Guide (Dual Boot and Multi-Boot); it is not checked on a board, and ecpmulti's golden-image option fails here. |
+| RGMII timing | The PHY's internal delays are assumed in both directions and the receive budget leaves 0.1 ns (doc/microarchitecture/ethernet.rst). |
 | Receive group 3 in bank 2 | The plan put it in bank 3, but each CLKDIVF takes one edge-clock index and nextpnr gave both right-side groups ECLK0 (doc/pinplan.rst, review finding R14). Bank 3 is unused. |
 | Primitive behaviour | The gearbox bit order, latencies and the DELAYF step in `sim/ecp5/` are our reading of the primitives, not checked against vendor documents or hardware. |
