@@ -114,6 +114,59 @@ nextpnr's estimates after placement, before routing, in MHz:
      - 103.40
      - 101.77
 
+Units out of context
+--------------------
+
+Each unit alone with ``--out-of-context``, static or heap placer, seed 1 unless stated, against
+a third above its clock (160 MHz proc, 320 MHz store read, 167 MHz eth at grade 8; 133, 267
+and 167 MHz at grade 7). These runs were made on the unit RTL of ``7d0a4c4`` with ``make ooc``
+or the unit's own ``ooc.sh``; ``make ooc-table`` repeats them all and was not run for this
+record.
+
+.. list-table:: Achieved MHz out of context
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Grade 8
+     - Grade 7
+   * - seed_finder
+     - proc
+     - 51.7 (router2)
+     - 45.6 (router2)
+   * - gather with the store
+     - proc
+     - 129.4
+     - 112.1
+   * - gather with the store
+     - store read
+     - 373.7
+     - 295.8
+   * - store_bank
+     - proc, store read
+     - 463.4, 545.6
+     - 452.1, 472.8
+   * - jet_record
+     - proc
+     - 129.6
+     - 115.2
+   * - readout
+     - proc, eth
+     - 146 to 153, 186 to 202 (seeds 1 to 3)
+     - not run
+   * - eth_core
+     - eth, PHY receive
+     - 167.0 to 178.1, 203 to 217 (seeds 1 to 4)
+     - not run
+   * - reg_file
+     - eth, proc, bunch
+     - 172.2 to 190.8, 230 to 246, 439 to 530 (seeds 1 to 4)
+     - not run
+
+Only the Ethernet port, the register file, the store banks and the store read clock of the
+gather meet the third. Every proc unit of the main path misses it, and the seed finder misses
+its clock by a factor of two.
+
 Cause
 -----
 
