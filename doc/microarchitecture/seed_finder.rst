@@ -346,3 +346,12 @@ Open points
   iterations), so its fmax is the estimate after placement.
 - A frame with ``frame_valid`` but without column 0 no longer writes an empty seed set. The
   outputs keep the last event's seeds until the next event's ``seeds_ready``.
+- A tree merge of the tail was built and measured but not installed. The list takes each
+  pair in three pipelined cycles, its comparators are reused in cycles 78 to 80 against the
+  three tail pairs, 200 more comparators give the cross comparisons of the tail pairs, and
+  cycles 81 and 82 rank, drop and compact. It is bit-exact on the unit testbench (11 of 11)
+  but reaches 59.6 MHz at grade 8 out of context with 40,328 cells, the cycle-81 rank adders
+  being the worst path (16.78 ns, 12.53 ns of it routing). Any tail that ranks 16 list
+  entries against 30 candidates needs about 400 key comparators, so the list itself must
+  change (fewer entries or narrower keys, specification and model first) before the tail
+  can close.

@@ -178,16 +178,25 @@ and it grew from about 18,200 to about 27,900 LUT4 equivalents. Out of context i
 no progress. The Ethernet clock and the worst receive group are short because the placer had
 to spread those units as well.
 
-What follows
-------------
+What followed
+-------------
 
-- The seed finder's tail becomes a tree: the running list and pair 28-29 merge as one
-  two-cycle pair merge, the cross comparisons of pairs 30-31 and 0-1 are registered a cycle
-  ahead, and a three-way merge with the drop counts only the entries of the other lists. This
-  keeps the seeds in cycle 83 without a one-cycle loop and should bring the unit back towards
-  the size of the earlier two-cycle merger.
-- The gather's request path gets a register between the group plans and the 88 request
-  registers, and the record unit's multiplier product stage is the next to split.
+After this run the seed finder's tail was rebuilt as a tree, outside the committed RTL: the
+running list takes each pair in three pipelined cycles without a loop, the list's comparators
+are reused in cycles 78 to 80 to compare it with pairs 28-29, 30-31 and 0-1, 200 more
+comparators give the cross comparisons of the three tail pairs, and cycles 81 and 82 rank,
+drop and compact. It is bit-exact on the seed finder's testbench (11 of 11, both cadences),
+but it reaches 59.6 MHz out of context at grade 8 (16.78 ns, 12.53 ns of it routing, from the
+comparisons of pair 0-1 through the cycle-81 rank adders) and takes 40,328 logic cells, so it
+was not installed. These are the second and third structures of the tail that miss 120 MHz
+(the earlier two-cycle chain gave the seeds only in cycle 86). Every structure that ranks 16
+list entries against 30 tail candidates needs about 400 key comparators, and their routing
+sets the cycle. The next attempt must change the list itself (fewer entries or a narrower
+key on the comparators, which changes the specification and the model first) or take the
+comparisons of the tail out of the chain.
+
+The gather's request path needs a register between the group plans and the 88 request
+registers, and the record unit's multiplier product stage is the next to split.
 
 What was not checked
 --------------------

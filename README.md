@@ -89,8 +89,10 @@ file, Ethernet port and flash controller were built since the first full-size ru
 - Timing closure at full size is not reached. Out of context at grade 8 the seed finder
   reaches 51.7 MHz (its one-cycle list merge in the tail), the gather 129.4 MHz, the record
   unit 129.6 MHz and the readout 146 to 153 MHz against the 160 MHz aim; the Ethernet port and
-  register file meet 167 MHz. The whole design synthesizes to about 68,000 logic cells, 91% of
-  the device after packing, because the seed finder grew to about 31,400 cells.
+  register file meet 167 MHz. The whole design fills 91% of the device's logic after packing,
+  because the seed finder grew to about 31,400 cells. A tree merge of the seed finder's tail
+  was built and measured at 59.6 MHz and 40,328 cells and not installed
+  (`runs/2026-12-21-full-size-grade8/`).
 - The full-size run of the integrated design is recorded in `runs/2026-12-21-full-size-grade8/`.
 - The full-length readout rate run fails against the model: 32 of 44 fragments match, because
   the readout unit ignores own accepts beyond 32 outstanding and frees buffer slots later than
