@@ -290,16 +290,27 @@ a uniform event and a plateau that crosses from phi 31 to phi 0. A plateau with 
 (for example a V of three towers whose ends do not touch) can give two seeds, because no rule on
 a 3x3 window can see its far end.
 
-A local maximum is a candidate when its block sum is at least the seed threshold (register
-``SEED_THRESHOLD``, default 16).
+A local maximum passes the threshold when its block sum is at least the seed threshold
+(register ``SEED_THRESHOLD``, default 16).
 
 Candidate list and seeds
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Candidates are ordered by key, highest first. Equal keys are ordered by evaluation order: the
-columns in the order 2, 3, ..., 31, 0, 1 (the order in which the streaming finder completes
-them), and within a column by eta, lowest first. The candidate list holds the first 16
-candidates in this order.
+Candidates are taken in list order: by block sum ``B``, highest first, and equal block sums in
+evaluation order. The evaluation order takes the columns in the order 2, 3, ..., 31, 0, 1 (the
+order in which the streaming finder completes them), and within a column the rows by eta,
+lowest first. The full key ``K`` decides only the local maxima.
+
+The event is divided into 40 blocks of 4 by 4 towers. A block spans four consecutive columns of
+the evaluation order (2 to 5, 6 to 9, ..., 26 to 29, and 30, 31, 0, 1) and four rows (0 to 3, 4
+to 7, ..., 16 to 19). Of the local maxima that pass the threshold in one block, only the first
+in list order is a candidate. An event therefore has at most 40 candidates. The candidate list
+holds the first 16 candidates in list order.
+
+Two maxima of one block are at most about four towers apart, well inside the disc radius of
+five, so their discs overlap by more than half and the second would mostly count the towers of
+the first. We keep one seed for such a pair, as a large-radius jet would. The rule is tied to
+the block grid, so two maxima that close in neighbouring blocks both stay candidates.
 
 At cycle 81 every candidate in a late-failed row, or in a row directly next to one (eta
 distance 1), is dropped from the list. The seeds are the first twelve remaining candidates, in
@@ -311,7 +322,8 @@ Zeroing a row can only lower the block sums of its direct neighbours, so a candi
 more rows from a late-failed row keeps its key and stays a maximum in the zeroed event. Candidates
 next to the failed row can change either way and are dropped. The zeroed event can still have
 seeds that the stream did not find, next to the failed row and two rows from it, where the lowered
-neighbours no longer hide a maximum. This falls short of the requirement that a CRC error zeroes
+neighbours no longer hide a maximum, and in a block whose first candidate is dropped, where a
+second maximum two rows from the failed row would be the zeroed event's candidate. This falls short of the requirement that a CRC error zeroes
 the row for every purpose and is listed as a known deviation (see Known deviations).
 
 Disc and area
@@ -476,7 +488,8 @@ We therefore drop the candidates in and next to a late-failed row and refill fro
 list. Every candidate kept is still a local maximum of the zeroed event, but it can fall out of
 the zeroed event's first twelve when the zeroed row creates a new seed with a larger key. The
 record can therefore differ from that of the zeroed event in four ways: a seed that the zeroed
-event has within two rows of the failed row is missing, a kept candidate is a seed that the
+event has within two rows of the failed row is missing (also when the block's first candidate
+was dropped and its second maximum is two rows away), a kept candidate is a seed that the
 zeroed event pushes out of its twelve, a seed that the zeroed event has elsewhere is missing because the
 corrupted row pushed it out of the 16-entry list, and the disc sums, coverage and density follow
 from the changed seed set. The model measures how often the record differs from a run on the
@@ -2463,8 +2476,8 @@ figures are in the run records.
    * - Change
      - Stages
      - Note
-   * - block sums of columns 30, 31 and 0 in one cycle, and the candidates of column pairs
-       28-29, 30-31 and 0-1 merged in one step with the late-failed drop
+   * - block sums of columns 30, 31 and 0 in one cycle, and the candidates of the quads
+       26-29 and 30-1 ranked against the list in one step with the late-failed drop
      - 3
      - the seeds are due in cycle 83 instead of 86; the drop stays at the seed finder's exit
    * - four windows per proc cycle, blocks 0 to 3 of a bank serving one seed and blocks 4 to

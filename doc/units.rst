@@ -174,7 +174,7 @@ Seed finder
    * - ``seed_overflow``
      - out
      - 1
-     - more than twelve candidates in the event
+     - more than twelve candidates (block winners) in the event
 
 Tower store and gather
 ----------------------

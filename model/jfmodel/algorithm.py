@@ -89,14 +89,29 @@ def local_maxima(et):
 # CANDIDATES AND SEEDS
 
 _EVALUATION_COLUMN = (_PHI - 2) % COLUMNS
+BLOCK_COLUMNS = 4
+BLOCK_ROWS = 4
+
+
+def block_of(eta, phi):
+    """Block number of a tower, quads of columns in evaluation order by bands of four rows."""
+    return (np.asarray(eta) // BLOCK_ROWS) * (COLUMNS // BLOCK_COLUMNS) + \
+        _EVALUATION_COLUMN[np.asarray(phi)] // BLOCK_COLUMNS
 
 
 def candidates_from(keys, sums, maxima, threshold):
     eta, phi = np.nonzero(maxima & (sums >= threshold))
-    key = keys[eta, phi]
-    order = np.lexsort((eta, _EVALUATION_COLUMN[phi], -key))
-    listed = [(int(eta[i]), int(phi[i]), int(key[i])) for i in order[:LIST_LENGTH]]
-    return listed, int(len(eta))
+    order = np.lexsort((eta, _EVALUATION_COLUMN[phi], -sums[eta, phi]))
+    blocks = block_of(eta, phi)
+
+    # One candidate per block, the first of its block in list order
+    taken = set()
+    ranked = []
+    for i in order:
+        if int(blocks[i]) not in taken:
+            taken.add(int(blocks[i]))
+            ranked.append((int(eta[i]), int(phi[i]), int(keys[eta[i], phi[i]])))
+    return ranked[:LIST_LENGTH], len(ranked)
 
 
 def candidate_list(et, threshold=16):

@@ -117,7 +117,7 @@ CATEGORIES = ("same", "missing_next_to_row", "missing_two_rows_away", "pushed_ou
 
 def _payload(result):
     # jet words and density, leaving out the header flags and the record CRC
-    return [word for word in result.ticks[1:10]] + [result.ticks[10] >> 16, result.rho]
+    return list(result.ticks[1:-1]) + [result.ticks[-1] >> 16, result.rho]
 
 
 def classify(late, zeroed, row):

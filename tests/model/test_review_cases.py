@@ -265,40 +265,103 @@ def case_results(name):
     return [jfmodel.process_event(event) for event in jfmodel.read_case(CASES / name).events]
 
 
-def even_rows(phi):
-    return [(eta, phi) for eta in range(2, 20, 2)]
+# The seeds below follow from the towers of each event alone. Every tower is a lone tower, so
+# its block sum is its ET, and the list order is by ET, then evaluation column, then eta.
 
-
-@pytest.mark.parametrize("event, seeds", [
-    (0, even_rows(30) + [(2, 0), (4, 0), (6, 0)]),
-    (1, even_rows(31) + [(2, 1), (4, 1), (6, 1)]),
-    (2, even_rows(28) + [(2, 30), (4, 30), (6, 30)]),
-    (3, even_rows(29) + [(2, 31), (4, 31), (6, 31)]),
+@pytest.mark.parametrize("event, seeds, count", [
+    # equal sums in columns 29 and 0 of a band, bands from 16 down, column 26 loses its block
+    (0, [(16, 29), (16, 0), (12, 29), (12, 0), (8, 29), (8, 0), (4, 29), (4, 0), (0, 29),
+         (0, 0)], 10),
+    # 0x48 at (11, 1) first, then the 0x40 winners by evaluation column, (3, 31) ahead of
+    # (0, 0) and (7, 30) ahead of (7, 1) in their blocks
+    (1, [(11, 1), (4, 28), (17, 28), (14, 29), (7, 30), (3, 31), (17, 31), (14, 0)], 8),
+    # column 1 beats column 30 in each block, ET 0x50 down to 0x40 with eta
+    (2, [(0, 1), (4, 1), (8, 1), (12, 1), (16, 1)], 5),
+    # twelve equal streamed candidates come first and are dropped, four of column 29 follow
+    (3, [(0, 29), (4, 29), (11, 29), (15, 29)], 22),
+    # the two highest tail pairs fill the list behind the twelve dropped ones
+    (4, [(18, 29), (18, 0), (15, 29), (15, 0)], 22),
 ])
-def test_seeds_in_the_wrap_columns(event, seeds):
+def test_seeds_in_the_wrap_columns(event, seeds, count):
     result = case_results("wrap_columns_seeds.case")[event]
     assert result.seeds == seeds
-    assert result.candidate_count > 16 and result.seed_overflow
-    assert all(phi in (28, 29, 30, 31, 0, 1) for _, phi, _ in result.candidates)
-    # every listed key is equal, so the order is the evaluation order alone
-    assert len({key for _, _, key in result.candidates}) == 1
-    assert decode_header(result.ticks[0])["seed_overflow"] == 1
+    assert result.candidate_count == count
+    assert result.seed_overflow == (count > 12)
+    assert all(phi in (28, 29, 30, 31, 0, 1) for _, phi in result.seeds)
+    assert decode_header(result.ticks[0])["seed_overflow"] == int(count > 12)
     check_record(result)
 
 
-@pytest.mark.parametrize("event, count, dropped", [(0, 13, {1}), (1, 18, {1}),
-                                                   (2, 18, {1, 2, 3, 4, 5})])
-def test_late_fail_beside_the_second_candidate(event, count, dropped):
+def test_wrap_column_list_cut_falls_in_the_tail():
+    results = case_results("wrap_columns_seeds.case")
+    for result in results[3:]:
+        listed = [(eta, phi) for eta, phi, _ in result.candidates]
+        assert len(listed) == 16
+        assert [eta for eta, _ in listed[:12]] == [9, 13] * 6
+        assert listed[12:] == result.seeds
+        assert [row for row in range(20) if result.row_late_failed[row]] == [9, 13]
+
+
+def far(index):
+    return [(eta, phi) for eta in (1, 5, 13, 17) for phi in range(3, 32, 4)][index]
+
+
+def near(index):
+    return (9, 3 + 4 * index)
+
+
+# c0 is far[0], the candidates next to row 10 take near[0], near[1] and so on, and the others
+# take far[1], far[2] in rank order. In events 3 and 4, c1 is at (9, 2) with its block's second
+# maximum at (8, 5), and c(i) for i >= 2 is far[i].
+
+@pytest.mark.parametrize("event, count, seeds", [
+    (0, 13, [far(0)] + [far(index) for index in range(1, 12)]),
+    (1, 18, [far(0)] + [far(index) for index in range(1, 12)]),
+    (2, 18, [far(0)] + [far(index) for index in range(1, 11)]),
+    (3, 13, [far(0)] + [far(index) for index in range(2, 13)]),
+    (4, 12, [far(0)] + [far(index) for index in range(2, 12)]),
+])
+def test_late_fail_beside_the_second_candidate(event, count, seeds):
     result = case_results("late_fail_second_candidate.case")[event]
-    listed = [(eta, phi) for eta, phi, _ in result.candidates]
-    assert result.candidate_count == count and len(listed) == min(count, 16)
     assert [row for row in range(20) if result.row_late_failed[row]] == [10]
-    assert all(abs(listed[rank][0] - 10) == 1 for rank in dropped)
-    assert all(abs(listed[rank][0] - 10) > 1 for rank in range(len(listed)) if rank not in dropped)
-
-    # the drop works on the list of 16, then the first twelve left are the seeds
-    kept = [listed[rank] for rank in range(len(listed)) if rank not in dropped]
-    assert result.seeds == kept[:12]
-    assert len(result.seeds) == (11 if len(dropped) == 5 else 12)
-    assert result.seed_overflow
+    assert result.candidate_count == count
+    assert result.seeds == seeds
+    assert result.seed_overflow == (count > 12)
+    listed = [(eta, phi) for eta, phi, _ in result.candidates]
+    assert listed[1] == (near(0) if event < 3 else (9, 2))
+    assert (8, 5) not in listed and (8, 5) not in result.seeds
     check_record(result)
+
+
+def test_late_fail_five_dropped_leaves_eleven():
+    result = case_results("late_fail_second_candidate.case")[2]
+    listed = [(eta, phi) for eta, phi, _ in result.candidates]
+    assert listed[1:6] == [near(index) for index in range(5)]
+    # c16 and c17 are beyond the list and never refill it
+    assert len(result.seeds) == 11
+    assert far(11) not in result.seeds and far(12) not in result.seeds
+
+
+# BLOCK CASES
+
+@pytest.mark.parametrize("event, seeds, count", [
+    # 0x46, 0x3C, then the two 0x32 winners, column 2 before column 31
+    (0, [(19, 20), (9, 10), (1, 2), (11, 31)], 4),
+    # the four 0x32 in evaluation order, then the four 0x28 with column 2 first
+    (1, [(8, 5), (3, 14), (0, 29), (16, 1), (19, 2), (11, 6), (4, 17), (3, 30)], 8),
+    (2, [(11, 5)], 1),
+    # columns 3, 6 and 12 of the evaluation order, the lowest eta of each block
+    (3, [(eta, phi) for phi in (3, 6) for eta in (0, 6, 9, 12, 18)] + [(0, 12), (6, 12)], 40),
+])
+def test_block_candidates(event, seeds, count):
+    result = case_results("block_candidates.case")[event]
+    assert result.candidate_count == count
+    assert result.seeds == seeds
+    assert result.seed_overflow == (count > 12)
+    check_record(result)
+
+
+def test_forty_candidates_list():
+    result = case_results("block_candidates.case")[3]
+    assert [(eta, phi) for eta, phi, _ in result.candidates] == \
+        [(eta, phi) for phi in (3, 6, 12) for eta in (0, 6, 9, 12, 18)] + [(0, 15)]

@@ -2,7 +2,7 @@ import numpy as np
 import pytest
 
 import jfmodel
-from spec_values import empty, run, with_towers
+from spec_values import decode_header, empty, run, with_towers
 
 GRID_ROWS = (1, 5, 9, 13, 17)
 
@@ -254,3 +254,166 @@ def test_event_keeps_first_twelve_of_twenty():
     assert result.seed_overflow
     assert result.seeds == [(eta, phi) for phi in (9, 17) for eta in GRID_ROWS] + [(1, 25),
                                                                                    (5, 25)]
+
+
+# BLOCKS
+
+def block(eta, phi):
+    # four columns of the evaluation order 2, 3, ..., 31, 0, 1 by four rows
+    return eta // 4, ((phi - 2) % 32) // 4
+
+
+def passing(towers, threshold=16):
+    return jfmodel.local_maxima(towers) & (jfmodel.block_sums(towers) >= threshold)
+
+
+@pytest.mark.parametrize("first, second, winner", [
+    ((9, 10, 60), (9, 13, 40), (9, 10)),       # lower block sum loses
+    ((9, 10, 40), (9, 13, 60), (9, 13)),
+    ((9, 10, 50), (9, 13, 50), (9, 10)),       # equal sums, earlier column
+    ((11, 10, 50), (8, 10, 50), (8, 10)),      # equal sums in one column, lower eta
+    ((11, 10, 50), (8, 13, 50), (11, 10)),     # column decides before eta
+    ((11, 31, 50), (8, 0, 50), (11, 31)),      # column 31 is evaluated before column 0
+    ((9, 30, 50), (9, 1, 50), (9, 30)),
+    ((8, 0, 60), (11, 31, 40), (8, 0)),
+])
+def test_two_maxima_in_one_block_give_one_candidate(first, second, winner):
+    towers = with_towers(first, second)
+    assert block(*first[:2]) == block(*second[:2])
+    assert positions(passing(towers)) == sorted([first[:2], second[:2]])
+    value = max(first[2], second[2])
+    assert jfmodel.candidate_list(towers, 16) == ([(*winner, key(value, value))], 1)
+
+
+def test_equal_block_sums_in_one_block_ignore_the_tower_et():
+    # (9, 10) has 30 of its own and 20 at (8, 9), so its key is below that of the lone 50 at
+    # (9, 13), but the block sums are equal and column 10 comes first
+    towers = with_towers((9, 10, 30), (8, 9, 20), (9, 13, 50))
+    assert positions(passing(towers)) == [(9, 10), (9, 13)]
+    assert jfmodel.candidate_list(towers, 16) == ([(9, 10, key(50, 30))], 1)
+
+
+@pytest.mark.parametrize("first, second, count", [
+    ((8, 5), (11, 6), 2),      # columns 5 and 6
+    ((3, 6), (4, 9), 2),       # rows 3 and 4
+    ((8, 1), (11, 2), 2),      # columns 1 and 2
+    ((8, 29), (11, 30), 2),    # columns 29 and 30
+    ((8, 2), (11, 5), 1),
+    ((4, 6), (7, 9), 1),
+    ((8, 30), (11, 1), 1),     # 30, 31, 0 and 1 form one block
+    ((16, 26), (19, 29), 1),
+])
+def test_block_boundaries(first, second, count):
+    towers = with_towers((*first, 50), (*second, 40))
+    assert positions(passing(towers)) == sorted([first, second])
+    candidates, found = jfmodel.candidate_list(towers, 16)
+    assert found == count
+    assert candidates == [(*first, key(50, 50)), (*second, key(40, 40))][:count]
+
+
+@pytest.mark.parametrize("values, threshold, expected", [
+    ((10, 30), 16, [(11, 5, key(30, 30))]),
+    ((15, 16), 16, [(11, 5, key(16, 16))]),
+    ((50, 30), 40, [(8, 2, key(50, 50))]),
+    ((39, 30), 40, []),
+])
+def test_maximum_below_threshold_does_not_take_its_block(values, threshold, expected):
+    # (8, 2) comes first in evaluation order
+    towers = with_towers((8, 2, values[0]), (11, 5, values[1]))
+    assert positions(jfmodel.local_maxima(towers)) == [(0, 0), (8, 2), (11, 5)]
+    assert jfmodel.candidate_list(towers, threshold) == (expected, len(expected))
+
+
+def test_list_order_by_block_sum_not_key():
+    # both block sums are 50, and column 6 comes before column 10 although (9, 10) has the
+    # larger key
+    towers = with_towers((5, 6, 30), (6, 7, 20), (9, 10, 50))
+    assert positions(passing(towers)) == [(5, 6), (9, 10)]
+    candidates, count = jfmodel.candidate_list(towers, 16)
+    assert count == 2
+    assert candidates == [(5, 6, key(50, 30)), (9, 10, key(50, 50))]
+
+
+def test_list_order_by_block_sum_across_the_wrap():
+    # the lone 50 at (9, 1) has the larger key, (5, 30) is earlier in evaluation order
+    towers = with_towers((5, 30, 30), (6, 31, 20), (9, 1, 50))
+    assert positions(passing(towers)) == [(5, 30), (9, 1)]
+    assert jfmodel.candidate_list(towers, 16) == ([(5, 30, key(50, 30)), (9, 1, key(50, 50))], 2)
+
+
+DENSE_ROWS = range(0, 20, 3)
+DENSE_COLUMNS = range(0, 30, 3)
+
+
+def test_dense_event_has_40_candidates():
+    # 70 lone towers, at least one in every block
+    values = np.random.default_rng(5).permutation(np.arange(40, 250))[:70]
+    cells = [(eta, phi) for eta in DENSE_ROWS for phi in DENSE_COLUMNS]
+    towers = with_towers(*[(eta, phi, int(value)) for (eta, phi), value in zip(cells, values)])
+    assert passing(towers).sum() == 70
+
+    best = {}
+    for (eta, phi), value in zip(cells, values):
+        if value > best.get(block(eta, phi), (0,))[0]:
+            best[block(eta, phi)] = (int(value), eta, phi)
+    assert len(best) == 40
+    ranked = sorted(best.values(), reverse=True)[:16]
+
+    candidates, count = jfmodel.candidate_list(towers, 16)
+    assert count == 40
+    assert candidates == [(eta, phi, key(value, value)) for value, eta, phi in ranked]
+    assert run(towers).seed_overflow
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_random_event_has_one_candidate_per_block_at_most(seed):
+    towers = np.random.default_rng(seed).integers(0, 256, size=(20, 32))
+    blocks = {block(eta, phi) for eta, phi in positions(passing(towers))}
+    candidates, count = jfmodel.candidate_list(towers, 16)
+    assert passing(towers).sum() > count == len(blocks) <= 40
+    assert len({block(eta, phi) for eta, phi, _ in candidates}) == len(candidates) == 16
+
+
+def paired_blocks(count):
+    # two lone maxima in each of the first count blocks of quads 2-5, 10-13, 18-21 and 26-29
+    towers = []
+    for eta, phi in [(eta, phi) for eta in (1, 5, 9, 13, 17) for phi in (2, 10, 18, 26)][:count]:
+        towers += [(eta, phi, 40), (eta, phi + 3, 30)]
+    return with_towers(*towers)
+
+
+def test_seed_overflow_counts_block_winners():
+    twelve = run(paired_blocks(12))
+    thirteen = run(paired_blocks(13))
+    assert passing(paired_blocks(12)).sum() == 24
+    assert twelve.candidate_count == 12 and not twelve.seed_overflow
+    assert thirteen.candidate_count == 13 and thirteen.seed_overflow
+    assert decode_header(twelve.ticks[0])["seed_overflow"] == 0
+    assert decode_header(thirteen.ticks[0])["seed_overflow"] == 1
+    assert len(twelve.seeds) == 12
+    assert all(phi in (2, 10, 18, 26) for _, phi in twelve.seeds)
+
+
+def test_drop_does_not_bring_back_the_second_maximum_of_a_block():
+    # (9, 10) wins its block over (8, 13), row 10 fails late, and (8, 13), two rows away,
+    # stays out
+    towers = with_towers((9, 10, 60), (8, 13, 40), (2, 20, 50))
+    result = run(towers, [(10, "cut", 71)])
+    assert list(np.nonzero(result.row_late_failed)[0]) == [10]
+    assert [entry[:2] for entry in result.candidates] == [(9, 10), (2, 20)]
+    assert result.candidate_count == 2
+    assert result.seeds == [(2, 20)]
+
+
+RANKED_FAR = [(eta, phi) for eta in (1, 5, 13, 17) for phi in range(3, 32, 4)]
+
+
+def test_drop_acts_after_the_cut_to_16():
+    # 17 candidates of falling ET, c0 to c4 next to the failed row 10, and c16 is outside the
+    # list, so only c5 to c15 are left
+    cells = [(9, phi) for phi in (3, 7, 11, 15, 19)] + RANKED_FAR[:12]
+    towers = with_towers(*[(eta, phi, 0xF0 - 8 * rank) for rank, (eta, phi) in enumerate(cells)])
+    result = run(towers, [(10, "cut", 71)])
+    assert result.candidate_count == 17 and result.seed_overflow
+    assert [entry[:2] for entry in result.candidates] == cells[:16]
+    assert result.seeds == cells[5:16]
