@@ -91,7 +91,11 @@ and on the completion strobes of the unit before it, not on fixed cycles. In rel
 arrives every second cycle as listed above. The second release reads six words in five cycles,
 so it delivers three columns in every five cycles, two of them sometimes in consecutive
 cycles. Every unit must accept that pattern. Only the first read of a frame (cycle 8), the CRC
-verdict and the record's output cycle are fixed to ``event_tick``.
+verdict and the record's output cycle are fixed to ``event_tick``. The seed finder takes the
+verdict four cycles after it has column 31, which is cycle 81 in release 1. The second release
+reads each word as soon as it has arrived, so there the verdict of a row is given two cycles
+after its word 71 is read, and not at a fixed tick. Word 71 of the latest link is read at most
+four cycles after its word 67, so the verdict is never later than the seed finder takes it.
 
 The second release runs proc at 100 MHz and keeps the link rates, the record and the 1000 ns
 latency. Its budget is given in nanoseconds in the section on the second release.
@@ -307,23 +311,26 @@ to 7, ..., 16 to 19). Of the local maxima that pass the threshold in one block, 
 in list order is a candidate. An event therefore has at most 40 candidates. The candidate list
 holds the first 16 candidates in list order.
 
-Two maxima of one block are at most about four towers apart, well inside the disc radius of
-five, so their discs overlap by more than half and the second would mostly count the towers of
-the first. We keep one seed for such a pair, as a large-radius jet would. The rule is tied to
-the block grid, so two maxima that close in neighbouring blocks both stay candidates.
+Two maxima of one block are at most three towers apart in eta and in phi, inside the disc
+radius of five, and their discs share 38 to 61 of their 81 towers. We keep one seed for such a
+pair, as a large-radius jet would. The rule is tied to the block grid, so two maxima as close
+as that in neighbouring blocks both stay candidates, and whether two close jets give one seed
+or two depends on where the block borders fall.
 
 At cycle 81 every candidate in a late-failed row, or in a row directly next to one (eta
 distance 1), is dropped from the list. The seeds are the first twelve remaining candidates, in
 list order. This order is the seed order used by the coverage and by the tie rule of the rank.
 An event has between 0 and 12 seeds. The flag ``seed_overflow`` is set when the event had more
-than twelve candidates before the drop.
+than twelve candidates before the drop, so it can be set in an event that has fewer than twelve
+seeds after the drop.
 
 Zeroing a row can only lower the block sums of its direct neighbours, so a candidate two or
 more rows from a late-failed row keeps its key and stays a maximum in the zeroed event. Candidates
 next to the failed row can change either way and are dropped. The zeroed event can still have
 seeds that the stream did not find, next to the failed row and two rows from it, where the lowered
-neighbours no longer hide a maximum, and in a block whose first candidate is dropped, where a
-second maximum two rows from the failed row would be the zeroed event's candidate. This falls short of the requirement that a CRC error zeroes
+neighbours no longer hide a maximum, and in a block whose first candidate is dropped, where
+another maximum of the block, up to four rows from the failed row, would be the zeroed event's
+candidate. This falls short of the requirement that a CRC error zeroes
 the row for every purpose and is listed as a known deviation (see Known deviations).
 
 Disc and area
@@ -487,9 +494,10 @@ release-1 margin, and any such repeat exceeds the release-2 budget.
 We therefore drop the candidates in and next to a late-failed row and refill from the candidate
 list. Every candidate kept is still a local maximum of the zeroed event, but it can fall out of
 the zeroed event's first twelve when the zeroed row creates a new seed with a larger key. The
-record can therefore differ from that of the zeroed event in four ways: a seed that the zeroed
-event has within two rows of the failed row is missing (also when the block's first candidate
-was dropped and its second maximum is two rows away), a kept candidate is a seed that the
+record can therefore differ from that of the zeroed event in five ways: a seed that the zeroed
+event has within two rows of the failed row is missing, a seed of the zeroed event is missing
+because it shares its block with a dropped candidate (up to four rows from the failed row), a
+kept candidate is a seed that the
 zeroed event pushes out of its twelve, a seed that the zeroed event has elsewhere is missing because the
 corrupted row pushed it out of the 16-entry list, and the disc sums, coverage and density follow
 from the changed seed set. The model measures how often the record differs from a run on the

@@ -4,6 +4,7 @@ import time
 
 import numpy as np
 
+from .algorithm import block_of
 from .event import Event, Fault, process_event
 from .generator import generate_event, merge_settings
 from .link import ROWS, COLUMNS
@@ -111,8 +112,8 @@ def resolution(base, part, radius, rng):
 
 # CRC-LATE RULE
 
-CATEGORIES = ("same", "missing_next_to_row", "missing_two_rows_away", "pushed_out_of_list",
-              "extra_seed_only", "sums_or_density_only")
+CATEGORIES = ("same", "missing_next_to_row", "missing_two_rows_away", "missing_in_dropped_block",
+              "pushed_out_of_list", "extra_seed_only", "sums_or_density_only")
 
 
 def _payload(result):
@@ -130,6 +131,10 @@ def classify(late, zeroed, row):
         return "missing_next_to_row"
     if 2 in distances:
         return "missing_two_rows_away"
+    dropped_blocks = {int(block_of(eta, phi)) for eta, phi, _ in late.candidates
+                      if abs(eta - row) <= 1}
+    if any(int(block_of(eta, phi)) in dropped_blocks for eta, phi in missing):
+        return "missing_in_dropped_block"
     if missing:
         return "pushed_out_of_list"
     if late_seeds - zeroed_seeds:

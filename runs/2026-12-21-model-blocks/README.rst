@@ -108,11 +108,16 @@ compared with the record of the same event with the row zeroed.
      - 13.1%
      - 34.0%
      - 36.9%
+   * - Seed missing because it shares its block with a dropped candidate
+     -
+     - 0.6%
+     -
+     - 2.2%
    * - Seed pushed out of the candidate list
      - 0
-     - 0.6%
+     - 0
      - 0.02%
-     - 2.2%
+     - 0
    * - ``seed_overflow`` differs
      - 0
      - 0
@@ -120,8 +125,9 @@ compared with the record of the same event with the row zeroed.
      - 2.2%
 
 The late rule differs from the zeroed event a little more often, because a dropped block winner
-can hide a second maximum of its block that the zeroed event keeps, as the specification's
-known deviation now says. ``seed_overflow`` differs less often, since fewer events reach
+takes the other maxima of its block with it, up to four rows from the failed row, where the
+zeroed event keeps one of them (specification, Known deviations). The study counts these
+events in a category of their own, which the earlier rule cannot have. ``seed_overflow`` differs less often, since fewer events reach
 thirteen candidates.
 
 Not checked
