@@ -1174,7 +1174,9 @@ The read side reads the length word once the published pointer has passed it and
 datagram when the pointer has passed the fragment's last word, so a datagram never waits for a
 word. It advances the read pointer by one word per word read. The builder stalls when a word
 would fill the FIFO, counted from the read pointer synchronized into proc, and the event
-buffer absorbs the wait.
+buffer absorbs the wait. It writes up to one word per proc cycle, each as soon as it fits and
+never waiting for room for the whole fragment, so a buffer slot is freed as soon as the last
+word of its fragment fits.
 
 An ECR drops the fragment being written by moving the builder's write position back to the
 committed end. Those words were never published, so eth never sees them. An ECR in the cycle
@@ -2552,6 +2554,19 @@ RTL and fails unless each is caught.
      - Each threshold crossed upward and downward, thresholds changed while BUSY is asserted,
        each forcing cause, and the release only after a BCR and then an ECR.
      - a word flag without its clear level
+   * - accept queue depth
+     - Own accepts on 40 consecutive events whose types all arrive after the last of them.
+       Every accept is taken, and fragments and counters equal the model's.
+     - a queue of 32 entries
+   * - buffer slot timing
+     - All 640 towers non-zero, own accepts on 42 consecutive events at ``ACCEPT_LATENCY``
+       256, Ethernet at line rate. Fragments, overflows included, equal the model's with its
+       own builder timing and the datagram starts of the run.
+     - a builder that waits for room for the whole fragment
+   * - BUSY on words written
+     - Zero-suppressed events from empty to full while Ethernet is held, until ``W`` passes
+       ``BUSY_WORDS_ON``. BUSY follows the model's ``W`` with its own builder timing.
+     - a builder that reads every pair index
    * - register bus
      - Two commands in one datagram, a retried read, a setting written during an event, a
        read-modify-write, every status code, and an access in the first eth cycle after

@@ -28,12 +28,12 @@ module accept_control (
 
     // trigger type matching
     output reg          push,
-    output reg  [4:0]   push_index,
+    output reg  [5:0]   push_index,
     output reg  [23:0]  push_l1id,
     output reg          ecr_taken,             // in step with push, after it
     output reg  [23:0]  accepts_since_ecr,     // before the ECR in the cycle of ecr_taken
-    input  wire [5:0]   type_pointer,
-    output wire [5:0]   queue_write_pointer,
+    input  wire [6:0]   type_pointer,
+    output wire [6:0]   queue_write_pointer,
 
     // copy from the ring to the buffer
     output reg          copy_read,
@@ -46,7 +46,7 @@ module accept_control (
     // fragment builder
     output wire         ecr_discard,           // the ECR acts in this cycle
     output wire         build_ready,
-    output wire [4:0]   build_index,
+    output wire [5:0]   build_index,
     output wire         build_overflow,
     output wire [3:0]   build_slot,
     output wire [11:0]  build_event_number,
@@ -61,7 +61,7 @@ module accept_control (
     input  wire         fragment_has_slot,     // the committed fragment held a buffer slot
 
     // BUSY and status
-    output wire [5:0]   events_pending,        // E
+    output wire [6:0]   events_pending,        // E
     output reg          l1id_valid,
     output wire [31:0]  l1id,                  // register L1ID
     output reg  [31:0]  accept_count,
@@ -198,16 +198,16 @@ module accept_control (
         end
 
     // QUEUE POINTERS
-    // Six-bit pointers over 32 entries. An entry stays until its fragment is committed and
+    // Seven-bit pointers over 64 entries. An entry stays until its fragment is committed and
     // its trigger type message has been matched, whichever is later.
-    reg  [5:0] write_pointer;
-    reg  [5:0] copy_pointer;
-    reg  [5:0] build_pointer;
+    reg  [6:0] write_pointer;
+    reg  [6:0] copy_pointer;
+    reg  [6:0] build_pointer;
     reg  [4:0] buffer_write;
     reg  [4:0] buffer_read;
-    reg [31:0] entry_overflow;
+    reg [63:0] entry_overflow;
 
-    wire [5:0] build_depth = write_pointer - build_pointer;
+    wire [6:0] build_depth = write_pointer - build_pointer;
 
     assign events_pending      = build_depth;
     assign queue_write_pointer = write_pointer;
@@ -254,18 +254,19 @@ module accept_control (
         end
 
     // QUEUE ENTRIES
+    // The ECRID is not stored. An ECR drops every entry, so all entries in the queue belong
+    // to the current period.
     wire [6:0] unused_source = source_id[30:24];
 
     // The copy reads only the event number, so it has its own small memory.
-    reg [11:0]  copy_number [0:31];
-    reg [133:0] entry [0:31];
+    reg [11:0]  copy_number [0:63];
+    reg [125:0] entry [0:63];
 
     always @(posedge clk)
         if (take) begin
-            copy_number[write_pointer[4:0]] <= number_b;
-            entry[write_pointer[4:0]] <= {number_b, target_b, ecrid, l1id_next, orbit,
-                                          readout_mode[1], jet_cap, source_id[31], source_id[23:0],
-                                          run_number};
+            copy_number[write_pointer[5:0]] <= number_b;
+            entry[write_pointer[5:0]] <= {number_b, target_b, l1id_next, orbit, readout_mode[1],
+                                          jet_cap, source_id[31], source_id[23:0], run_number};
         end
 
     // COPY SCHEDULE
@@ -284,7 +285,7 @@ module accept_control (
     wire        copy_move;
 
     always @(posedge clk)
-        head_number <= copy_number[copy_pointer[4:0]];
+        head_number <= copy_number[copy_pointer[5:0]];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -302,7 +303,7 @@ module accept_control (
             buffer_free    <= buffer_write - buffer_read != 5'd16;
 
             // accepts come at least three cycles apart, so this includes the one before
-            queue_full     <= build_depth == 6'd32 || write_pointer - type_pointer == 6'd32;
+            queue_full     <= build_depth == 7'd64 || write_pointer - type_pointer == 7'd64;
         end
 
     wire head_waiting = head_present && head_settle == 2'd0 && !copy_read;
@@ -354,15 +355,15 @@ module accept_control (
     // The builder may start on an entry as soon as its last ring word has been read. Its
     // first frame read comes far more than two cycles after that, so it never overtakes the
     // buffer write.
-    wire [133:0] head = entry[build_pointer[4:0]];
+    wire [125:0] head = entry[build_pointer[5:0]];
 
     assign build_ready        = build_pointer != copy_pointer;
-    assign build_index        = build_pointer[4:0];
-    assign build_overflow     = entry_overflow[build_pointer[4:0]];
+    assign build_index        = build_pointer[5:0];
+    assign build_overflow     = entry_overflow[build_pointer[5:0]];
     assign build_slot         = buffer_read[3:0];
-    assign build_event_number = head[133:122];
-    assign build_bcn          = head[121:110];
-    assign build_event_id     = head[109:78];
+    assign build_event_number = head[125:114];
+    assign build_bcn          = head[113:102];
+    assign build_event_id     = {ecrid, head[101:78]};
     assign build_orbit        = head[77:62];
     assign build_raw          = head[61];
     assign build_jet_cap      = head[60:57];
@@ -370,22 +371,22 @@ module accept_control (
     assign build_run_number   = head[31:0];
 
     // POINTER UPDATES
-    wire [5:0] pushed_pointer = write_pointer + {5'd0, take};
+    wire [6:0] pushed_pointer = write_pointer + {6'd0, take};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            write_pointer  <= 6'd0;
-            copy_pointer   <= 6'd0;
-            build_pointer  <= 6'd0;
+            write_pointer  <= 7'd0;
+            copy_pointer   <= 7'd0;
+            build_pointer  <= 7'd0;
             buffer_write   <= 5'd0;
             buffer_read    <= 5'd0;
-            entry_overflow <= 32'd0;
+            entry_overflow <= 64'd0;
             slot_live      <= 16'd0;
             slot_taken     <= 16'd0;
         end else begin
             write_pointer <= pushed_pointer;
             if (take) begin
-                entry_overflow[write_pointer[4:0]] <= 1'b0;
+                entry_overflow[write_pointer[5:0]] <= 1'b0;
                 slot_taken[slot_b] <= 1'b1;
             end
 
@@ -401,15 +402,15 @@ module accept_control (
                 buffer_read   <= buffer_write;
             end else begin
                 if (copy_lost) begin
-                    entry_overflow[copy_pointer[4:0]] <= 1'b1;
-                    copy_pointer <= copy_pointer + 6'd1;
+                    entry_overflow[copy_pointer[5:0]] <= 1'b1;
+                    copy_pointer <= copy_pointer + 7'd1;
                 end
                 if (copy_last) begin
-                    copy_pointer <= copy_pointer + 6'd1;
+                    copy_pointer <= copy_pointer + 7'd1;
                     buffer_write <= buffer_write + 5'd1;
                 end
                 if (fragment_commit) begin
-                    build_pointer <= build_pointer + 6'd1;
+                    build_pointer <= build_pointer + 7'd1;
                     if (fragment_has_slot)
                         buffer_read <= buffer_read + 5'd1;
                 end
@@ -417,14 +418,14 @@ module accept_control (
         end
 
     // COUNTERS
-    wire [5:0] discarded = build_depth + {5'd0, take};
-    reg  [5:0] discarded_last;
+    wire [6:0] discarded = build_depth + {6'd0, take};
+    reg  [6:0] discarded_last;
     reg        discard_last;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             push               <= 1'b0;
-            push_index         <= 5'd0;
+            push_index         <= 6'd0;
             push_l1id          <= 24'd0;
             accepts_since_ecr  <= 24'd0;
             ecr_taken          <= 1'b0;
@@ -433,19 +434,19 @@ module accept_control (
             own_accept_ignored <= 32'd0;
             overflow_count     <= 32'd0;
             ecr_discard_count  <= 32'd0;
-            discarded_last     <= 6'd0;
+            discarded_last     <= 7'd0;
             discard_last       <= 1'b0;
             overflow_pulse     <= 1'b0;
             discard_pulse      <= 1'b0;
         end else begin
             push         <= take;
-            push_index   <= write_pointer[4:0];
+            push_index   <= write_pointer[5:0];
             push_l1id    <= l1id_next;
             accepts_since_ecr <= l1id_next + {23'd0, accept_b};
             ecr_taken    <= ecr_b;
 
             overflow_pulse <= copy_lost && !ecr_b;
-            discard_pulse  <= ecr_b && discarded != 6'd0;
+            discard_pulse  <= ecr_b && discarded != 7'd0;
             discard_last   <= ecr_b;
             discarded_last <= discarded;
 
@@ -465,7 +466,7 @@ module accept_control (
                 if (copy_lost && !ecr_b)
                     overflow_count <= overflow_count + 32'd1;
                 if (discard_last)
-                    ecr_discard_count <= ecr_discard_count + {26'd0, discarded_last};
+                    ecr_discard_count <= ecr_discard_count + {25'd0, discarded_last};
             end
         end
 

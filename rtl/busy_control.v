@@ -4,7 +4,7 @@ module busy_control (
     input  wire         rst,
     input  wire         fifo_write_reset,      // fragment FIFO write side, held through an eth reset
 
-    input  wire [5:0]   events_pending,        // E
+    input  wire [6:0]   events_pending,        // E
     input  wire [11:0]  fifo_words,            // W
     input  wire         l1id_valid,
 
@@ -22,7 +22,7 @@ module busy_control (
 
     // FLAGS
     // Thresholds are compared every cycle, so a new setting acts through the same compare.
-    assign event_flag = events_pending >= {1'b0, busy_events};
+    assign event_flag = events_pending >= {2'b0, busy_events};
 
     wire word_on = fifo_words >= busy_words_on;
     wire word_off = fifo_words < busy_words_on && fifo_words < busy_words_off;

@@ -36,6 +36,7 @@ module fragment_builder (
     output reg  [3:0]   read_record_word,
     input  wire [79:0]  frame_data,
     input  wire [71:0]  record_data,
+    input  wire [15:0]  frame_groups,          // pair indices with a word, from the copy
 
     // fragment FIFO write side
     input  wire         write_ready,
@@ -54,15 +55,15 @@ module fragment_builder (
 );
 
     localparam [2:0] IDLE    = 3'd0;
-    localparam [2:0] RECORD  = 3'd1;
-    localparam [2:0] HEADER  = 3'd2;
-    localparam [2:0] TOWERS  = 3'd3;
-    localparam [2:0] JETS    = 3'd4;
-    localparam [2:0] TAIL    = 3'd5;
-    localparam [2:0] LENGTH  = 3'd6;
-    localparam [2:0] FINISH  = 3'd7;
+    localparam [2:0] HEADER  = 3'd1;
+    localparam [2:0] TOWERS  = 3'd2;
+    localparam [2:0] JETS    = 3'd3;
+    localparam [2:0] TAIL    = 3'd4;
+    localparam [2:0] LENGTH  = 3'd5;
+    localparam [2:0] FINISH  = 3'd6;
 
     reg [2:0] state;
+    reg [3:0] header_index;
 
     // FRAGMENT CONTEXT
     reg        overflow;
@@ -92,22 +93,24 @@ module fragment_builder (
 
     wire unused_padding = record_data[71];
 
-    // valid jets of the record, counted before the jet phase starts to shift the payload
-    reg [3:0] jet_count;
-    reg [3:0] jets_in_record;
-    integer   slot;
+    // valid jets of the record, counted once the record is in, before the jet phase shifts
+    // the payload
+    reg [11:0] jet_valid;
+    reg [3:0]  jet_count;
+    reg [3:0]  jets_in_record;
+    integer    slot;
 
     always @(*) begin
         jet_count = 4'd0;
-        for (slot = 0; slot < 12; slot = slot + 1)
-            jet_count = jet_count + {3'd0, payload[359 - 28*slot]};
+        for (slot = 0; slot < 12; slot = slot + 1) begin
+            jet_valid[slot] = payload[359 - 28*slot];
+            jet_count       = jet_count + {3'd0, jet_valid[slot]};
+        end
     end
 
     // EMIT
     // One word per cycle at an offset from the length word. The room check is registered
-    // and made against the highest offset that the next cycle can write, which is one
-    // above the current one, or 192 in raw mode. It is held low in IDLE and FINISH, so the
-    // first check of a fragment never uses a space from before the last commit.
+    // and made against the highest offset that the next cycle can write.
     reg        word_valid;
     reg [8:0]  word_offset;
     reg [31:0] word_data;
@@ -129,21 +132,32 @@ module fragment_builder (
         end
 
     // RECORD READ
-    // The address register adds a cycle to the two of the block, so a word arrives three
-    // cycles after its request.
+    // Runs beside the header words. The address register adds a cycle to the two of the
+    // block, so a word arrives three cycles after its request.
+    reg       record_reading;
     reg [3:0] record_request;
     reg [2:0] record_arrive;
     reg [3:0] record_index [0:2];
+    reg       record_complete;
+    reg       record_ready;                  // every record word of this fragment is in
 
     wire record_done = record_arrive[2] && record_index[2] == 4'd9;
 
     assign read_record = record_arrive[0];
 
     always @(posedge clk or posedge rst)
-        if (rst)
-            record_arrive <= 3'b000;
-        else
-            record_arrive <= {record_arrive[1:0], state == RECORD && record_request <= 4'd9};
+        if (rst) begin
+            record_arrive   <= 3'b000;
+            record_complete <= 1'b0;
+            record_ready    <= 1'b0;
+        end else begin
+            record_arrive   <= {record_arrive[1:0], record_reading};
+            record_complete <= record_done;
+            if (state == IDLE)
+                record_ready <= 1'b0;
+            else if (record_complete)
+                record_ready <= 1'b1;
+        end
 
     always @(posedge clk) begin
         record_index[0] <= record_request;
@@ -163,83 +177,161 @@ module fragment_builder (
     end
 
     // TOWER GROUPS
-    // Zero-suppressed mode reads four buffer words per pair index, 16 bits of every row.
-    // Raw mode reads eight per frame word, 32 bits of every link, and places link r word j
-    // at its final offset 12 + 9r + j, so the buffer is read once.
-    reg  [4:0]   group;
+    // Zero-suppressed mode reads four buffer words per pair index, 16 bits of every row,
+    // and only the pair indices that the copy found a word in. Raw mode reads eight per
+    // frame word, 32 bits of every link, and places link r word j at its final offset
+    // 12 + 9r + j, so the buffer is read once. The first group is read during the header
+    // words.
+    reg  [15:0]  group_pending;                // groups still to read
+    reg  [3:0]   reading_group;
+    reg  [3:0]   frame_group [0:1];
     reg  [2:0]   group_word;
     reg          loading;
     reg  [1:0]   frame_arrive;
     reg  [1:0]   frame_last;
     reg  [639:0] load;
+    reg  [19:0]  load_hit;                     // rows with a non-zero nibble in the group
+    reg  [1:0]   frame_first;
     reg          load_full;
     reg  [3:0]   load_group;
-    reg  [639:0] hold;                         // row hold_row in bits 31 to 0
-    reg  [19:0]  hold_mask;
-    reg  [4:0]   hold_row;
+    reg  [639:0] hold;
+    reg  [19:0]  hold_mask;                    // rows still to write
+    reg  [19:0]  hold_select;                  // lowest set bit of hold_mask
+    reg  [4:0]   hold_words;                   // set bits of hold_mask
     reg  [3:0]   hold_group;
     reg  [8:0]   raw_offset;
 
-    wire [4:0] group_count = raw ? 5'd9 : 5'd16;
-    wire [2:0] group_last  = raw ? 3'd7 : 3'd3;
-    wire       in_flight   = |frame_arrive;
-    wire       hold_busy   = |hold_mask;
-    wire       towers_done = group == group_count && !loading && !in_flight && !load_full && !hold_busy;
+    wire [2:0]  group_last  = raw ? 3'd7 : 3'd3;
+    wire        in_flight   = |frame_arrive;
+    wire        hold_busy   = hold_words != 5'd0;
+    wire        hold_single = hold_words == 5'd1;
+    wire        tower_read  = (state == HEADER && !overflow && header_index > 4'd1) || state == TOWERS;
+    wire [15:0] group_lowest = group_pending & (~group_pending + 16'd1);
+
+    // The next group to read is registered. A group is picked at the earliest four cycles
+    // after the one before, and the first one two cycles after group_pending is loaded.
+    reg [15:0] group_pick;
+    reg [3:0]  pick_index;
+    reg [6:0]  pick_word;
+    reg [3:0]  lowest_index;
+    reg [6:0]  lowest_word;
+    integer    candidate;
+
+    always @(*) begin
+        lowest_index = 4'd0;
+        lowest_word  = 7'd0;
+        for (candidate = 0; candidate < 16; candidate = candidate + 1)
+            if (group_lowest[candidate]) begin
+                lowest_index = lowest_index | candidate[3:0];
+                lowest_word  = lowest_word | (raw ? 7'd8 * candidate[6:0] : 7'd4 * candidate[6:0] + 7'd4);
+            end
+    end
+
+    always @(posedge clk) begin
+        group_pick <= group_lowest;
+        pick_index <= lowest_index;
+        pick_word  <= lowest_word;
+    end
+
+    // The reads of the next zero-suppressed group may follow the last read of a group
+    // directly. Its first word lands in the load register three cycles later, in the
+    // cycle in which the hold must take the group before it. That is certain only when
+    // the hold has four words left at most and the FIFO has room for them.
+    reg room_far;
+
+    wire chain = !raw && state == TOWERS && !load_full && hold_words <= 5'd4 && room_far;
 
     assign read_frame = loading;
 
     reg  [19:0] load_mask;
     integer     row;
 
+    // rows of the group with a word, counted in four quarters of five rows and then added,
+    // so the count is a shallow tree rather than a chain of twenty adders
+    function [2:0] count_five;
+        input [4:0] bits;
+        count_five = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]} +
+                     {2'd0, bits[4]};
+    endfunction
+
     always @(*)
         for (row = 0; row < 20; row = row + 1)
-            load_mask[row] = raw || (row_good[row] && load[32*row +: 16] != 16'd0);
+            load_mask[row] = raw || (row_good[row] && load_hit[row]);
 
-    // The hold register shifts one row per cycle, and a row whose mask bit is clear is
-    // passed over without a write. This avoids a 20-way multiplexer on the write data.
-    wire [31:0] tower_word = raw ? hold[31:0]
-                                 : {4'h4, 3'd0, hold_row, hold_group, hold[15:0]};
-    wire        hold_load  = state == TOWERS && !stop && load_full && !hold_busy;
-    wire        hold_step  = state == TOWERS && !stop && hold_busy && (!hold_mask[0] || advance);
+    wire [3:0] load_half_low  = {1'b0, count_five(load_mask[4:0])} + {1'b0, count_five(load_mask[9:5])};
+    wire [3:0] load_half_high = {1'b0, count_five(load_mask[14:10])} + {1'b0, count_five(load_mask[19:15])};
+    wire [4:0] load_words     = {1'b0, load_half_low} + {1'b0, load_half_high};
+
+    // The hold register keeps a whole group, and the lowest row still to write is picked
+    // by a one-hot select, so rows without a word take no cycle.
+    reg [31:0] row_data;
+    reg [4:0]  hold_row;
+    integer    pick;
+
+    always @(*) begin
+        row_data = 32'd0;
+        hold_row = 5'd0;
+        for (pick = 0; pick < 20; pick = pick + 1) begin
+            row_data = row_data | (hold[32*pick +: 32] & {32{hold_select[pick]}});
+            hold_row = hold_row | (hold_select[pick] ? pick[4:0] : 5'd0);
+        end
+    end
+
+    wire [31:0] tower_word   = raw ? row_data : {4'h4, 3'd0, hold_row, hold_group, row_data[15:0]};
+    wire        hold_leaving = hold_single && advance && state == TOWERS;
+    wire [19:0] mask_left    = hold_mask & ~hold_select;
+
+    // The last header word hands the first group to the hold, so the tower words follow it
+    // without a gap.
+    wire header_end = state == HEADER && header_index == 4'd9 && advance;
+    wire hold_load  = (state == TOWERS || header_end) && !overflow && !stop && load_full &&
+                      (!hold_busy || hold_leaving);
 
     // The data register ignores the ECR and the state, which only the mask needs, to keep
-    // its 640 enables short. The top row is refilled with itself rather than cleared, so
-    // no reset input is used.
-    wire hold_data_load = load_full && !hold_busy;
-    wire hold_data_step = hold_busy && (!hold_mask[0] || (room && write_ready));
+    // its 640 enables short. The mask is empty outside the tower words.
+    wire hold_data_load = load_full && (!hold_busy || (hold_single && room && write_ready));
 
     always @(posedge clk)
         if (hold_data_load)
             hold <= load;
-        else if (hold_data_step)
-            hold <= {hold[639:608], hold[639:32]};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             frame_arrive <= 2'b00;
+            frame_first  <= 2'b00;
             frame_last   <= 2'b00;
         end else begin
             frame_arrive <= {frame_arrive[0], loading};
+            frame_first  <= {frame_first[0], loading && group_word == 3'd0};
             frame_last   <= {frame_last[0], loading && group_word == group_last};
         end
+
+    always @(posedge clk) begin
+        frame_group[0] <= reading_group;
+        frame_group[1] <= frame_group[0];
+    end
 
     genvar link;
     generate
         for (link = 0; link < 20; link = link + 1) begin : shift
             always @(posedge clk)
-                if (frame_arrive[1])
+                if (frame_arrive[1]) begin
                     load[32*link +: 32] <= {load[32*link +: 28], frame_data[4*link +: 4]};
+                    load_hit[link]      <= (load_hit[link] && !frame_first[1]) ||
+                                           frame_data[4*link +: 4] != 4'd0;
+                end
         end
     endgenerate
 
     // JETS AND TAIL
-    reg [3:0] jet_slot;
     reg [3:0] jets_written;
     reg [2:0] tail_index;
 
     wire [26:0] jet = payload[358:332];
-    wire        jet_write = payload[359] && jets_written < jet_cap_limit;
+    wire        jet_write = jet_valid[0] && jets_written < jet_cap_limit;
     wire        jet_capped = jets_in_record > jet_cap_limit;
+    wire        jets_end = jet_valid[11:1] == 11'd0 ||
+                           jets_written + {3'd0, advance} >= jet_cap_limit;
 
     wire [19:0] failed_rows  = overflow ? 20'd0 : ~row_good;
     reg         error;
@@ -251,12 +343,19 @@ module fragment_builder (
     wire [15:0] module_id    = module_override ? source_id[15:0] : {10'd0, geo_addr};
     wire [3:0]  event_type   = overflow ? 4'd2 : raw ? 4'd1 : 4'd0;
 
-    // tail words in order, density and sub-status only when they apply
-    wire tail_skip = (tail_index == 3'd0 && overflow) || (tail_index == 3'd1 && !error);
+    // Tail words: the sub-block header at its offset 11, then the density word, the
+    // sub-status word, the two status words and the trailer. The density and sub-status
+    // words are passed over without a cycle when they do not apply.
+    reg [2:0] tail_next;
+
+    always @(*)
+        case (tail_index)
+            3'd0:    tail_next = overflow ? 3'd2 : 3'd1;
+            3'd1:    tail_next = error ? 3'd2 : 3'd3;
+            default: tail_next = tail_index + 3'd1;
+        endcase
 
     // WORD SELECT
-    reg [3:0] header_index;
-
     always @(*) begin
         word_valid  = 1'b0;
         word_offset = next_offset;
@@ -274,12 +373,11 @@ module fragment_builder (
                     4'd6:    word_data = {20'd0, bcn};
                     4'd7:    word_data = {24'd0, trigger_type};
                     4'd8:    word_data = {orbit, sequence_number, event_type};
-                    4'd9:    word_data = 32'hF0000001;
-                    default: word_data = {4'hC, 3'd1, raw, 2'd0, geo_addr, record_jets, bcn};
+                    default: word_data = 32'hF0000001;
                 endcase
             end
             TOWERS: begin
-                word_valid  = hold_mask[0];
+                word_valid  = hold_busy;
                 word_offset = raw ? raw_offset : next_offset;
                 word_data   = tower_word;
             end
@@ -288,14 +386,18 @@ module fragment_builder (
                 word_data  = {4'h8, 1'b0, jet[26:0]};
             end
             TAIL: begin
-                word_valid = !tail_skip;
+                word_valid = 1'b1;
                 case (tail_index)
-                    3'd0:    word_data = {4'hA, 4'd0, uncovered, rho};
-                    3'd1:    word_data = {4'hD, 6'd0, overflow, type_timeout, failed_rows};
-                    3'd2:    word_data = {25'd0, status_one};
-                    3'd3:    word_data = {24'd0, status_two};
-                    3'd4:    word_data = 32'd2;
-                    3'd5:    word_data = {23'd0, next_offset - 9'd13};
+                    3'd0: begin
+                        word_offset = 9'd11;
+                        word_data   = {4'hC, 3'd1, raw, 2'd0, geo_addr, record_jets, bcn};
+                    end
+                    3'd1:    word_data = {4'hA, 4'd0, uncovered, rho};
+                    3'd2:    word_data = {4'hD, 6'd0, overflow, type_timeout, failed_rows};
+                    3'd3:    word_data = {25'd0, status_one};
+                    3'd4:    word_data = {24'd0, status_two};
+                    3'd5:    word_data = 32'd2;
+                    3'd6:    word_data = {23'd0, next_offset - 9'd13};
                     default: word_data = 32'd1;
                 endcase
             end
@@ -308,13 +410,29 @@ module fragment_builder (
         endcase
     end
 
-    wire [8:0] offset_bound = (state == TOWERS && raw) ? 9'd192 : next_offset + 9'd1;
+    // The next cycle's word must fit, whether or not this cycle writes. The last header
+    // word is followed by offset 12, a raw row by one 9 higher at most, the last trailer
+    // word by the length word at 0. The space above each offset register is formed first
+    // and compared with small constants, which keeps the adder off the state decode.
+    wire [12:0] space_next = {1'b0, write_space} - {4'd0, next_offset};
+    wire [12:0] space_raw  = {1'b0, write_space} - {4'd0, raw_offset};
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            room <= 1'b0;
-        else
-            room <= state != IDLE && state != FINISH && {3'd0, offset_bound} < write_space;
+    function above;                          // space > limit, for a limit below 16
+        input [12:0] space;
+        input [3:0]  limit;
+        above = !space[12] && (space[11:4] != 8'd0 || space[3:0] > limit);
+    endfunction
+
+    reg fits;
+
+    always @(*)
+        case (state)
+            HEADER:  fits = above(space_next, 4'd2);
+            TOWERS:  fits = raw ? above(space_raw, 4'd9) : above(space_next, 4'd1);
+            TAIL:    fits = above(space_next, tail_index == 3'd7 ? 4'd0 : 4'd1);
+            LENGTH:  fits = write_space != 12'd0;
+            default: fits = above(space_next, 4'd1);
+        endcase
 
     // SEQUENCE
     // The head checks are registered. They are stale only in the cycle after the build
@@ -334,9 +452,20 @@ module fragment_builder (
             error      <= overflow || type_timeout || failed_rows != 20'd0;
         end
 
-    wire start = head_ready && !settle && write_ready && !ecr_discard;
+    wire start = state == IDLE && head_ready && !settle && write_ready && !ecr_discard;
 
-    assign commit          = state == FINISH && !stop;
+    // write_space counts a commit from the cycle after it, so the check made in the
+    // cycle of a start already sees the last commit.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            room <= 1'b0;
+        else
+            room <= (state != IDLE || start) && state != FINISH && fits;
+
+    always @(posedge clk)
+        room_far <= above(space_next, 4'd6);
+
+    assign commit            = state == FINISH && !stop;
     assign fragment_commit   = commit;
     assign fragment_has_slot = !overflow;
 
@@ -346,19 +475,21 @@ module fragment_builder (
             read_slot        <= 4'd0;
             read_frame_word  <= 7'd0;
             read_record_word <= 4'd0;
+            record_reading   <= 1'b0;
             record_request   <= 4'd0;
             header_index     <= 4'd0;
             next_offset      <= 9'd1;
-            group            <= 5'd0;
+            group_pending    <= 16'd0;
+            reading_group    <= 4'd0;
             group_word       <= 3'd0;
             loading          <= 1'b0;
             load_full        <= 1'b0;
             load_group       <= 4'd0;
             hold_mask        <= 20'd0;
-            hold_row         <= 5'd0;
+            hold_select      <= 20'd0;
+            hold_words       <= 5'd0;
             hold_group       <= 4'd0;
-            raw_offset       <= 9'd0;
-            jet_slot         <= 4'd0;
+            raw_offset       <= 9'd12;
             jets_written     <= 4'd0;
             tail_index       <= 3'd0;
             commit_words     <= 9'd0;
@@ -372,83 +503,100 @@ module fragment_builder (
             if (state != IDLE && stop) begin
                 // An ECR drops the fragment. A FIFO reset drops it too, and the same entry
                 // is built again from the buffer once the write side is released.
-                state     <= IDLE;
-                abort     <= 1'b1;
-                loading   <= 1'b0;
-                load_full <= 1'b0;
-                hold_mask <= 20'd0;
+                state          <= IDLE;
+                abort          <= 1'b1;
+                record_reading <= 1'b0;
+                loading        <= 1'b0;
+                load_full      <= 1'b0;
+                hold_mask      <= 20'd0;
+                hold_select    <= 20'd0;
+                hold_words     <= 5'd0;
             end else begin
+                // RECORD REQUESTS
+                if (record_reading) begin
+                    read_record_word <= record_request;
+                    record_request   <= record_request + 4'd1;
+                    if (record_request == 4'd9)
+                        record_reading <= 1'b0;
+                end
+
+                // GROUP READS
+                // A group is read once the load register is free and the reads of the
+                // one before have landed, or straight after them when chain allows it.
+                if (state == HEADER && header_index == 4'd0)
+                    group_pending <= raw ? 16'h01FF : frame_groups;
+
+                if (tower_read) begin
+                    if (loading && group_word != group_last) begin
+                        read_frame_word <= read_frame_word + 7'd1;
+                        group_word      <= group_word + 3'd1;
+                    end else if (group_pick != 16'd0 && (loading ? chain : !in_flight && !load_full)) begin
+                        loading         <= 1'b1;
+                        group_word      <= 3'd0;
+                        read_frame_word <= pick_word;
+                        reading_group   <= pick_index;
+                        group_pending   <= group_pending & ~group_pick;
+                    end else begin
+                        loading <= 1'b0;
+                    end
+
+                    if (frame_last[1]) begin
+                        load_full  <= 1'b1;
+                        load_group <= frame_group[1];
+                    end
+                end
+
+                // HOLD
+                if (hold_load) begin
+                    load_full   <= 1'b0;
+                    hold_mask   <= load_mask;
+                    hold_select <= load_mask & (~load_mask + 20'd1);
+                    hold_words  <= load_words;
+                    hold_group  <= load_group;
+                    raw_offset  <= 9'd12 + {5'd0, load_group};
+                end else if (state == TOWERS && advance) begin
+                    hold_mask   <= mask_left;
+                    hold_select <= mask_left & (~mask_left + 20'd1);
+                    hold_words  <= hold_words - 5'd1;
+                    raw_offset  <= raw_offset + 9'd9;
+                end
+
                 case (state)
                     IDLE: begin
                         next_offset    <= 9'd1;
                         header_index   <= 4'd0;
                         record_request <= 4'd0;
-                        group          <= 5'd0;
+                        group_pending  <= 16'd0;
                         group_word     <= 3'd0;
-                        jet_slot       <= 4'd0;
                         jets_written   <= 4'd0;
                         tail_index     <= 3'd0;
+                        raw_offset     <= 9'd12;
                         read_slot      <= build_slot;
                         if (start) begin
-                            overflow     <= build_overflow;
-                            raw          <= build_raw;
-                            type_timeout <= build_type_timeout;
-                            state        <= build_overflow ? HEADER : RECORD;
+                            overflow       <= build_overflow;
+                            raw            <= build_raw;
+                            type_timeout   <= build_type_timeout;
+                            record_reading <= !build_overflow;
+                            state          <= HEADER;
                         end
-                    end
-
-                    RECORD: begin
-                        read_record_word <= record_request;
-                        if (record_request <= 4'd9)
-                            record_request <= record_request + 4'd1;
-                        if (record_done)
-                            state <= HEADER;
                     end
 
                     HEADER: if (advance) begin
                         next_offset  <= next_offset + 9'd1;
                         header_index <= header_index + 4'd1;
-                        if (header_index == 4'd10)
-                            state <= overflow ? TAIL : TOWERS;
+                        if (header_index == 4'd9) begin
+                            next_offset <= 9'd12;
+                            state       <= overflow ? TAIL : TOWERS;
+                        end
                     end
 
                     TOWERS: begin
-                        // read requests, one group at a time into the load register
-                        if (loading) begin
-                            read_frame_word <= read_frame_word + 7'd1;
-                            group_word      <= group_word + 3'd1;
-                            if (group_word == group_last) begin
-                                loading <= 1'b0;
-                                group   <= group + 5'd1;
-                            end
-                        end else if (group != group_count && !in_flight && !load_full) begin
-                            loading         <= 1'b1;
-                            group_word      <= 3'd0;
-                            read_frame_word <= raw ? {group[3:0], 3'd0} : {1'b0, group[3:0], 2'd0} + 7'd4;
-                        end
+                        if (advance && !raw)
+                            next_offset <= next_offset + 9'd1;
 
-                        if (frame_last[1]) begin
-                            load_full  <= 1'b1;
-                            load_group <= group[3:0] - 4'd1;
-                        end
-
-                        // load to hold, then one word per cycle from the hold register
-                        if (hold_load) begin
-                            load_full  <= 1'b0;
-                            hold_mask  <= load_mask;
-                            hold_row   <= 5'd0;
-                            hold_group <= load_group;
-                            raw_offset <= 9'd12 + {5'd0, load_group};
-                        end else if (hold_step) begin
-                            hold_mask  <= {1'b0, hold_mask[19:1]};
-                            hold_row   <= hold_row + 5'd1;
-                            raw_offset <= raw_offset + 9'd9;
-                            if (advance && !raw)
-                                next_offset <= next_offset + 9'd1;
-                        end
-
-                        if (towers_done) begin
-                            state <= JETS;
+                        if (group_pending == 16'd0 && !loading && !in_flight && !load_full &&
+                            (!hold_busy || hold_leaving) && record_ready) begin
+                            state <= (jets_in_record == 4'd0 || jet_cap_limit == 4'd0) ? TAIL : JETS;
                             if (raw)
                                 next_offset <= 9'd192;
                         end
@@ -459,21 +607,16 @@ module fragment_builder (
                             next_offset  <= next_offset + 9'd1;
                             jets_written <= jets_written + 4'd1;
                         end
-                        if (advance || !word_valid) begin
-                            jet_slot <= jet_slot + 4'd1;
-                            if (jet_slot == 4'd11)
-                                state <= TAIL;
-                        end
+                        if ((advance || !word_valid) && jets_end)
+                            state <= TAIL;
                     end
 
-                    TAIL: begin
-                        if (advance)
+                    TAIL: if (advance) begin
+                        if (tail_index != 3'd0)
                             next_offset <= next_offset + 9'd1;
-                        if (advance || tail_skip) begin
-                            tail_index <= tail_index + 3'd1;
-                            if (tail_index == 3'd6)
-                                state <= LENGTH;
-                        end
+                        tail_index <= tail_next;
+                        if (tail_index == 3'd7)
+                            state <= LENGTH;
                     end
 
                     LENGTH: if (advance) begin
@@ -494,13 +637,13 @@ module fragment_builder (
         else if (state == JETS && !stop && (advance || !word_valid))
             payload <= {payload[331:0], 28'd0};
 
-        if (state == HEADER)
+        if (record_complete)
             jets_in_record <= jet_count;
     end
 
     // CONTEXT CAPTURE
     always @(posedge clk)
-        if (state == IDLE && start) begin
+        if (start) begin
             jet_cap_limit   <= build_jet_cap;
             sequence_number <= build_event_number;
             bcn             <= build_bcn;

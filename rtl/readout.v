@@ -74,14 +74,14 @@ module readout (
     // ACCEPTS
     wire [3:0]  event_slot;
     wire        push, ecr_taken, ecr_discard;
-    wire [4:0]  push_index;
+    wire [5:0]  push_index;
     wire [23:0] push_l1id, accepts_since_ecr;
-    wire [5:0]  type_pointer, queue_write_pointer, events_pending;
+    wire [6:0]  type_pointer, queue_write_pointer, events_pending;
     wire        copy_read, copy_write;
     wire [3:0]  copy_ring_slot, copy_buffer_slot;
     wire [6:0]  copy_word, copy_write_word;
     wire        build_ready, build_overflow, build_raw, fragment_commit, fragment_has_slot;
-    wire [4:0]  build_index;
+    wire [5:0]  build_index;
     wire [3:0]  build_slot, build_jet_cap;
     wire [11:0] build_event_number, build_bcn;
     wire [31:0] build_event_id, build_run_number;
@@ -181,6 +181,7 @@ module readout (
     wire [71:0] ring_record_data, buffer_record_data;
     wire        read_frame, read_record;
     wire [3:0]  read_slot, read_record_word;
+    wire [15:0] frame_groups;
     wire [6:0]  read_frame_word;
 
     event_ring ring (
@@ -216,7 +217,8 @@ module readout (
         .read_frame_word(read_frame_word),
         .read_record_word(read_record_word),
         .frame_data(buffer_frame_data),
-        .record_data(buffer_record_data)
+        .record_data(buffer_record_data),
+        .frame_groups(frame_groups)
     );
 
     // FRAGMENTS
@@ -257,6 +259,7 @@ module readout (
         .read_record_word(read_record_word),
         .frame_data(buffer_frame_data[79:0]),
         .record_data(buffer_record_data),
+        .frame_groups(frame_groups),
         .write_ready(write_ready),
         .write_space(write_space),
         .write_enable(write_enable),

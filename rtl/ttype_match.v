@@ -12,15 +12,15 @@ module ttype_match (
 
     // accept_control, one cycle after its stage C
     input  wire         push,
-    input  wire [4:0]   push_index,
+    input  wire [5:0]   push_index,
     input  wire [23:0]  push_l1id,
     input  wire         ecr_taken,
     input  wire [23:0]  accepts_since_ecr,
-    input  wire [5:0]   queue_write_pointer,
-    output reg  [5:0]   type_pointer,
+    input  wire [6:0]   queue_write_pointer,
+    output reg  [6:0]   type_pointer,
 
     // fragment builder
-    input  wire [4:0]   build_index,
+    input  wire [5:0]   build_index,
     output wire         build_type_ready,
     output wire [7:0]   build_type,
     output wire         build_type_timeout,
@@ -86,11 +86,11 @@ module ttype_match (
 
     // ENTRIES
     // Indexed like the accept queue. The head and the expiry walk each read their own copy.
-    reg [41:0] head_entry [0:31];            // {L1ID, deadline}
-    reg [17:0] walk_deadline [0:31];
-    reg [7:0]  type_value [0:31];
-    reg [31:0] type_valid;
-    reg [31:0] type_expired;
+    reg [41:0] head_entry [0:63];            // {L1ID, deadline}
+    reg [17:0] walk_deadline [0:63];
+    reg [7:0]  type_value [0:63];
+    reg [63:0] type_valid;
+    reg [63:0] type_expired;
 
     wire [17:0] push_deadline = crossing + {2'd0, ttype_timeout};
 
@@ -109,18 +109,18 @@ module ttype_match (
     reg  [23:0] type_number;                 // type messages of this period
     reg  [23:0] owed;                        // messages still due to the old period
     reg  [17:0] owed_deadline;
-    reg  [5:0]  walk_pointer;
+    reg  [6:0]  walk_pointer;
 
-    wire [5:0]  settled_end = queue_write_pointer - {5'd0, push};
-    wire [41:0] head        = head_entry[type_pointer[4:0]];
+    wire [6:0]  settled_end = queue_write_pointer - {6'd0, push};
+    wire [41:0] head        = head_entry[type_pointer[5:0]];
     reg  [17:0] walk_time;
-    reg  [5:0]  walk_read;
+    reg  [6:0]  walk_read;
     reg         walk_live;                   // the entry read was written before the read
-    wire [5:0]  walk_offset = walk_pointer - type_pointer;
-    wire [5:0]  end_offset  = settled_end - type_pointer;
+    wire [6:0]  walk_offset = walk_pointer - type_pointer;
+    wire [6:0]  end_offset  = settled_end - type_pointer;
 
     reg       head_present, head_match, head_late, spare, walk_ready, owed_expired;
-    reg [5:0] walk_tested;
+    reg [6:0] walk_tested;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -129,12 +129,12 @@ module ttype_match (
             head_late    <= 1'b0;
             spare        <= 1'b0;
             walk_ready   <= 1'b0;
-            walk_tested  <= 6'd0;
+            walk_tested  <= 7'd0;
             owed_expired <= 1'b0;
         end else begin
             head_present <= type_pointer != settled_end;
             head_match   <= head[41:18] == type_number;
-            head_late    <= type_expired[type_pointer[4:0]] || passed(crossing_previous, head[17:0]);
+            head_late    <= type_expired[type_pointer[5:0]] || passed(crossing_previous, head[17:0]);
             spare        <= type_number >= accepts_since_ecr;
             walk_ready   <= walk_live && passed(crossing_previous, walk_time);
             walk_tested  <= walk_read;
@@ -142,7 +142,7 @@ module ttype_match (
         end
 
     always @(posedge clk) begin
-        walk_time <= walk_deadline[walk_pointer[4:0]];
+        walk_time <= walk_deadline[walk_pointer[5:0]];
         walk_read <= walk_pointer;
         walk_live <= walk_offset < end_offset;
     end
@@ -166,14 +166,14 @@ module ttype_match (
 
     always @(posedge clk)
         if (deliver)
-            type_value[type_pointer[4:0]] <= message_type;
+            type_value[type_pointer[5:0]] <= message_type;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            type_pointer  <= 6'd0;
-            walk_pointer  <= 6'd0;
-            type_valid    <= 32'd0;
-            type_expired  <= 32'd0;
+            type_pointer  <= 7'd0;
+            walk_pointer  <= 7'd0;
+            type_valid    <= 64'd0;
+            type_expired  <= 64'd0;
             type_number   <= 24'd0;
             owed          <= 24'd0;
             owed_deadline <= 18'd0;
@@ -183,9 +183,9 @@ module ttype_match (
                 type_expired[push_index] <= 1'b0;
             end
             if (deliver)
-                type_valid[type_pointer[4:0]] <= 1'b1;
+                type_valid[type_pointer[5:0]] <= 1'b1;
             if (walk_due)
-                type_expired[walk_pointer[4:0]] <= 1'b1;
+                type_expired[walk_pointer[5:0]] <= 1'b1;
 
             // An ECR and a type message are never in one cycle, since both are messages.
             if (ecr_taken) begin
@@ -198,12 +198,12 @@ module ttype_match (
                 if (take_count)
                     type_number <= type_number + 24'd1;
                 if (take_own)
-                    type_pointer <= type_pointer + 6'd1;
+                    type_pointer <= type_pointer + 7'd1;
 
                 if (take_own && walk_pointer == type_pointer)
-                    walk_pointer <= walk_pointer + 6'd1;
+                    walk_pointer <= walk_pointer + 7'd1;
                 else if (walk_due)
-                    walk_pointer <= walk_pointer + 6'd1;
+                    walk_pointer <= walk_pointer + 7'd1;
 
                 if (take_owed)
                     owed <= owed - 24'd1;

@@ -30,7 +30,8 @@ its own: the BCR flag and the bunch reset.
      - ring write schedule and 11 DP16KD
    * - ``event_buffer``
      - proc
-     - 11 DP16KD, written by the copy and read by the builder
+     - 11 DP16KD, written by the copy and read by the builder, and the pair indices with a
+       word of every slot
    * - ``fragment_builder``
      - proc
      - record read, header, tower or raw words, jets, tail, length word and commit
@@ -143,8 +144,9 @@ The own-accept test runs in three stages after the strobe:
 - stage B encodes the slot and rebuilds the 12-bit event number of that slot
 
 The accept is taken from stage B when it is own, readout is enabled, the L1ID is valid, its
-slot has not been taken since the slot was written, and the accept queue is not full. Every
-accept advances the L1ID. The ECR strobe moves through the same stages and acts after the
+slot has not been taken since the slot was written, and the accept queue is not full (see
+Accept queue). Every accept advances the L1ID. The ECR strobe moves through the same stages
+and acts after the
 accept of its own crossing, so that accept is numbered in the old period and is discarded with
 it. An accept at latency 0 reaches stage M in tick 9, after its slot was written in tick 8.
 
@@ -157,17 +159,35 @@ count.
 Accept queue
 ~~~~~~~~~~~~
 
-Each own accept taken gets one entry of a 32-entry queue in distributed RAM, with its event
-number, BCN, ECRID and L1ID, orbit count, raw flag, ``JET_CAP``, ``SOURCE_ID`` and
-``RUN_NUMBER``. Four pointers run over it in accept order: write, copy, build and, in
+Each own accept taken gets one entry of a 64-entry queue in distributed RAM, with its event
+number, BCN, L1ID, orbit count, raw flag, ``JET_CAP``, ``SOURCE_ID`` and ``RUN_NUMBER``. The
+ECRID is not stored, because an ECR empties the queue and every entry belongs to the current
+period. Four pointers run over it in accept order: write, copy, build and, in
 ``ttype_match``, type. An entry is free when both its fragment is committed and its type
 message has been matched. ``E`` for BUSY is the distance from the build pointer to the write
 pointer.
 
-Thirty-two entries cover the worst case of sixteen events in the ring that wait for their copy
-and sixteen in the buffer. Should the queue still be full, for example when a type message is
-very late, the own accept is not taken and counts in ``OWN_ACCEPT_IGNORED``. The full flag is
-registered, which is exact because accepts come at least three cycles apart.
+The depth is chosen so that only the event buffer refuses an accept. We count the entries
+that a burst of own accepts on consecutive events can hold at once:
+
+- Own accepts come at most once per event, every 72 cycles. An accept at the longest latency
+  reaches proc by cycle 777 of its event and leaves the copy stage by cycle 1152, so at most
+  six entries wait for a copy. At shorter latencies it is at most the sixteen events of the
+  ring.
+- At most 16 entries hold a buffer slot.
+- Every further entry is an overflow that waits for the builder, which waits for room in the
+  fragment FIFO. ``E`` counts all of these, so BUSY is asserted once ``E`` reaches
+  ``BUSY_EVENTS``, at most 31. The central trigger sends at most eight more own accepts after
+  BUSY (Jet finder specification, BUSY), so ``E`` stays at or below 39.
+- An entry that is committed before its type message stays until the message arrives. With
+  the default ``TTYPE_TIMEOUT`` the messages of a burst are due within 512 crossings (Jet
+  finder specification, Trigger type), which span at most 22 own events.
+
+Sixty-four entries cover both counts with a margin of 25, and a power of two keeps the
+pointers simple. The full-length rate run, in which the bench ignores BUSY and sends 44 own
+accepts at the longest latency, reaches ``E = 37`` in the model and takes every accept. The
+full flag is kept as a guard for the cases outside this count. It is registered, which is
+exact because accepts come at least three cycles apart.
 
 Event ring and buffer
 ---------------------
@@ -249,40 +269,62 @@ Fragment builder
 ----------------
 
 The builder writes each word at an offset from the fragment's length word, so the FIFO can take
-words out of order. It reads the ten record addresses first (three cycles from request to
-data), then writes the ROD header, the user header and the sub-block header at offsets 1 to
-11.
+words out of order. It aims at one word per cycle, as the model does, because the buffer
+slots free at the commits and the commits decide which later copies overflow. A start is
+followed at once by the ROD header and the user header at offsets 1 to 10. The ten record
+addresses are read beside them (three cycles from request to data), and the sub-block
+header, which needs the jet count of the record, is written at offset 11 among the tail
+words.
 
 Tower words are read in groups into a 640-bit load register, four buffer words per pair
-index ``q`` in zero-suppressed mode and eight per frame word ``j`` in raw mode. A full group
-moves into a hold register, which shifts out one row per cycle while the next group loads.
-A row is written when its mask bit is set: a non-zero pair of a good row in zero-suppressed
-mode, every row in raw mode. Raw word ``j`` of link ``r`` goes to offset ``12 + 9r + j``, so the
-buffer is read only once. Jets follow from the record payload, shifted one slot per cycle, up
-to ``JET_CAP``, then the density word, the sub-status word when an error bit is set, the two
-status words and the trailer. The length word comes last and the commit one cycle after it.
+index ``q`` in zero-suppressed mode and eight per frame word ``j`` in raw mode. The first group
+is read during the header words. A full group moves into a hold register, and a one-hot
+select picks the lowest row still to write, so a row without a word takes no cycle. A row is
+written when its mask bit is set: a non-zero pair of a good row in zero-suppressed mode, every
+row in raw mode. The next group moves in during the cycle of the last word of the one before.
+Raw word ``j`` of link ``r`` goes to offset ``12 + 9r + j``, so the buffer is read only once. Jets
+follow from the record payload, shifted one slot per cycle, and the jet phase ends with the
+last valid slot or at ``JET_CAP``. The tail words follow, with the density and sub-status words
+passed over without a cycle when they do not apply. The length word comes last and the commit
+one cycle after it.
+
+In zero-suppressed mode the builder reads only the pair indices that hold a word. The copy
+notes them per buffer slot (``slot_groups`` in ``event_buffer``, 16 bits from the non-zero
+nibbles of the good rows). Reading a pair index takes four cycles, so a group with fewer
+words than that would leave the writer idle. The reads of the next group may therefore follow
+the last read of a group directly. The first word of the next group reaches the load register
+three cycles later, in the only cycle in which the hold can take the group before it, so we
+chain the reads only when the hold has four words left at most and the FIFO has room for six
+more. Otherwise the next reads wait until the load register is free.
 
 .. list-table:: Builder time in proc cycles from start to commit, FIFO never full
    :header-rows: 1
 
    * - Fragment
      - Cycles
-   * - overflow
-     - 21
-   * - zero-suppressed, all towers zero
-     - 174
-   * - zero-suppressed, all 640 towers non-zero
-     - 389
-   * - raw
-     - 246
+   * - overflow (17 words)
+     - 19
+   * - zero-suppressed, ``n`` words in dense pair indices
+     - ``n + 2``
+   * - zero-suppressed, all towers zero (18 words)
+     - 24, waiting for the record
+   * - zero-suppressed, sparse
+     - about 4 per pair index with a word, plus the header and tail words
+   * - raw (up to 210 words)
+     - ``n + 2`` to ``n + 4``
 
-The worst zero-suppressed fragment therefore takes 389 cycles (3.2 us), not the 351 of the
-specification's worst case, because a group whose last non-zero pair is in row 19 takes 20
-cycles. The fragment still takes 11.76 us on the wire, so the argument of that section holds.
+The figures follow from the state sequence. The unit tests show the full zero-suppressed case,
+where fragments of 349 words built back to back are committed 353 cycles apart. The model
+writes one word per cycle with a gap of 0 to 12 cycles between fragments and matches this. A
+sparse fragment is limited by the buffer reads and can take 60 to 100 cycles more than its
+words (see Open points).
 
-The room check is registered. It compares the highest offset that the next cycle can write
-(the current offset plus one, or 192 during the raw words) with ``write_space``, and it is held
-low in the cycle after IDLE. ``write_space`` already counts a commit of the same cycle, so a
+The room check is registered. The next cycle's word must fit whether or not the current cycle
+writes, so the check is made against the current offset plus one (plus two in the header,
+whose last word is followed by offset 12, plus nine during the raw words, and zero for the
+last trailer word, which is followed by the length word at offset 0). It forms the space above
+each offset register first and compares that with the small constant. ``write_space`` already
+counts a commit of the same cycle, and a start comes at least two cycles after a commit, so a
 new fragment never writes against the old committed end.
 
 The commit is not registered. It is high in the FINISH cycle unless an ECR acts in that cycle
@@ -394,41 +436,65 @@ Resources and timing
 --------------------
 
 We measured the unit out of context at grade 8 with proc at 160 MHz and eth at 167 MHz, a
-third above their clocks, placer heap, seeds 1 to 3. The cell counts are from yosys
-``synth_ecp5``.
+third above their clocks, placer heap (``make ooc UNIT=readout SCALE=1.3333 SEED=n``). The
+cell counts are from yosys ``synth_ecp5``. The first column is the unit with the 32-entry
+queue and the shifting hold register, measured again with the same command.
 
 .. list-table:: ``readout`` out of context
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 32 entries
+     - 64 entries, row select
    * - LUT4
-     - 3,703
+     - 3,724
+     - 4,782
    * - TRELLIS_DPR16X4 (accept queue and type entries)
      - 110
+     - 216
    * - CCU2C
      - 538
+     - 592
    * - TRELLIS_FF
      - 3,664
+     - 3,923
    * - DP16KD
      - 26
+     - 26
    * - TRELLIS_COMB after packing (nextpnr)
-     - 5,757
+     - 5,778
+     - 7,600
    * - eth, seeds 1 to 3
-     - 186, 202, 201 MHz
+     - 199.6, 197.6, 180.6 MHz
+     - 203.0, 190.3, 190.5 MHz
    * - proc, seeds 1 to 3
-     - 153, 146, 148 MHz
+     - 147.6, 147.8, 143.6 MHz
+     - 134.8, 136.4, 139.5 MHz
 
-The accept pipeline, zero suppression and builder were estimated at 4,500 LUTs and 28 block
-RAMs. The unit uses 26 blocks, as the specification's memory table gives.
+The unit uses 26 blocks, as the specification's memory table gives, against 28 estimated.
+It uses 4,782 LUT4 against the 4,500 estimated for the accept pipeline, zero suppression and
+builder, so the estimate is exceeded by 282 (6 percent). The deeper queue costs most of the
+growth, in the read multiplexers of its distributed RAM. Proc meets its 120 MHz clock on
+every seed but falls further short of the 160 MHz margin. The worst paths run from the type
+pointer through the type entries into the head checks, and from the build pointer through
+the type flags into the builder's start.
 
 Open points
 -----------
 
-- Proc reaches 146 to 153 MHz out of context, above its 120 MHz clock but short of the
-  160 MHz margin. The worst paths run from the type pointer through the distributed RAM of
-  the type entries into the head checks, and from the builder's tower control into the
-  enables of its 640-bit hold register.
+- Proc is short of the 160 MHz margin (see Resources and timing). The worst paths run from the
+  type pointer through the 64-entry distributed RAM of the type entries into the head checks,
+  and in the builder from the load register's row flags through the row count and the lowest
+  set row into the hold, and from the group pick into the read address. A registered head
+  entry was tried and gave no gain, because synthesis moved the register to the read address.
+- The unit uses more LUT4 than the 4,500 estimated for it, mostly for the read multiplexers of
+  the 64-entry queue and type tables and the row select of the builder.
+- A full queue still refuses an own accept, which the specification's causes for an ignored
+  accept do not include. It takes more than 64 entries outstanding, which needs the central
+  trigger to ignore BUSY for long or the type messages to stop.
+- A sparse zero-suppressed fragment takes about four cycles per pair index with a word, where
+  the model writes one word per cycle. Reading a pair index needs four buffer words, so only
+  a mask of the non-zero towers per row, kept by the copy, would remove this.
 - ``TTYPE_TIMEOUT`` changed while accepts wait delays the timeout of a later entry until the
   entry before it has expired.
 - The orbit count of an accept in the crossing of a BCR's parity bit depends on the phase of

@@ -31,6 +31,10 @@ faults=(
   "ecr_resets_published@@event_counter_reset@@fragment_fifo.v@@        end else if (published != base) begin@@        end else if (abort) begin\\n            published           <= 12'd0;\\n            fragment_write_gray <= 12'd0;\\n        end else if (published != base) begin"
   "word_flag_without_clear_level@@busy@@busy_control.v@@    wire word_off = fifo_words < busy_words_on && fifo_words < busy_words_off;@@    wire word_off = fifo_words < busy_words_on;"
   "write_side_left_out_of_eth_reset@@reset_eth@@fragment_fifo.v@@    wire write_reset_cause = rst | eth_reset_seen;@@    wire write_reset_cause = rst;"
+  "queue_of_32_entries@@queue_depth@@accept_control.v@@            queue_full     <= build_depth == 7'd64 || write_pointer - type_pointer == 7'd64;@@            queue_full     <= build_depth == 7'd32 || write_pointer - type_pointer == 7'd32;"
+  "room_for_the_whole_fragment@@slot_timing@@fragment_builder.v@@            TOWERS:  fits = raw ? above(space_raw, 4'd9) : above(space_next, 4'd1);@@            TOWERS:  fits = raw ? above(space_raw, 4'd9) : !space_next[12] && space_next > 13'd351;"
+  "chain_with_a_busy_hold@@fifo_pointer@@fragment_builder.v@@    wire chain = !raw && state == TOWERS && !load_full && hold_words <= 5'd4 && room_far;@@    wire chain = !raw && state == TOWERS && !load_full && room_far;"
+  "every_pair_index_read@@busy_words_zs@@fragment_builder.v@@                    group_pending <= raw ? 16'h01FF : frame_groups;@@                    group_pending <= raw ? 16'h01FF : 16'hFFFF;"
 )
 
 # CLEAN DESIGN

@@ -77,6 +77,7 @@ class Scenario:
     resets: list = field(default_factory=list)      # (domain, from ns, to ns)
     end_ns: int = 0
     notes: list = field(default_factory=list)
+    own_timing: bool = False   # judged against the model's own builder, not the run's commits
 
     def add_event(self, count, towers, faults=(), busy=False, epoch=0):
         align = self.epochs[epoch].align
@@ -155,11 +156,11 @@ def fifo_pointer():
         # a type after the timeout is late but keeps the matching in step
         delay = 70 if index in timeout_events else 12
         scenario.broadcast(crossing + delay, "ttype", 0x40 + index)
-    # ECR at the model's fastest commit of a full fragment, inside the design's build
+    # ECR half way through the model's build of a full fragment, inside the design's build
     trial = readout.run_readout(model_run(scenario))
     target = next(accept for accept in trial.accepts if accept.event
                   and accept.event.count == ecr_event)
-    middle = target.commit // 3
+    middle = (target.commit - len(target.words) // 2) // 3
     busy_line = {message.crossing for message in scenario.messages if message.kind != "accept"}
     while any(abs(middle - crossing) < 12 for crossing in busy_line):
         middle += 1
@@ -233,15 +234,15 @@ def event_counter_reset():
     for count in range(2, 60):
         scenario.add_event(count, towers_of("full" if count in (5, 24) else "sparse", generator))
 
-    # ECR during a partial fragment, after a committed one. The design commits later than
-    # the model at its fastest, so an ECR at the model's commit lands inside the build.
+    # ECR during a partial fragment, after a committed one, half way through the model's
+    # build of the full event 5
     crossing = scenario.accept(2)
     scenario.broadcast(crossing + 12, "ttype", 0x10)
     crossing = scenario.accept(5)
     scenario.broadcast(crossing + 12, "ttype", 0x11)
     trial = readout.run_readout(model_run(scenario))
     build = next(accept for accept in trial.accepts if accept.event and accept.event.count == 5)
-    partial = build.commit // 3
+    partial = (build.commit - len(build.words) // 2) // 3
     scenario.broadcast(partial, "ecr")
     scenario.notes.append(f"ECR in crossing {partial}, in the build of event 5")
 
@@ -311,6 +312,56 @@ def busy():
     return scenario
 
 
+def queue_depth():
+    # Types held back past the last of 40 own accepts, so every entry waits in the queue.
+    settings = Settings(readout_mode=1, ttype_timeout=3000, busy_events=31)
+    scenario = base_scenario("queue_depth", settings)
+    generator = np.random.default_rng(29)
+    for count in range(2, 48):
+        scenario.add_event(count, towers_of("sparse", generator))
+    crossings = [scenario.accept(count) for count in range(3, 43)]
+    first = crossings[-1] + 40
+    for index in range(len(crossings)):
+        scenario.broadcast(first + 12 * index, "ttype", 0x40 + index)
+    scenario.end_ns = int((first + 12 * len(crossings)) * CROSSING_NS + 60000)
+    return scenario
+
+
+def slot_timing():
+    # The rate run in small: full fragments at the longest latency, Ethernet at line rate.
+    # Which events overflow depends on when the builder frees each slot.
+    settings = Settings(readout_mode=1, accept_latency=256, busy_events=6, busy_words_on=1200,
+                        busy_words_off=400)
+    scenario = base_scenario("slot_timing", settings)
+    scenario.own_timing = True
+    generator = np.random.default_rng(31)
+    for count in range(2, 44):
+        scenario.add_event(count, towers_of("full", generator))
+        crossing = scenario.accept(count)
+        scenario.broadcast(crossing + 5, "ttype", count)
+    scenario.end_ns = int(start_of(44) * CROSSING_NS + 42 * 12000 + 20000)
+    return scenario
+
+
+def busy_words_zs():
+    # Mixed zero-suppressed fragments pile up while Ethernet is held, so the word flag
+    # rises with the words that the builder writes.
+    settings = Settings(readout_mode=1, busy_events=16, busy_words_on=1024, busy_words_off=512)
+    scenario = base_scenario("busy_words_zs", settings)
+    scenario.own_timing = True
+    generator = np.random.default_rng(37)
+    kinds = ["sparse", "full", "pairs4", "pairs120", "sparse", "full", "empty", "pairs200",
+             "full", "sparse", "pairs60", "full", "empty", "sparse", "full", "pairs30"]
+    for index, kind in enumerate(kinds):
+        count = 3 + index
+        scenario.add_event(count, towers_of(kind, generator))
+        crossing = scenario.accept(count)
+        scenario.broadcast(crossing + 12, "ttype", 0x50 + index)
+    scenario.reads_held.append((start_of(3) * CROSSING_NS, start_of(3) * CROSSING_NS + 40000))
+    scenario.end_ns = int(start_of(3) * CROSSING_NS + 40000 + 16 * 12000 + 20000)
+    return scenario
+
+
 def reset_scenario(domain):
     settings = Settings(readout_mode=1)
     scenario = base_scenario(f"reset_{domain}", settings)
@@ -363,6 +414,9 @@ SCENARIOS = {
     "reset_proc": lambda: reset_scenario("proc"),
     "reset_eth": lambda: reset_scenario("eth"),
     "reset_bunch": lambda: reset_scenario("bunch"),
+    "queue_depth": queue_depth,
+    "slot_timing": slot_timing,
+    "busy_words_zs": busy_words_zs,
 }
 
 
@@ -631,7 +685,11 @@ def check_scenario(scenario, dump, report):
         return check_reset(scenario, dump, received, report)
 
     run = model_run(scenario)
-    candidates = readout.run_all(run, OBSERVED_GRID, observed_of(dump))
+    if scenario.own_timing:
+        run.reads_held = pinned_reads(dump)
+        candidates = readout.run_all(run)
+    else:
+        candidates = readout.run_all(run, OBSERVED_GRID, observed_of(dump))
     index = match_fragments(received, candidates, report)
     if dump.partial:
         report.append(f"{len(dump.partial)} datagrams cut short")
@@ -684,6 +742,20 @@ def observed_of(dump, after=None):
     starts = [start + BENCH_OFFSET_NS for start, _, _ in dump.fragments
               if after is None or start >= after * PROC_NS]
     return readout.Observed(commits=commits, datagrams=starts)
+
+
+def pinned_reads(dump):
+    """Model ns windows that hold each datagram back until the bench's sender started it.
+
+    The builder, the copies and the overflows are then the model's own, and only the
+    sender's timing is taken from the run.
+    """
+    spans, previous = [], 0.0
+    for start, _, _ in dump.fragments:
+        begin = start + BENCH_OFFSET_NS - 10.0
+        spans.append((previous, begin))
+        previous = begin + 1.0
+    return spans
 
 
 def released_cycle(scenario, result):

@@ -63,6 +63,10 @@
 
 `define GRAY_META dut.fifo.fragment_write_gray_meta
 
+// the first word of a group landing on a full load register that the hold does not take
+`define LOAD_OVERWRITE (dut.builder.frame_arrive[1] && dut.builder.frame_first[1] && \
+                        dut.builder.load_full && !dut.builder.hold_load)
+
 `define COUNTER_DUMP \
     $fdisplay(dump, "C accept_count %h", accept_count); \
     $fdisplay(dump, "C own_accept_count %h", own_accept_count); \

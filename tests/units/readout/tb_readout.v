@@ -552,6 +552,15 @@ module tb_readout;
                 sticky_pulses[bit_number] = sticky_pulses[bit_number] + 1;
     end
 
+    // LOAD REGISTER
+    // Chained group reads rely on the hold taking each group in the cycle in which the
+    // next one starts to land.
+    always @(posedge clk_proc)
+        if (`LOAD_OVERWRITE === 1'b1) begin
+            $fdisplay(dump, "E load register overwritten in cycle %0d", cycle);
+            errors = errors + 1;
+        end
+
     // READOUT SENDER
     // Takes the length word, waits until the whole fragment is published and then reads one
     // word per 4 eth cycles, the line rate, between the datagram's headers and its FCS and gap.
