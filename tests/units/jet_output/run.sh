@@ -185,6 +185,7 @@ done
 mutants=(
   "record_late@@parameter HEADER_TICK = 7'd35@@parameter HEADER_TICK = 7'd36"
   "sum_load_late@@if (uncovered_sum_load)@@if (stage[0])"
+  "product_input_late@@.CE0(uncovered_sum_load),@@.CE0(stage[0]),"
   "entry_count@@event_uncovered_count <= uncovered_count;@@event_uncovered_count <= uncovered_count - 10'd1;"
   "density_rounding@@+ {24'd0, scaled[0]};@@+ 25'd0;"
   "rank_tie@@subtracted[other] >= subtracted[rank_jet]@@subtracted[other] > subtracted[rank_jet]"
