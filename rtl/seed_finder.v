@@ -167,25 +167,25 @@ module seed_finder (
 
     generate
         for (r = 0; r < 20; r = r + 1) begin : g_compare
-            seed_beats x_across (.a(key_a[20*r +: 20]), .b(key_b[20*r +: 20]), .tie(1'b1),
-                                 .beats(x_side[r]));
-            seed_beats y_across (.a(key_c[20*r +: 20]), .b(key_a[20*r +: 20]), .tie(1'b1),
-                                 .beats(y_side[r]));
+            seed_beats #(20) x_across (.a(key_a[20*r +: 20]), .b(key_b[20*r +: 20]), .tie(1'b1),
+                                       .beats(x_side[r]));
+            seed_beats #(20) y_across (.a(key_c[20*r +: 20]), .b(key_a[20*r +: 20]), .tie(1'b1),
+                                       .beats(y_side[r]));
             assign a_sum_pass[r] = key_a[20*r+8 +: 12] >= threshold;
             assign b_sum_pass[r] = key_b[20*r+8 +: 12] >= threshold;
             if (r < 19) begin : g_next_row
-                seed_beats x_down    (.a(key_b[20*r +: 20]), .b(key_b[20*r+20 +: 20]), .tie(1'b1),
-                                      .beats(x_col_down[r]));
-                seed_beats x_falling (.a(key_a[20*r +: 20]), .b(key_b[20*r+20 +: 20]), .tie(1'b1),
-                                      .beats(x_diag_down[r]));
-                seed_beats x_rising  (.a(key_a[20*r+20 +: 20]), .b(key_b[20*r +: 20]), .tie(1'b0),
-                                      .beats(x_diag_up[r]));
-                seed_beats y_down    (.a(key_a[20*r +: 20]), .b(key_a[20*r+20 +: 20]), .tie(1'b1),
-                                      .beats(y_col_down[r]));
-                seed_beats y_falling (.a(key_c[20*r +: 20]), .b(key_a[20*r+20 +: 20]), .tie(1'b1),
-                                      .beats(y_diag_down[r]));
-                seed_beats y_rising  (.a(key_c[20*r+20 +: 20]), .b(key_a[20*r +: 20]), .tie(1'b0),
-                                      .beats(y_diag_up[r]));
+                seed_beats #(20) x_down    (.a(key_b[20*r +: 20]), .b(key_b[20*r+20 +: 20]),
+                                            .tie(1'b1), .beats(x_col_down[r]));
+                seed_beats #(20) x_falling (.a(key_a[20*r +: 20]), .b(key_b[20*r+20 +: 20]),
+                                            .tie(1'b1), .beats(x_diag_down[r]));
+                seed_beats #(20) x_rising  (.a(key_a[20*r+20 +: 20]), .b(key_b[20*r +: 20]),
+                                            .tie(1'b0), .beats(x_diag_up[r]));
+                seed_beats #(20) y_down    (.a(key_a[20*r +: 20]), .b(key_a[20*r+20 +: 20]),
+                                            .tie(1'b1), .beats(y_col_down[r]));
+                seed_beats #(20) y_falling (.a(key_c[20*r +: 20]), .b(key_a[20*r+20 +: 20]),
+                                            .tie(1'b1), .beats(y_diag_down[r]));
+                seed_beats #(20) y_rising  (.a(key_c[20*r+20 +: 20]), .b(key_a[20*r +: 20]),
+                                            .tie(1'b0), .beats(y_diag_up[r]));
             end
         end
     endgenerate
@@ -220,7 +220,7 @@ module seed_finder (
     // maximum. A winner in the first column is decided now. One in the second column waits
     // for bank y of the next step, or for pair 0 and 1 takes the boundary kept from step 1.
     wire         pair_wrap = tail[1];
-    wire [199:0] winner_key;
+    wire [119:0] winner_sum;
     wire [9:0]   winner_row;
     wire [9:0]   winner_late;
     wire [9:0]   first_pass;
@@ -228,13 +228,12 @@ module seed_finder (
     wire [9:0]   second_wrap;
     wire [9:0]   second_next;
 
-    reg  [199:0] open_key;          // lanes of the pair closed last
+    reg  [119:0] open_sum;          // lanes of the pair closed last
     reg  [9:0]   open_row;
     reg  [9:0]   open_late;
     reg  [3:0]   open_pair;
     reg  [9:0]   open_first_pass;
     reg  [9:0]   open_second_part;
-    reg  [9:0]   open_pass;         // pair 0 and 1, decided when it closes
 
     generate
         for (k = 0; k < 10; k = k + 1) begin : g_lane
@@ -278,18 +277,18 @@ module seed_finder (
             wire side_odd_ok   = ~y_side[2*k+1] | (pair_wrap & ring_closed[2*k+1]);
             wire first_even_ok = first_even_up  & side_even_ok & ~y_diag_up[2*k];
             wire first_odd_ok  = first_odd_down & side_odd_ok  & ~y_diag_down[2*k];
-            wire winner_sum    = (first_even  & a_sum_pass[2*k]) | (first_odd  & a_sum_pass[2*k+1]) |
+            wire winner_high   = (first_even  & a_sum_pass[2*k]) | (first_odd  & a_sum_pass[2*k+1]) |
                                  (second_even & b_sum_pass[2*k]) | (second_odd & b_sum_pass[2*k+1]);
 
-            assign winner_key[20*k +: 20] = ({20{first_even}}  & key_a[40*k +: 20]) |
-                                            ({20{first_odd}}   & key_a[40*k+20 +: 20]) |
-                                            ({20{second_even}} & key_b[40*k +: 20]) |
-                                            ({20{second_odd}}  & key_b[40*k+20 +: 20]);
+            assign winner_sum[12*k +: 12] = ({12{first_even}}  & key_a[40*k+8 +: 12]) |
+                                            ({12{first_odd}}   & key_a[40*k+28 +: 12]) |
+                                            ({12{second_even}} & key_b[40*k+8 +: 12]) |
+                                            ({12{second_odd}}  & key_b[40*k+28 +: 12]);
             assign winner_row[k]  = first_odd | second_odd;
             assign winner_late[k] = second_even | second_odd;
-            assign first_pass[k]  = winner_sum & ((first_even & first_even_ok) |
+            assign first_pass[k]  = winner_high & ((first_even & first_even_ok) |
                                                   (first_odd & first_odd_ok));
-            assign second_part[k] = winner_sum & ((second_even & second_even_up) |
+            assign second_part[k] = winner_high & ((second_even & second_even_up) |
                                                   (second_odd & second_odd_down));
             assign second_wrap[k] = second_odd ? odd_wrap : even_wrap;
             assign second_next[k] = open_row[k] ? odd_next : even_next;
@@ -298,53 +297,317 @@ module seed_finder (
 
     always @(posedge clk)
         if (step_now) begin
-            open_key         <= winner_key;
+            open_sum         <= winner_sum;
             open_row         <= winner_row;
             open_late        <= winner_late;
             open_first_pass  <= first_pass;
             open_second_part <= second_part;
-            open_pair        <= tail[0] ? 4'd15 : tail[1] ? 4'd0 : step_pair;
-            open_pass        <= first_pass | (second_part & second_wrap);
+            open_pair        <= tail[0] ? 4'd15 : step_pair;
         end
 
-    // A pair is compared with the list in the step that decides it, and merged in the next
-    // cycle. Pair 0 and 1 is decided when it closes and compared one cycle later.
-    wire       compare_en = step_stream | tail[0] | tail[1] | tail[2];
-    wire [9:0] open_decided = tail[2] ? open_pass :
-                                        open_first_pass | (open_second_part & second_next);
+    // The open pair is decided by bank y of this step. Pair 0 and 1 is decided when it closes.
+    wire       decide       = step_stream | tail[0];
+    wire       second       = ~open_pair[0];
+    wire       quad_load    = (decide & second) | tail[1];
+    wire [9:0] open_decided = open_first_pass | (open_second_part & second_next);
+    wire [9:0] zero_decided = first_pass | (second_part & second_wrap);
 
-    // LATE-FAILED ROWS
-    reg        verdict_due;
-    reg [19:0] near_fail;
+    // LANE TOPS OF PAIR 0 AND 1
+    // A lane winner beats the other three towers of its lane, so its block sum is their
+    // largest. Taking it from keys 0 and 1 a cycle early keeps the comparisons of the last
+    // quad out of the second tail step.
+    reg [119:0] lane_top;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            verdict_due <= 1'b0;
-        else
-            verdict_due <= frame_valid & event_tick == TICK_BEFORE_VERDICT;
+    generate
+        for (k = 0; k < 10; k = k + 1) begin : g_top
+            wire [11:0] zero_even = key_zero[40*k+8 +: 12];
+            wire [11:0] zero_odd  = key_zero[40*k+28 +: 12];
+            wire [11:0] one_even  = key_one[40*k+8 +: 12];
+            wire [11:0] one_odd   = key_one[40*k+28 +: 12];
+            wire        zero_high;
+            wire        one_high;
+            wire        left_high;
+
+            seed_beats zero_rows (.a(zero_even), .b(zero_odd), .tie(1'b1), .beats(zero_high));
+            seed_beats one_rows  (.a(one_even), .b(one_odd), .tie(1'b1), .beats(one_high));
+
+            wire [11:0] zero_top = zero_high ? zero_even : zero_odd;
+            wire [11:0] one_top  = one_high ? one_even : one_odd;
+
+            seed_beats columns (.a(zero_top), .b(one_top), .tie(1'b1), .beats(left_high));
+
+            always @(posedge clk)
+                if (tail[0])
+                    lane_top[12*k +: 12] <= left_high ? zero_top : one_top;
+        end
+    endgenerate
+
+    // FIRST PAIR OF A QUAD
+    reg [119:0] first_sum;
+    reg [9:0]   first_row;
+    reg [9:0]   first_late;
+    reg [9:0]   first_decided;
+    reg [3:0]   first_pair;
 
     always @(posedge clk)
-        if (verdict_due)
-            near_fail <= row_late_fail | {row_late_fail[18:0], 1'b0} | {1'b0, row_late_fail[19:1]};
+        if (decide & ~second) begin
+            first_sum     <= open_sum;
+            first_row     <= open_row;
+            first_late    <= open_late;
+            first_decided <= open_decided;
+            first_pair    <= open_pair;
+        end
+
+    // QUAD
+    // A block is one band of four rows (two lanes) over the two pairs of a quad, so it has
+    // four lane winners. The decision cycle of the second pair registers their pass bits and
+    // compares their block sums. The cycle after it picks the block winner. Quad 30 to 1 has
+    // both pairs decided in the second tail step, pair 30-31 in the open lanes and pair 0-1
+    // from the lane tops.
+    wire [119:0] early_sum  = tail[1] ? open_sum : first_sum;
+    wire [119:0] later_sum  = tail[1] ? lane_top : open_sum;
+    wire [9:0]   early_late = tail[1] ? open_late : first_late;
+
+    reg  [119:0] quad_early_sum;    // lanes of the first pair
+    reg  [9:0]   quad_early_row;
+    reg  [9:0]   quad_early_late;
+    reg  [9:0]   quad_early_pass;
+    reg  [3:0]   quad_early_pair;
+    reg  [119:0] quad_later_sum;    // lanes of the second pair
+    reg  [9:0]   quad_later_row;
+    reg  [9:0]   quad_later_late;
+    reg  [9:0]   quad_later_pass;
+    reg  [3:0]   quad_later_pair;
+    reg  [34:0]  quad_order;        // 7 comparisons per band
+
+    wire [34:0]  next_order;
+
+    genvar b;
+    generate
+        for (b = 0; b < 5; b = b + 1) begin : g_order
+            wire [11:0] early_even = early_sum[24*b +: 12];
+            wire [11:0] early_odd  = early_sum[24*b+12 +: 12];
+            wire [11:0] later_even = later_sum[24*b +: 12];
+            wire [11:0] later_odd  = later_sum[24*b+12 +: 12];
+
+            seed_beats early_lanes (.a(early_even), .b(early_odd),
+                                    .tie(~(early_late[2*b] & ~early_late[2*b+1])),
+                                    .beats(next_order[7*b]));
+
+            // the first pair wins a tie against the second
+            seed_beats even_even (.a(early_even), .b(later_even), .tie(1'b1), .beats(next_order[7*b+1]));
+            seed_beats even_odd  (.a(early_even), .b(later_odd), .tie(1'b1), .beats(next_order[7*b+2]));
+            seed_beats odd_even  (.a(early_odd), .b(later_even), .tie(1'b1), .beats(next_order[7*b+3]));
+            seed_beats odd_odd   (.a(early_odd), .b(later_odd), .tie(1'b1), .beats(next_order[7*b+4]));
+
+            // the columns of the pair 0-1 winners come late, so both tie results are kept
+            seed_beats later_above (.a(later_even), .b(later_odd), .tie(1'b0), .beats(next_order[7*b+5]));
+            seed_beats later_level (.a(later_even), .b(later_odd), .tie(1'b1), .beats(next_order[7*b+6]));
+        end
+    endgenerate
+
+    always @(posedge clk)
+        if (quad_load) begin
+            quad_early_sum  <= early_sum;
+            quad_early_row  <= tail[1] ? open_row : first_row;
+            quad_early_late <= early_late;
+            quad_early_pass <= tail[1] ? open_decided : first_decided;
+            quad_early_pair <= tail[1] ? 4'd15 : first_pair;
+            quad_later_sum  <= later_sum;
+            quad_later_row  <= tail[1] ? winner_row : open_row;
+            quad_later_late <= tail[1] ? winner_late : open_late;
+            quad_later_pass <= tail[1] ? zero_decided : open_decided;
+            quad_later_pair <= tail[1] ? 4'd0 : open_pair;
+            quad_order      <= next_order;
+        end
+
+    // BLOCK WINNERS
+    // The first passing lane winner in list order wins the block.
+    wire [59:0] block_sum;
+    wire [24:0] block_eta;
+    wire [24:0] block_phi;
+    wire [9:0]  block_column;       // column within the quad, 0 to 3
+    wire [4:0]  block_pass;
+
+    generate
+        for (b = 0; b < 5; b = b + 1) begin : g_band
+            wire [2:0] band = b;
+            wire [6:0] order = quad_order[7*b +: 7];
+            wire       in_0 = quad_early_pass[2*b];
+            wire       in_1 = quad_early_pass[2*b+1];
+            wire       in_2 = quad_later_pass[2*b];
+            wire       in_3 = quad_later_pass[2*b+1];
+            wire       late_2 = quad_later_late[2*b];
+            wire       late_3 = quad_later_late[2*b+1];
+            wire       first_2 = (late_2 & ~late_3) ? order[5] : order[6];
+
+            wire take_0 = in_0 & (~in_1 | order[0]) & (~in_2 | order[1]) & (~in_3 | order[2]);
+            wire take_1 = in_1 & (~in_0 | ~order[0]) & (~in_2 | order[3]) & (~in_3 | order[4]);
+            wire take_2 = in_2 & (~in_0 | ~order[1]) & (~in_1 | ~order[3]) & (~in_3 | first_2);
+            wire take_3 = in_3 & (~in_0 | ~order[2]) & (~in_1 | ~order[4]) & (~in_2 | ~first_2);
+
+            assign block_sum[12*b +: 12] = ({12{take_0}} & quad_early_sum[24*b +: 12]) |
+                                           ({12{take_1}} & quad_early_sum[24*b+12 +: 12]) |
+                                           ({12{take_2}} & quad_later_sum[24*b +: 12]) |
+                                           ({12{take_3}} & quad_later_sum[24*b+12 +: 12]);
+            assign block_eta[5*b +: 5] = ({5{take_0}} & {band, 1'b0, quad_early_row[2*b]}) |
+                                         ({5{take_1}} & {band, 1'b1, quad_early_row[2*b+1]}) |
+                                         ({5{take_2}} & {band, 1'b0, quad_later_row[2*b]}) |
+                                         ({5{take_3}} & {band, 1'b1, quad_later_row[2*b+1]});
+            assign block_phi[5*b +: 5] = ({5{take_0}} & {quad_early_pair, quad_early_late[2*b]}) |
+                                         ({5{take_1}} & {quad_early_pair, quad_early_late[2*b+1]}) |
+                                         ({5{take_2}} & {quad_later_pair, late_2}) |
+                                         ({5{take_3}} & {quad_later_pair, late_3});
+            assign block_column[2*b +: 2] = ({2{take_0}} & {1'b0, quad_early_late[2*b]}) |
+                                            ({2{take_1}} & {1'b0, quad_early_late[2*b+1]}) |
+                                            ({2{take_2}} & {1'b1, late_2}) |
+                                            ({2{take_3}} & {1'b1, late_3});
+            assign block_pass[b] = take_0 | take_1 | take_2 | take_3;
+        end
+    endgenerate
+
+    // LIST SCHEDULE
+    // A quad is compared with the list in the cycle after its decision, straight from the
+    // block winners, then placed, spread and merged in the next three cycles. Quad 26 to 29 is
+    // compared in the second tail step and quad 30 to 1 in the third. Neither is merged, so
+    // both go to the rank beside the list.
+    reg        compare_quad;
+    reg        place_batch;
+    reg        spread_batch;
+    reg        merge_batch;
+    wire       compare_batch   = compare_quad & ~tail[2];
+    wire       compare_closing = tail[2];
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            compare_quad <= 1'b0;
+            place_batch  <= 1'b0;
+            spread_batch <= 1'b0;
+            merge_batch  <= 1'b0;
+        end else begin
+            compare_quad <= quad_load;
+            place_batch  <= compare_batch & ~tail[1];
+            spread_batch <= place_batch;
+            merge_batch  <= spread_batch;
+        end
+
+    reg  [59:0] batch_sum;          // stream quads and quad 26 to 29
+    reg  [24:0] batch_eta;
+    reg  [24:0] batch_phi;
+    reg  [4:0]  batch_pass;
+    reg  [24:0] closing_eta;        // quad 30 to 1
+    reg  [24:0] closing_phi;
+    reg  [4:0]  closing_pass;
+
+    always @(posedge clk) begin
+        if (compare_batch) begin
+            batch_sum  <= block_sum;
+            batch_eta  <= block_eta;
+            batch_phi  <= block_phi;
+            batch_pass <= block_pass;
+        end
+        if (compare_closing) begin
+            closing_eta  <= block_eta;
+            closing_phi  <= block_phi;
+            closing_pass <= block_pass;
+        end
+    end
+
+    // LATE-FAILED ROWS
+    // row_late_fail is written at the verdict and held for the whole event, so the rank reads
+    // it directly. The verdict flag serves only the schedule check below.
+    reg verdict_due;
+    reg verdict_seen;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            verdict_due  <= 1'b0;
+            verdict_seen <= 1'b0;
+        end else begin
+            verdict_due  <= frame_valid & event_tick == TICK_BEFORE_VERDICT;
+            verdict_seen <= first_column ? 1'b0 : verdict_seen | verdict_due;
+        end
+
+`ifndef SYNTHESIS
+    // SCHEDULE CHECKS
+    // A violation stops the simulation, so that no testbench can read past it.
+    always @(posedge clk) begin
+        if (compare_quad && (place_batch || spread_batch || merge_batch)) begin
+            $display("ERROR: seed_finder: quad compared before the list merge of the quad before");
+            $finish;
+        end
+        if (tail[3] && !(verdict_due || verdict_seen)) begin
+            $display("ERROR: seed_finder: rank before the CRC verdict of its event");
+            $finish;
+        end
+    end
+`endif
 
     // CANDIDATE LIST
+    wire [79:0]  list_eta;
+    wire [79:0]  list_phi;
+    wire [15:0]  list_valid;
+    wire [79:0]  batch_after;       // bit 5i+j: list entry i goes ahead of batch entry j
+    wire [24:0]  batch_order;       // bit 5j+m: batch entry j goes ahead of batch entry m
+    wire [79:0]  closing_after;
+    wire [24:0]  closing_order;
+    wire [24:0]  batch_before;      // bit 5j+m: batch entry j goes ahead of closing entry m
+    wire [3:0]   candidates;
+
     seed_list list (
-        .clk            (clk),
-        .rst            (rst),
-        .clear          (first_column),
-        .compare_en     (compare_en),
-        .exit_en        (tail[4]),
-        .next_key       (open_key),
-        .next_row       (open_row),
-        .next_late      (open_late),
-        .next_pair      (open_pair),
-        .next_pass      (open_decided),
-        .near_fail      (near_fail),
-        .seed_valid     (seed_valid),
-        .seed_eta       (seed_eta),
-        .seed_phi       (seed_phi),
-        .seed_overflow  (seed_overflow),
-        .seeds_ready    (seeds_ready)
+        .clk             (clk),
+        .rst             (rst),
+        .clear           (first_column),
+        .compare_batch   (compare_batch),
+        .place_batch     (place_batch),
+        .spread_batch    (spread_batch),
+        .merge_batch     (merge_batch),
+        .compare_closing (compare_closing),
+        .quad_sum        (block_sum),
+        .quad_column     (block_column),
+        .quad_pass       (block_pass),
+        .batch_sum       (batch_sum),
+        .batch_eta       (batch_eta),
+        .batch_phi       (batch_phi),
+        .batch_pass      (batch_pass),
+        .list_eta        (list_eta),
+        .list_phi        (list_phi),
+        .list_valid      (list_valid),
+        .batch_after     (batch_after),
+        .batch_order     (batch_order),
+        .closing_after   (closing_after),
+        .closing_order   (closing_order),
+        .batch_before    (batch_before),
+        .candidates      (candidates)
+    );
+
+    // SEEDS
+    seed_rank rank (
+        .clk           (clk),
+        .rst           (rst),
+        .rank_en       (tail[3]),
+        .exit_en       (tail[4]),
+        .row_late_fail (row_late_fail),
+        .list_eta      (list_eta),
+        .list_phi      (list_phi),
+        .list_valid    (list_valid),
+        .batch_eta     (batch_eta),
+        .batch_phi     (batch_phi),
+        .batch_pass    (batch_pass),
+        .closing_eta   (closing_eta),
+        .closing_phi   (closing_phi),
+        .closing_pass  (closing_pass),
+        .batch_after   (batch_after),
+        .batch_order   (batch_order),
+        .closing_after (closing_after),
+        .closing_order (closing_order),
+        .batch_before  (batch_before),
+        .candidates    (candidates),
+        .seed_valid    (seed_valid),
+        .seed_eta      (seed_eta),
+        .seed_phi      (seed_phi),
+        .seed_overflow (seed_overflow),
+        .seeds_ready   (seeds_ready)
     );
 
 endmodule

@@ -4,12 +4,13 @@ Seed finder
 The seed finder works on the tower columns as they stream in and hands the twelve seeds to the
 gather in cycle 83, six cycles after column 31 is at its input. It forms the 3x3 block sums
 and seed keys one column at a time. Every second column a step compares three key columns
-with two banks of 77 comparators, and in every 2x2 block of a column pair it keeps the one
-tower that can be a local maximum. The candidates of each pair are merged into a 16-entry list
-held in list order, one pair per cycle. After the last merge, one cycle drops the candidates in
-and next to late-failed rows and compacts the list to twelve seeds. The rules are those of the
-specification (sections Event schedule and latency, Jet algorithm), and the ports are those of
-the unit interfaces (section Seed finder).
+with two banks of 77 comparators, and in every 2x2 lane of a column pair it keeps the one
+tower that can be a local maximum. The lanes of two pairs make a quad of four columns, and
+each band of four rows of a quad is one block. The block winners of a quad go into a
+16-entry list held in list order. The last two quads do not enter the list. They are ranked
+with it after the CRC verdict, which drops the candidates in and next to late-failed rows and
+gives the seeds. The rules are those of the specification (sections Event schedule and
+latency, Jet algorithm), and the ports are those of the unit interfaces (section Seed finder).
 
 .. list-table:: Modules
    :header-rows: 1
@@ -17,13 +18,21 @@ the unit interfaces (section Seed finder).
    * - Module
      - Contents
    * - ``seed_finder``
-     - column input, block sums and keys, key columns, comparator banks, lanes, tail schedule
+     - column input, block sums and keys, key columns, comparator banks, lanes, block
+       winners, tail schedule
    * - ``seed_list``
-     - candidate list: compare, merge, late-failed drop and exit to the seed registers
+     - candidate list: compare, place, spread and merge of a quad, comparisons of the two
+       tail quads
+   * - ``seed_rank``
+     - counts of kept candidates ahead, first-16 test, seed multiplexer and seed registers
+   * - ``seed_keep``
+     - keep bits of the 26 rank sources from ``row_late_fail``
+   * - ``seed_slot``
+     - seed slot of one rank source, one-hot
    * - ``seed_spread``
      - one stage of the list spread, entries move down by a power of two
    * - ``seed_beats``
-     - one key comparison on one carry chain, with the winner of a tie as an input
+     - one comparison on one carry chain, with the winner of a tie as an input
 
 .. list-table:: Ports of ``seed_finder``
    :header-rows: 1
@@ -39,7 +48,8 @@ the unit interfaces (section Seed finder).
    * - ``event_tick``, ``frame_valid``
      - in
      - 7, 1
-     - event phase, only the CRC verdict is decoded from it
+     - ``frame_valid`` qualifies the columns, ``event_tick`` serves the verdict check in
+       simulation only
    * - ``column_et``, ``column_valid``, ``column_phi``
      - in
      - 160, 1, 5
@@ -47,7 +57,7 @@ the unit interfaces (section Seed finder).
    * - ``row_late_fail``
      - in
      - 20
-     - sampled at the end of cycle 81
+     - read in the fourth cycle after column 31 (cycle 81)
    * - ``seed_threshold``
      - in
      - 12
@@ -63,10 +73,11 @@ the unit interfaces (section Seed finder).
 
 Column 0 with ``frame_valid`` opens an event, and column 31 closes it and starts the tail.
 Every step before that is driven by ``column_valid`` and ``column_phi``, so the unit takes
-columns in any cadence down to one per cycle. Only the CRC verdict is tied to ``event_tick``.
-Its decode (tick 8) is registered, so that the verdict is sampled in tick 9, cycle 81. The
-outputs are zero after a reset until the next event's seeds. An event that a reset hits after
-its column 0 gives no seeds, because its later columns find the event closed.
+columns in any cadence down to one per cycle. The tail runs a fixed five cycles from column
+31. ``row_late_fail`` is a register of ``link_align`` that is written at the verdict and held
+for a whole event, so the rank reads it directly. The outputs are zero after a reset until the
+next event's seeds. An event that a reset hits after its column 0 gives no seeds, because its
+later columns find the event closed.
 
 Block sums and keys
 -------------------
@@ -80,9 +91,6 @@ Column 31 closes the ring in the same cycle. Besides key 30 it gives key 31 from
 ``V(30) + V(0)``, kept when column 30 arrived, and key 0 from ``V(0) + V(1)``, kept when column
 1 arrived. All three adders take the vertical sum of the input column, so keys 30, 31 and 0 are
 registered at the end of cycle 77. Key 1 is kept from column 2.
-
-These adders start at the output register of ``link_align``. We time that path with the input
-register in front (see Resources and timing).
 
 Key columns and comparisons
 ---------------------------
@@ -100,7 +108,7 @@ An odd key is written into ``key_b`` and an even key into ``key_a``, which moves
 
 Across eta the lower row wins a tie. Along phi the earlier column wins, so phi 31 wins against
 phi 0. ``seed_beats`` takes the winner of a tie as the carry into ``a - b - 1 + tie``, which is
-one chain of 11 CCU2C cells.
+one chain of 11 CCU2C cells for a key and 7 for a block sum.
 
 The tail runs two steps after column 31. The first one (cycle 78) compares keys 29, 30 and 31.
 For the second one (cycle 79) ``key_c`` takes key 31 from ``key_b`` and ``key_a`` and ``key_b``
@@ -113,10 +121,10 @@ the last two, and in such a closed ring phi 0 also takes a tie against phi 31.
 Lanes
 -----
 
-The columns are taken in pairs, ``(2, 3), (4, 5), ..., (30, 31), (0, 1)``, which is the
-evaluation order of the candidate list. Rows ``2k`` and ``2k + 1`` of a pair form lane ``k``.
-Its four towers are all neighbours of each other, so only the tower that beats the other three
-(the lane winner) can be a local maximum, and a pair gives at most ten candidates.
+The columns are taken in pairs, ``(2, 3), (4, 5), ..., (30, 31), (0, 1)``, in evaluation
+order. Rows ``2k`` and ``2k + 1`` of a pair form lane ``k``. Its four towers are all neighbours
+of each other, so only the tower that beats the other three (the lane winner) can be a local
+maximum.
 
 - A step closes the pair ``(key_a, key_b)``. Bank x picks the ten winners and, with bank y,
   decides the winners in the first column.
@@ -125,233 +133,295 @@ Its four towers are all neighbours of each other, so only the tower that beats t
 - For the pair ``(0, 1)`` that boundary is the one between columns 1 and 2, kept from the first
   step, so the pair is decided in the step that closes it.
 
+A lane winner passes when it is a local maximum and its block sum is at least the threshold.
+
+Block winners
+-------------
+
+A quad is two pairs, columns ``4q + 2`` to ``4q + 5`` for ``q`` from 0 to 6 and columns 30,
+31, 0 and 1 for the closing quad. A block is a band of two lanes (rows ``4b`` to ``4b + 3``)
+over a quad, so it holds four lane winners, and the first passing one in list order is the
+block's candidate.
+
+- When the first pair of a quad is decided, its lane sums, rows, columns and pass bits are
+  copied (``first_*``), because the open lanes are overwritten at the next step.
+- When the second pair is decided, the quad registers (``quad_*``) take both pairs and seven
+  comparisons of block sums per band: the two lanes of the first pair with each other, each
+  of them with each lane of the second pair, and the two lanes of the second pair with and
+  without the tie. Every comparison starts at a register, side by side with the banks.
+- In the next cycle the block winner is picked from the pass bits and the comparisons. The
+  first pair wins every tie against the second. Within a pair a tie goes to the earlier column
+  and then to the lower eta. The second pair keeps both tie results because the columns of
+  the pair 0-1 winners are only known in their decision cycle.
+
+The closing quad has both pairs decided in the second tail step, pair 30-31 from the open
+lanes and pair 0-1 as it closes. Its lane sums would only be known after bank x, so we take
+them from the lane tops, the largest block sum of the four towers of each lane, found from keys
+0 and 1 in the first tail step. A lane winner beats the other three towers of its lane, so its
+block sum is the largest.
+
 Candidate list
 --------------
 
-The list holds 16 entries in list order (key, eta, phi, valid), with the valid entries first.
-A pair is compared in the cycle in which it is decided and merged in the next cycle. The
-comparators of the list are kept out of the merge.
+The list holds 16 entries in list order (block sum, eta, phi, valid), with the valid entries
+first. A quad goes in four registered stages, one cycle apart.
 
-- **Compare.** The lanes of the pair that merges next are compared with every list entry (160
-  comparisons), with every lane of the pair in merge (100), and with each other (45, a tie goes
-  to the earlier column and then to the lower eta). The pass bits of the lanes arrive from the
-  lane logic in the same cycle. The unit registers, for each lane, one-hot, the number of
-  passing lanes of its own pair ahead of it.
-- **Carry.** Each entry holds, for every lane of the pair that merges next, whether it stays
-  ahead of that lane. The bits of an entry are written with the entry in the merge of the
-  cycle before, from the comparison with the old list or with the lane that becomes the entry.
-- **Merge.** Entry ``i`` moves down by the number of passing lanes that it does not stay ahead
-  of, a count of ten bits. The moves never decrease down the list, so four stages of 8, 4, 2
-  and 1 places spread the entries without two of them meeting. The entries that stay ahead of
-  a lane form a prefix of the list, so the lane lands at the end of that prefix plus the
-  passing lanes of its pair ahead of it, and the lanes fill the gaps. A lane or an entry that
-  lands beyond entry 15 is dropped.
-- **Exit.** The cycle after the last merge drops every entry in or next to a late-failed row
-  (``near_fail``, sampled in cycle 81) and makes the ``i``-th kept entry seed ``i``.
-  ``seed_overflow`` comes from a count of all passing lanes of the event that saturates at 13.
+- **Compare.** The block winners of the quad, straight from the pick, are compared with every
+  list entry (80 comparisons of 12 bits, a list entry wins a tie) and with each other (10, a
+  tie goes to the earlier column and then to the lower band). The results and the block
+  winners are registered.
+- **Place.** Entry ``i`` moves down by the number of passing block winners that go ahead of
+  it, 0 to 5. The entries ahead of a block winner are a prefix of the list, so the winner
+  lands at the end of that prefix plus the passing winners of its quad ahead of it. The moves
+  and the landing places (one-hot) are registered.
+- **Spread.** The moves never decrease down the list, so stages of 4, 2 and 1 places spread
+  the entries without two of them meeting. The first two stages are registered.
+- **Merge.** The last stage moves the entries by one place, and the winners are ORed into
+  their places. An entry or a winner that lands beyond place 15 falls out.
 
-The drop comes after the cut to 16 entries, as the specification requires, because dropping
-first would promote a seventeenth candidate. Every entry that the merge takes stays ahead of
-every later lane when keys are equal, because the pairs are merged in evaluation order. The list
-is cleared with column 0 of the next event.
+Every list entry comes earlier in evaluation order than the quad in compare, so the list wins
+every tie. The list is cleared with column 0 of the next event. A quad must not be compared
+before the quad before it has merged. In release 1 the second pairs of two quads are decided
+eight cycles apart and in release 2 at least six, against the four that the stages need. The
+simulation stops with an error if a compare meets a place, a spread or a merge.
 
-Schedule
---------
+Tail
+----
 
-In release 1 the pair ``(2k, 2k + 1)`` is closed in the cycle after column ``2k + 2``
-arrives, decided and compared in the cycle after column ``2k + 4`` arrives, and merged one
-cycle later, so pair ``(2, 3)`` merges in cycle 29 and pair ``(26, 27)`` in cycle 77. The
-tail runs one cycle per row of the table below, counted from the arrival of column 31.
+The tail runs one cycle per row of the table, counted from the cycle in which column 31 is
+captured (``T``, cycle 77 in release 1).
 
 .. list-table:: Tail cycles in release 1
    :header-rows: 1
 
    * - Cycle
      - Keys and steps
-     - Lanes
-     - List
+     - Quads
+     - List and rank
+   * - 72
+     - step 25, 26, 27
+     - quad 22-25 decided
+     -
+   * - 73
+     -
+     - quad 22-25 picked
+     - compare 22-25
+   * - 74
+     -
+     -
+     - place 22-25
+   * - 75
+     -
+     -
+     - spread 22-25
    * - 76
      - step 27, 28, 29
-     - pair 28-29 closed, pair 26-27 decided
-     - compare 26-27
+     - first pair of quad 26-29 decided
+     - merge 22-25, the list is final
    * - 77
      - column 31 at the input, keys 30, 31 and 0
      -
-     - merge 26-27
+     -
    * - 78
-     - step 29, 30, 31
-     - pair 30-31 closed, pair 28-29 decided
-     - compare 28-29
+     - step 29, 30, 31, lane tops of pair 0-1
+     - quad 26-29 decided
+     -
    * - 79
      - step 31, 0, 1
-     - pair 0-1 closed and decided, pair 30-31 decided
-     - compare 30-31, merge 28-29
+     - quad 26-29 picked, quad 30-1 decided
+     - compare 26-29
    * - 80
      -
-     -
-     - compare 0-1, merge 30-31
+     - quad 30-1 picked
+     - compare 30-1 with the list, with 26-29 and with itself
    * - 81
      -
      -
-     - merge 0-1, ``row_late_fail`` sampled
+     - ``row_late_fail`` read, drop, counts and first-16 test registered
    * - 82
      -
      -
-     - drop and exit to the seed registers
+     - slots added and decoded, seeds written
    * - 83
      -
      -
      - seeds out, ``seeds_ready``
 
-When columns come in consecutive cycles (release 2), steps and compares still fall at least
-two cycles apart, because a step needs two new keys. A compare can then meet the merge of the
-pair before it, which is what the comparisons against the pair in merge are for. Column 30
-must arrive at least one cycle before column 31, so that pair 28-29 is closed in cycle 77 at
-the latest. The exit uses the verdict sampled at the end of cycle 81, so column 31 must not
-arrive before cycle 77.
+Quad 26-29 is compared but not placed, so the list stays as it was after quad 22-25. The
+list, the two tail quads and their comparisons are the 26 sources of the rank.
 
-Why this structure
-------------------
+Rank and seeds
+--------------
 
-Columns 29, 30, 31, 0 and 1 depend on column 31, which arrives in cycle 77, and the seeds are
-due in cycle 83.
+The merged order of the 26 sources follows from the registered comparisons: list entries in
+their order, a list entry ahead of a tail entry where the comparison says so, quad 26-29 ahead
+of quad 30-1 on a tie, and each quad in its own order. A source is in the list of the event
+when fewer than 16 valid sources go ahead of it. It is kept when its row and both neighbour
+rows are good. Seed ``n`` is the kept source in the list with exactly ``n`` kept sources ahead
+of it. A source that is in the list has every source ahead of it in the list too, so the
+count needs no first-16 test of its own.
 
-- Two banks give the four boundaries that depend on column 31 in two steps. Four banks would
-  finish them in one step, but the lanes of pairs 30-31 and 0-1 would still wait for the list,
-  so we keep two.
-- Comparing a pair in the cycle before its merge, against the list and the pair in merge,
-  lets one pair merge per cycle, which the three tail pairs need. The price is the 100
-  comparisons against the pair in merge.
-- Choosing every place of the new list in one step from the counts, in place of the spread,
-  raised the estimate after placement from 50.6 MHz to 56.6 MHz. It took 1,100 more cells, and
-  router2 did not converge (about 5,000 overused wires after 20 iterations), so the spread
-  stays.
-- Keeping the list in order makes the exit a compaction of 16 entries to 12.
+- Cycle 81 forms the keep bits from ``row_late_fail`` and counts, for every source, the kept
+  sources ahead in four groups: list entries 0 to 7, list entries 8 to 15, quad 26-29 and
+  quad 30-1. The counts are plain logic, so they map to LUTs. The four counts, and whether the
+  source is kept and in the list, are registered.
+- Cycle 82 adds the four counts, decodes slots 0 to 11 and multiplexes eta and phi into the
+  seed registers.
+
+The list entries ahead of a tail entry are a prefix of the list, so the first-16 test of a
+tail entry with ``n`` tail entries ahead is the comparison bit of list entry ``15 - n``.
+``seed_keep`` and ``seed_slot`` are kept as hierarchies of their own. Flattened, synthesis
+copied the keep multiplexers into every count and the slot decode into every bit of the seed
+multiplexer, and the rank took 10,675 LUT4 against 5,670.
+
+``seed_overflow`` comes from a count of the passing block winners of the event, tail quads
+included, that saturates at 13.
+
+The drop comes after the cut to 16 candidates, as the specification requires, because a
+dropped candidate must not let a seventeenth one in.
+
+Verdict and the second release
+------------------------------
+
+The rank needs the verdict of its own event in cycle ``T + 4``. In release 1 that is cycle 81,
+the verdict cycle.
+
+In release 2 the reads follow the write pointer at up to two words per cycle (see Second
+release in the specification). Word 71 comes four words (33.3 ns) after word 67, so it is read
+two to four cycles of 10 ns after it. We assume that the verdict follows the read of word 71
+by the same two cycles that column 31 follows the read of word 67. The verdict then falls in
+``T + 2`` to ``T + 4`` and never after the rank. A verdict fixed to an ``event_tick`` would have
+to come no later than four cycles after column 31 when the links are earliest. The simulation
+checks the order and stops with an error when the rank of an event comes before its verdict.
 
 Resources and timing
 --------------------
 
-Synthesis runs ``synth_ecp5`` on the three files, and place and route runs::
+The figures come from the project flow for one unit::
 
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 1 --out-of-context \
-        --sdc clocks.sdc --placer heap --router router2 --seed 1 --timing-allow-fail
+    make ooc UNIT=seed_finder SPEED=8 SCALE=1.3333
+    make ooc UNIT=seed_finder SPEED=7 SCALE=1.3333
 
-with ``create_clock -period 6.25`` (160 MHz) at grade 8 and ``-period 7.5188`` (133 MHz) at
-grade 7. ``make ooc`` runs router1, which had not finished after 15 minutes on this design
-(97,000 arcs left), so the figures come from router2 with otherwise the same options. The run
-with the input register puts one register on ``column_et``, ``column_valid``, ``column_phi`` and
-``row_late_fail`` in front of the unit, as ``link_align`` does.
+which synthesizes with ``synth_ecp5`` and places and routes out of context with the heap placer,
+router1 and seed 1, at 160 MHz on grade 8 and 133 MHz on grade 7 (the proc clocks of the two
+releases, a third faster). The ports are not registered in these runs, so the paths from
+``row_late_fail`` and ``column_et`` are not timed.
 
-.. list-table:: Out-of-context results
+.. list-table:: Cells after synthesis
    :header-rows: 1
 
-   * - Run
+   * - Part
      - LUT4
      - CCU2C
      - FF
-     - ``TRELLIS_COMB``
+     - LUT4 with CCU2C as two
+   * - keys, banks, lanes and block winners
+     - 3,598
+     - 3,175
+     - 4,397
+     - 9,948
+   * - ``seed_list``
+     - 3,317
+     - 810
+     - 1,125
+     - 4,937
+   * - ``seed_rank`` with ``seed_keep`` and ``seed_slot``
+     - 5,670
+     - 78
+     - 439
+     - 5,826
+   * - unit
+     - 12,585
+     - 4,063
+     - 5,961
+     - 20,711
+
+The parts were synthesized alone and the first row is the rest of the unit. No block RAM or
+multiplier is used. After packing the unit takes 22,873 ``TRELLIS_COMB`` cells.
+
+.. list-table:: Out-of-context timing
+   :header-rows: 1
+
+   * - Run
      - Clock
      - fmax
+     - Worst path
    * - grade 8
-     - 16,708
-     - 6,080
-     - 4,875
-     - 31,426
      - 160 MHz
-     - 51.7 MHz
+     - 93.9 MHz
+     - 10.65 ns, seed slot of a tail source to ``seed_phi`` in cycle 82
    * - grade 7
-     - 16,708
-     - 6,080
-     - 4,875
-     - 31,426
      - 133 MHz
-     - 45.6 MHz
-   * - grade 8, input register
-     - 16,216
-     - 6,165
-     - 5,061
-     - 31,172
-     - 160 MHz
-     - 52.8 MHz (placed, not routed)
+     - 78.6 MHz
+     - 12.73 ns, the same path
 
-No block RAM or multiplier is used. The worst paths are all in the merge loop of the list:
+On grade 8 the worst path runs from the registered counts through the slot adder and decode
+of ``seed_slot`` to the seed multiplexer, 1.8 ns of logic in nine cells and 8.5 ns of
+routing, 3.3 ns of it on one net from a slot to the multiplexer.
 
-- grade 8, 19.35 ns (2.17 ns logic, 17.19 ns routing): ``list_ahead``, the count of an entry,
-  the spread, and a 6.4 ns net from a spread select to an entry 27 rows away;
-- grade 7, 21.94 ns (2.35 ns logic, 19.59 ns routing): the same loop, with a 9.4 ns net from
-  the spread to ``list_key``.
-
-With the input register in front, the adders from ``column_et`` to the three key columns are
-ten cells deep, about half the cycle, and do not show among the failing paths.
-
-The figures moved as follows (grade 8, out of context).
+The figures moved as follows (grade 8, out of context, seeds in cycle 83 in every version).
 
 .. list-table:: Versions of the unit
    :header-rows: 1
 
    * - Version
-     - Seeds in cycle
-     - ``TRELLIS_COMB``
+     - LUT4 with CCU2C as two
      - fmax
-   * - two-cycle merges, one bank (``make ooc``, 120 MHz target)
-     - 86
-     - 21,502
-     - 100.7 MHz
-   * - one merge per cycle, comparisons carried, two banks (present)
-     - 83
-     - 31,426
+   * - key list of 16 entries, ten lanes merged per cycle (before this design, router2)
+     - 28,868
      - 51.7 MHz
-   * - as present, every place chosen in one step
-     - 83
-     - 32,539
-     - 56.6 MHz (placed, not routed)
+   * - block winners picked in the decision cycle, two-stage merge, rank of 26 sources
+     - 24,237
+     - 92.5 MHz
+   * - as above, block winner picked a cycle after the decision, four-stage merge, rank
+       counts in four groups, keep bits and slots as hierarchies of their own
+     - 20,711
+     - 93.9 MHz
 
-The list alone (``seed_list``) takes 13,021 LUT4, 3,360 CCU2C and 1,128 FF. The 459 key
-comparisons (154 in the banks, 160 against the list, 100 against the pair in merge, 45 within
-the pair) take about 5,000 of the CCU2C cells, the 40 threshold comparisons and the block-sum
-adders the rest.
+In the second version the worst path ran from ``key_a`` through bank y, the lanes and the
+pick of the closing quad into its registers (10.81 ns). Registering the pass bits and the
+comparisons at the decision and picking in the next cycle took that path out.
 
 Verification
 ------------
 
 The unit testbench (``tests/units/seed_finder``) streams events in the release-1 cadence and
 in the six-in-five cadence of release 2, with noise on the column bus between columns,
-``frame_valid`` rising in the middle of a frame, the late-failed rows from cycle 81 and the
-threshold of the next event written during the current one. It compares the seeds, their
-order, ``seed_overflow`` and ``seeds_ready`` in every cycle with ``candidate_list`` and
-``select_seeds`` of the model, and it runs copies of the design with schedule faults that
-must fail. The events cover uniform events, plateaus across the wrap and over the tail
-columns, lone towers at the phi and eta edges, equal keys in every tail column, lattices of 47
-to 144 candidates, late-failed rows at the edges and in whole groups, thresholds at and above a
-block sum, random pileup events and every event of the case files in ``tests/cases``.
+late-failed rows from cycle 81 and resets in mid-event. It compares the seeds, their order,
+``seed_overflow`` and ``seeds_ready`` in every cycle with ``candidate_list`` and
+``select_seeds`` of the model. The design passes it in both cadences, with Verilator and with
+Icarus, and every fault that it plants in a copy of the design is caught.
+
+Besides, a bench kept outside the repository ran 3,000 random events in each cadence against the model, with sparse towers of
+equal value (many equal block sums), lattices with holes, dense random towers and candidates
+packed into the tail columns, thresholds from 0 to 200 and late-failed rows (each row with
+probability 0.08, and whole groups of five in one event in ten). Of the 3,000 events, 1,883
+had more than twelve candidates. All matched.
+
+The two schedule checks were each seen to fail once. Presenting every column one cycle early
+puts the rank in cycle 80 and stops the simulation with the verdict error. A copy of the design
+whose merge strobe never drops stops with the merge error at the next quad.
 
 Open points
 -----------
 
-- Neither grade meets its clock, by a factor of about three. Every failing path of note runs
-  through the merge loop of the list (``list_ahead`` or ``lane_pass``, the counts, the spread,
-  the new list), and nine tenths of its delay is routing. The loop holds 656 register bits and
-  about 6,000 cells of selects and counts, and the placer spreads them over more than half
-  the height of the die. Taking the comparators out of the loop did not make up for the merge
-  having one cycle where it had two. A loop of that width will not
-  close at 6.25 ns as a single cycle, so the next step is a list whose loop carries only the
-  counts and moves the data one cycle behind, or a tail that merges fewer lanes per cycle.
-- The unit takes 31,426 cells against 21,502 before and 6,500 LUTs in the unit table of the
-  requirements. The growth is bank y (77 comparisons), the comparisons against the pair in
-  merge (100), 20 more threshold comparisons, the adders for keys 31 and 0, the key column
-  multiplexers and nine more bits per list entry.
-- ``make ooc`` uses router1, which did not finish on this unit in 15 minutes. The figures
-  above are from router2.
-- Router2 did not converge on the run with the input register (6,445 overused wires after 139
-  iterations), so its fmax is the estimate after placement.
-- A frame with ``frame_valid`` but without column 0 no longer writes an empty seed set. The
-  outputs keep the last event's seeds until the next event's ``seeds_ready``.
-- A tree merge of the tail was built and measured but not installed. The list takes each
-  pair in three pipelined cycles, its comparators are reused in cycles 78 to 80 against the
-  three tail pairs, 200 more comparators give the cross comparisons of the tail pairs, and
-  cycles 81 and 82 rank, drop and compact. It is bit-exact on the unit testbench (11 of 11)
-  but reaches 59.6 MHz at grade 8 out of context with 40,328 cells, the cycle-81 rank adders
-  being the worst path (16.78 ns, 12.53 ns of it routing). Any tail that ranks 16 list
-  entries against 30 candidates needs about 400 key comparators, so the list itself must
-  change (fewer entries or narrower keys, specification and model first) before the tail
-  can close.
+- Neither grade meets its clock. Grade 8 reaches 93.9 MHz against 160 MHz and grade 7
+  78.6 MHz against 133 MHz. The worst paths are now in the rank, in cycles 81 and 82, and
+  most of their delay is routing between the 26 sources, their counts and the seed
+  multiplexer. The path from ``row_late_fail`` through the keep bits into the counts (cycle
+  81) is not timed in these runs because the port is not registered. It is about nine cells
+  deep, so with ``link_align`` in front it is not expected to pass either. The next steps are
+  a rank with fewer sources (quad 26-29 merged into the list in cycle 80, which needs a merge
+  of two stages for that quad only) and a seed multiplexer that takes the slot decode in its
+  first level.
+- The unit takes 20,711 LUT4 with CCU2C counted as two, against the 6,500 of the estimate in
+  the requirements. Keys, banks, lanes and block winners take 9,948 on their own (the keys,
+  banks and lanes took 9,127 in the design before), which already exceeds it, and the list and
+  the rank add 10,763. The spread and the landings of the list (about 2,800 LUT4)
+  could give way to inserting one block winner per cycle, since stream quads are at least six
+  cycles apart, but the two tail quads still need the rank.
+- The lane tops of pair 0-1 take 30 comparators and the seven comparisons per band of a quad
+  another 35, so that no comparison follows the banks in the decision cycle.
+- In release 2 the order of verdict and rank holds only while the verdict follows the read
+  of word 71 as column 31 follows the read of word 67 (see Verdict and the second release).
+

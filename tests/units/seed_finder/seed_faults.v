@@ -1,4 +1,4 @@
-// Seed finder with one schedule fault around it, for checking that the testbench fails.
+// Seed finder with one fault at its ports, for checking that the testbench fails.
 module seed_finder (
     input  wire         clk,
     input  wire         rst,
@@ -38,6 +38,15 @@ module seed_finder (
 
 `ifdef FAULT_NO_VERDICT
     wire [19:0] core_late_fail = 20'd0;
+`elsif FAULT_VERDICT_LATE
+    // the drop sees the verdict one cycle late, the previous event's in cycle 81
+    reg  [19:0] late_fail_delayed;
+    always @(posedge clk)
+        late_fail_delayed <= row_late_fail;
+    wire [19:0] core_late_fail = late_fail_delayed;
+`elsif FAULT_LATE_ROW_SHIFTED
+    // every late-failed row reaches the drop one row higher
+    wire [19:0] core_late_fail = {row_late_fail[18:0], 1'b0};
 `else
     wire [19:0] core_late_fail = row_late_fail;
 `endif
@@ -79,6 +88,26 @@ module seed_finder (
     assign seed_phi      = late_phi;
     assign seed_overflow = late_overflow;
     assign seeds_ready   = late_ready;
+`elsif FAULT_HOLD_THROUGH_RESET
+    // the seeds are kept in registers that a reset does not clear
+    reg [11:0] held_valid = 12'd0;
+    reg [59:0] held_eta   = 60'd0;
+    reg [59:0] held_phi   = 60'd0;
+    reg        held_overflow = 1'b0;
+
+    always @(posedge clk)
+        if (core_ready) begin
+            held_valid    <= core_valid;
+            held_eta      <= core_eta;
+            held_phi      <= core_phi;
+            held_overflow <= core_overflow;
+        end
+
+    assign seed_valid    = core_ready ? core_valid : held_valid;
+    assign seed_eta      = core_ready ? core_eta : held_eta;
+    assign seed_phi      = core_ready ? core_phi : held_phi;
+    assign seed_overflow = core_ready ? core_overflow : held_overflow;
+    assign seeds_ready   = core_ready;
 `else
     assign seed_valid    = core_valid;
     assign seed_eta      = core_eta;

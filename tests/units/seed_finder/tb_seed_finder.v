@@ -73,10 +73,15 @@ module tb_seed_finder;
     reg [19:0]   late_word;
     reg [1023:0] path;
 
+    // The reading loop runs on after $finish under Verilator, so only the first problem is reported.
+    reg gave_up = 1'b0;
+
     task give_up;
         input [8*64-1:0] text;
         begin
-            $display("RESULT FAIL %0s, event %0d", text, index);
+            if (!gave_up)
+                $display("RESULT FAIL %0s, event %0d", text, index);
+            gave_up = 1'b1;
             $finish;
         end
     endtask
@@ -144,15 +149,19 @@ module tb_seed_finder;
     end
 
     // RESETS
-    // reset_mid puts a reset in cycles 40 to 42 of that event, which loses the event.
-    // reset_edge ends a reset in the cycle before the event's column 0, so that column is the
-    // first input after it and the event must come out whole.
+    // reset_mid puts a reset in cycles 40 to 42 of that event and reset_tail one in cycles 78
+    // to 80, between column 31 and the verdict. Both lose the event. reset_edge ends a reset in
+    // the cycle before the event's column 0, so that column is the first input after it and
+    // the event must come out whole.
     integer reset_mid;
+    integer reset_tail;
     integer reset_edge;
 
     initial begin
         if (!$value$plusargs("reset_mid=%d", reset_mid))
             reset_mid = -1;
+        if (!$value$plusargs("reset_tail=%d", reset_tail))
+            reset_tail = -1;
         if (!$value$plusargs("reset_edge=%d", reset_edge))
             reset_edge = -1;
     end
@@ -164,6 +173,7 @@ module tb_seed_finder;
             offset = cycle_at - START;
             in_reset = cycle_at < RESET_END ||
                        (reset_mid >= 0 && offset >= FRAME*reset_mid + 40 && offset <= FRAME*reset_mid + 42) ||
+                       (reset_tail >= 0 && offset >= FRAME*reset_tail + 78 && offset <= FRAME*reset_tail + 80) ||
                        (reset_edge >= 0 && offset >= FRAME*reset_edge + first_column[reset_edge] - 3 &&
                         offset < FRAME*reset_edge + first_column[reset_edge]);
         end
@@ -182,7 +192,7 @@ module tb_seed_finder;
         end
     endfunction
 
-    // A reset leaves the seed outputs undefined until the next event that is not lost.
+    // A reset clears the seed outputs until the seeds of the next event that it did not hit.
     function reset_since;
         input integer first;
         input integer last;
@@ -207,7 +217,7 @@ module tb_seed_finder;
     integer checked;
     integer lost_events;
     integer failures;
-    integer strobe_failures;
+    integer output_failures;
     reg     bad;
     reg     judged;
 
@@ -216,7 +226,7 @@ module tb_seed_finder;
         checked         = 0;
         lost_events     = 0;
         failures        = 0;
-        strobe_failures = 0;
+        output_failures = 0;
     end
 
     task report_mismatch;
@@ -242,7 +252,7 @@ module tb_seed_finder;
 
             // no strobe out of a reset
             if (in_reset(cycle - 1) && seeds_ready !== 1'b0) begin
-                strobe_failures = strobe_failures + 1;
+                output_failures = output_failures + 1;
                 $display("MISMATCH cycle %0d: seeds_ready %b in the first cycle after a reset edge",
                          cycle, seeds_ready);
             end
@@ -257,10 +267,12 @@ module tb_seed_finder;
                     checked = checked + 1;
             end
 
-            if (owner < 0 && judged && seeds_ready !== 1'b0) begin
-                strobe_failures = strobe_failures + 1;
-                $display("MISMATCH cycle %0d: seeds_ready %b before the first event's seeds",
-                         cycle, seeds_ready);
+            if ((owner < 0 || (owner < events && !judged)) &&
+                (|{seed_valid, seed_eta, seed_phi, seed_overflow, seeds_ready}) !== 1'b0) begin
+                output_failures = output_failures + 1;
+                if (output_failures <= 20)
+                    $display("MISMATCH cycle %0d: outputs not zero after a reset, valid %h overflow %b ready %b",
+                             cycle, seed_valid, seed_overflow, seeds_ready);
             end
 
             if (owner >= 0 && judged) begin
@@ -280,11 +292,11 @@ module tb_seed_finder;
             end
 
             if (owner == events) begin
-                if (failures == 0 && strobe_failures == 0 && checked + lost_events == events)
+                if (failures == 0 && output_failures == 0 && checked + lost_events == events)
                     $display("RESULT PASS events %0d lost %0d cycles %0d", checked, lost_events, cycle);
                 else
-                    $display("RESULT FAIL events %0d lost %0d of %0d, failing cycles %0d, strobe errors %0d",
-                             checked, lost_events, events, failures, strobe_failures);
+                    $display("RESULT FAIL events %0d lost %0d of %0d, failing cycles %0d, reset or strobe errors %0d",
+                             checked, lost_events, events, failures, output_failures);
                 $finish;
             end
         end

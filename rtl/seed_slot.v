@@ -1,0 +1,23 @@
+// Seed slot of one rank source, in a hierarchy of its own so that its decode is built once.
+(* keep_hierarchy *)
+module seed_slot (
+    input  wire        eligible,
+    input  wire [3:0]  early_count,
+    input  wire [3:0]  late_count,
+    input  wire [2:0]  batch_count,
+    input  wire [2:0]  closing_count,
+    output wire [11:0] pick             // one-hot, the seed this source becomes
+);
+
+    wire [4:0] list_ahead  = {1'b0, early_count} + {1'b0, late_count};
+    wire [3:0] quads_ahead = {1'b0, batch_count} + {1'b0, closing_count};
+    wire [5:0] total       = {1'b0, list_ahead} + {2'd0, quads_ahead};
+
+    genvar n;
+    generate
+        for (n = 0; n < 12; n = n + 1) begin : g_seed
+            assign pick[n] = eligible & total == n;
+        end
+    endgenerate
+
+endmodule
