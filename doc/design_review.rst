@@ -4,7 +4,8 @@ Design review
 Each row is a fault shown on a concrete case, either in the architecture before design work
 (R1 to R12), in a later change to it (R13 to R26), or in the re-plan of the main path to the
 second release's stage count (S1 to S5 from the first reading of it, T1 to T15 from the
-reading of the re-plan itself). The fix is the one now in the
+reading of the re-plan itself), or in the change of the candidate list to one candidate per
+block of 4 by 4 towers with the rank of the two tail quads (Q1 to Q8). The fix is the one now in the
 specification, or the reason why there is none. Tests named "planned" do not exist yet, and a
 row says so where its case is not driven.
 
@@ -267,8 +268,10 @@ row says so where its case is not driven.
        after it in 81 and 82, pair 0-1 in 83 and 84, and the seeds leave in 86. Evaluating
        columns 30, 31, 0 and 1 earlier moves none of these.
      - serious risk
-     - The block sums of the wrap columns are formed in one cycle and the three last pairs
-       are merged without waiting for each other, so the seeds are due in cycle 83.
+     - The block sums of the wrap columns are formed in one cycle, and the two last quads
+       (26-29 and 30-1) are ranked against the list without a merge, so the seeds are due in
+       cycle 83. Two of the case's events put twelve streamed candidates in late-failed rows,
+       because the two last quads hold at most ten candidates.
      - ``wrap_columns_seeds.case`` in the seed finder testbench and at the top level, seed
        finder out-of-context runs
    * - S3
@@ -401,3 +404,69 @@ row says so where its case is not driven.
      - minor
      - The claim is reworded (specification, CRC errors found after the seed search).
      - model study of late CRC errors (``runs/2026-12-20-model-physics``)
+   * - Q1
+     - With one candidate per block, a dropped block winner takes the other maxima of its
+       block with it. Towers (3, 3) = 30, (4, 3) = 40, (7, 3) = 55 with a CRC error in row 3
+       give no seed, and the zeroed event seeds at (7, 3), four rows from the failed row. One
+       flipped bit per block in row 4 removes eight jets in row 7 that the earlier rule kept.
+     - serious risk
+     - Listed in the known deviation (specification, CRC errors found after the seed search)
+       and measured by the model study in a category of its own, 0.6% and 2.2% of late CRC
+       errors at pileup 0 and 1. A runner-up per block would double the tail batches.
+     - ``runs/2026-12-21-model-blocks``, the seed finder testbench's events of a block winner
+       beside a late-failed row
+   * - Q2
+     - In release 2 the reads follow the links' skew, and a verdict fixed to ``event_tick``
+       can come after the seed finder's rank (T + 4) when every link is early, so the keep
+       bits would come from the event before.
+     - breaks the bit-exact record in release 2
+     - The second release gives the verdict two cycles after word 71 is read, which is never
+       later than T + 4 (specification, Event schedule and latency). Release 1 stops its
+       simulation if the rank comes before the verdict.
+     - the schedule check in ``seed_rank``, seen to fail with every column one cycle early;
+       the release-2 cadence itself is not built
+   * - Q3
+     - Equal block sums inside a quad must go by column in evaluation order before eta. With
+       (1, 9) = 50 and (5, 6) = 50 the twelfth seed is (5, 6); a tie by band gives (1, 9). In
+       quad 30-1, (5, 31) goes ahead of (1, 0).
+     - breaks the bit-exact record if built so
+     - The quad carries the column of each winner in evaluation order, 30, 31, 0 and 1 as 0
+       to 3, into every comparison.
+     - seed finder testbench, equal block sums in quads 22-25 to 2-5 and 30-1, and the
+       planted fault of a quad tie going to the lower band
+   * - Q4
+     - Both pairs of quad 30-1 are decided in T + 2, so its lane winners cannot be compared
+       a step early, and the decision cycle would hold a 20-bit carry, the lane selection and
+       a 12-bit carry.
+     - serious risk
+     - The pass bits and the comparisons are registered at the decision and the winner is
+       picked one cycle later. The lane tops of pair 0-1 come from keys 0 and 1 at T + 1.
+     - seed finder out-of-context runs (doc/microarchitecture/seed_finder.rst)
+   * - Q5
+     - The keys, banks and lanes alone take about 9,000 LUT4 equivalents against the 6,500
+       of the requirements' estimate for the whole seed finder.
+     - minor
+     - The estimate is not eased. The excess stays in the known issues with the measured
+       count.
+     - ``make ooc-table``, README known issues
+   * - Q6
+     - Two maxima at opposite corners of a block share 38 of their 81 disc towers, not more
+       than half, and the same two jets moved by one tower across a block border give two
+       seeds instead of one.
+     - minor
+     - The specification gives the overlap as 38 to 61 towers and says that the outcome for
+       two close jets depends on the block grid.
+     - not measured: the model study has no scan of two jets against their separation
+   * - Q7
+     - Thirteen candidates, five of them in a late-failed row, set ``seed_overflow`` although
+       the event keeps eight seeds and none was lost to the cut.
+     - minor
+     - The flag counts candidates before the drop, and the specification says that it can be
+       set in an event left with fewer than twelve seeds.
+     - ``tests/model/test_seed_finder.py``, the count of block winners
+   * - Q8
+     - Out of context the path from ``row_late_fail`` into the rank is not timed, because the
+       unit's ports are not registered.
+     - minor
+     - Timed in the full-size runs from the register in ``link_align``.
+     - full-size run record

@@ -139,8 +139,7 @@ pins, and the capture uses a fixed DELAYF setting.
 
 ``busy_p`` reads 1 while the board is busy (BUSY). Before configuration and while the FPGA
 reconfigures, the pair is not driven, so the receiving end must read an undriven pair as busy.
-Until the BUSY logic is built, the top level drives BUSY while proc is in reset and while the
-frames are not aligned.
+When it is asserted and released is given in the specification's section on BUSY.
 
 Tower links and output lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,7 +147,8 @@ Tower links and output lanes
 The frame, its timing against the forwarded clock and the skew window are in Tower links, and
 the record, the lane order, the idle word and the forwarded clock pattern in Output record.
 The lanes send the idle word between records, before the frames are aligned and while proc is
-in reset. While the main PLL is unlocked the lanes carry no defined pattern.
+in reset. A record under way when proc enters reset is cut, so its receiver sees a CRC error.
+While the main PLL is unlocked the lanes carry no defined pattern.
 
 A record has ten ticks, and its last bit leaves the pins exactly 1000 ns after the bunch-clock
 edge of the event's first crossing. A jet word carries no area field. The receiver takes the
@@ -258,7 +258,9 @@ specification that holds the rule, or says that the rule is given here only.
      - Ordering and retries, Settings crossing
    * - register access in the first cycle after a reset ends
      - status 1 until eth has seen the release and, for proc, until the settings image is
-       captured, at most 32 eth cycles. Accesses after that run normally.
+       captured, at most 32 eth cycles. Accesses after that run normally. After an eth reset
+       the receive path starts 8 eth cycles (64 ns) after eth, so a request whose frame starts
+       at the pins before then is dropped without a count.
      - Resets
    * - setting written during an event
      - applies at the first ``event_tick`` 0 after its capture, and a capture in the cycle of
@@ -358,6 +360,9 @@ Registers
 ~~~~~~~~~
 
 Every register of the board, with the rules and contents in the specification's Register map.
+The domain is the clock domain that holds the register. A register answers status 1 while its
+domain is in reset. The counters of the bunch domain (0x260 to 0x270) reach eth through the
+proc status snapshot, so they also answer status 1 while proc is in reset.
 
 .. list-table:: Registers
    :header-rows: 1

@@ -2,17 +2,19 @@ Board-level verification
 ========================
 
 The top-level testbench drives ``jf_top`` only at its pins and compares every output record
-with the vector files of the reference model. It reads nothing inside the design. The bunch
-clock, the timing line, the twenty tower links and their four forwarded clocks are generated
-from one time base, and a monitor recovers the ticks from the ten output lanes, checks the idle
-words between records, compares the eleven ticks of every record and measures when its last
-bit ends. A network host on the RGMII pins sets the registers, reads them back and receives
+with the vector files of the reference model. It reads nothing inside the design except the
+outputs of three reset synchronizers, which only show where the accesses of the reset tests
+fell (see Domain resets). The bunch clock, the timing line, the twenty tower links and their
+four forwarded clocks are generated from one time base, and a monitor recovers the ticks from
+the ten output lanes, checks the idle words between records, compares the eleven ticks of
+every record and measures when its last bit ends. A network host on the RGMII pins sets the registers, reads them back and receives
 the readout datagrams, whose fragments are compared word for word with the readout model. The
 ECP5 primitives of the design run as the behavioural models of ``sim/ecp5``.
 
 Verilator (``--binary --timing``) runs every test. Icarus (``-g2012``) runs the same sources
-for the four-state check. Both use a time precision of 1 fs in the testbench, so the bench
-itself adds no rounding that matters against the latency tolerance.
+for the four-state check, and has also run the readout and reset tests (see Run times). Both
+use a time precision of 1 fs in the testbench, so the bench itself adds no rounding that
+matters against the latency tolerance.
 
 Testbench
 ---------
@@ -40,7 +42,8 @@ Testbench
    * - ``sim/tb/run.py``
      - builds the stimulus, runs the model and the simulators, reports
    * - ``sim/tb/scenarios/*.scn``
-     - the tests: cases, clock settings, skews, clock stops, messages, registers, accepts
+     - the tests: cases, clock settings, skews, clock stops, messages, registers, accepts,
+       domain resets
    * - ``sim/tb/readout_cases.py``
      - generator of ``tests/cases/tb_readout_mix.case`` and ``tb_readout_rate.case``
 
@@ -147,6 +150,15 @@ must answer a request that was sent. Any error of the host fails the run.
        each gap
    * - ``check_busy``
      - judge the timing of ``busy_p`` against the model
+   * - ``first_bcn N``
+     - the BCN of the first case event, for a case that sets none
+   * - ``reset D E C H G``
+     - domain ``D`` (``bunch`` or ``proc``) held through ``RESET`` from crossing ``C`` of case
+       event ``E`` for ``H`` crossings, with the first-cycle request ``G`` idle bytes behind
+       the release
+   * - ``oscillator_stop E C NS PS``
+     - ``osc_25m`` stopped for ``NS`` ns from that crossing, and the first-cycle request ``PS``
+       ps after it starts again
 
 A readout scenario lists its settings as ``register`` lines. The testbench starts 6 us after
 power-up, because the eth PLL model locks after 2.56 us and a request that arrives in the eth
@@ -173,6 +185,79 @@ The model writes every record with the BUSY bit clear. The monitor therefore als
 record with that bit set and its CRC taken again, when ``busy_p`` was high at some time from
 40 to 120 ns after the frame start, which contains cycle 9. The runner gives the model the
 BUSY bit of every record as it arrived.
+
+Domain resets
+~~~~~~~~~~~~~
+
+The bunch and proc domains are reset alone through ``RESET`` bits 0 and 1, and the eth domain
+by stopping ``osc_25m``, which unlocks the eth PLL. These are the only ways the specification
+gives to reset one of them alone from outside. The bunch clock feeds the main PLL, so its loss
+resets bunch and proc together, and the board has no reset pin. For a ``reset`` line the
+runner plans five requests, each with its expected status and value:
+
+.. list-table:: Requests of a domain reset
+   :header-rows: 1
+
+   * - When
+     - Commands
+     - Expected
+   * - at the reset crossing
+     - write ``RESET`` with the domain bit
+     - status 0
+   * - 120 crossings later
+     - read ``L1ID`` (proc) or ``BCR_COUNT`` (bunch), ``STATUS``, and for proc ``BCR_COUNT``
+     - status 1, ``STATUS`` bit 1 (proc) or 2 (bunch) set, and status 1 for ``BCR_COUNT``
+       during a proc reset, because the bunch counters reach eth through the proc snapshot
+   * - at the release crossing
+     - write ``RESET`` with 0
+     - status 0
+   * - first byte in the first eth cycle after the release
+     - read the same register and ``STATUS``
+     - status 0 and the bit clear, because the request runs about 80 eth cycles after the
+       release and the status 1 window lasts at most 32
+   * - 100 crossings after the ECR that ends the recovery
+     - bunch: ``BCR_COUNT``, ``ECR_COUNT``, ``PARITY_ERROR_COUNT``. proc: ``L1ID``, ``STATUS``
+     - the BCRs and ECRs decoded since the release and no parity error. ``STATUS`` bits 3 and
+       4 set, bit 1 clear
+
+The request for the first cycle sits behind the release request with a fixed idle gap, so
+the two leave the host together. The testbench reads the outputs of the three reset
+synchronizers (``rst_bunch``, ``rst_proc``, ``rst_eth``) only to print where each placed
+access fell, and a run fails when the access is not within one port period after the last
+release: 8 ns for a request, one crossing for a timing message, one proc cycle for the first
+bit of a link frame. No check of the design uses them. The scenarios were tuned once to meet
+this, and a change of the request latency of the RTL will show up as a failed placement, not
+as a silent shift.
+
+After a bunch reset the counter runs from the release with a wrong value, so the rows fail
+the header check until a BCR. We place that BCR where the true count is 0 anyway, so the
+case keeps its BCNs. Records from 120 crossings after the reset to one frame before the BCR
+must come, with a good CRC, the latency and the link error flag. Messages and accepts from the
+reset to 120 crossings after the release are lost, and the model gets an L1ID invalidation at
+the reset.
+
+After a proc reset the lanes stay idle until a BCR realigns the frames, so that BCR must fall
+on a frame start of the links with a count of 0. ``first_bcn 12`` puts BCN 0 on the frame
+start 148 frames after the first case event. Records ending in the 120 crossings after the
+reset may come or not, and from then to the realigning frame none may come. The readout
+model runs twice: up to the reset, and from the release with the event count restarted at the
+new alignment. Datagrams that start before the realignment must be a prefix of the first run,
+and the rest must equal the second run exactly. The counters of proc must equal the second
+run.
+
+For the eth reset the testbench closes frames cut by the stopped transmit clock without error
+and expects datagram numbers from 0 again. Fragments committed before the stop and not yet
+sent are taken as lost, and the settings are written again after the release. Two requests
+read ``BOARD_ID``, ``STICKY`` and ``READOUT_PORT``. The first starts in the first eth cycle
+after the release and may be lost, because the eth_rx domain leaves reset on its own clock
+after eth and the specification gives no bound for that. If it is answered, it must answer
+like the second, which follows it at the minimum gap and must give status 0, 0x4A460001,
+``STICKY`` bits 0 and 9 set, and a port of 0.
+
+``busy_p`` must hold 1 from 120 crossings after a bunch or proc reset to the ECR that follows
+the recovering BCR, and 0 from 100 to 400 crossings after that ECR when no accept falls there.
+For the eth reset it must hold 1 from 500 ns after the stop to 2 us after the oscillator
+starts again.
 
 Checks
 ------
@@ -220,6 +305,16 @@ Checks
      - from the ECR that releases BUSY, ``busy_p`` equals the event flag or the word flag of
        the model's ``E`` and ``W`` wherever the expected value holds for 60 proc cycles either
        side, with ``W`` taken 64 words early and late
+   * - Reset requests
+     - every command of a planned request answers its expected status and value
+   * - Placement
+     - the first-cycle access starts within one period of its port after the release
+   * - BUSY in resets
+     - ``busy_p`` holds the level of each window of Domain resets
+   * - Records in resets
+     - idle slots have no record, flagged slots have a record with the link error flag
+   * - Datagram at a proc reset
+     - one datagram was on the wire when proc entered reset, and it matched its fragment
 
 The monitor samples each lane half a bit after the edge that starts it, because the forwarded
 clocks are edge aligned. The end of a record is the clock edge that closes its last bit. The
@@ -337,14 +432,14 @@ that did not finish or a time-out.
        accepts, a type after the timeout, the readout port closed until the FIFO fills and
        BUSY rises, an ECR, a burst of four echo requests
      - Accept pipeline, Readout fragment, Fragment FIFO, Register bus
-     - V 134/134, fragments 24/24, counters, BUSY released
+     - I and V 134/134, fragments 24/24, counters, BUSY released
    * - ``tb_readout_raw``
      - ``tb_readout_mix``
      - raw readout at latency 40 with failed rows, the readout port closed while fourteen
        accepts arrive, BUSY from ``BUSY_EVENTS`` 6 and the word levels 600 and 300, an ECR, a
        burst of five echo requests
      - Readout fragment, Fragment FIFO, BUSY, Register bus
-     - V 144/144, fragments 22/22, counters, BUSY timing
+     - I and V 144/144, fragments 22/22, counters, BUSY timing
    * - ``tb_readout_zs_busy``
      - ``tb_readout_mix``
      - ``tb_readout_zs`` with the BUSY timing judged
@@ -357,14 +452,40 @@ that did not finish or a time-out.
        400
      - Sizes and the worst case, BUSY, R4, R18
      - V 44/44, fragments 32/44, counters and BUSY timing fail
+   * - ``tb_reset_bunch``
+     - ``tb_readout_mix``
+     - bunch reset alone in mid-traffic with an accept and a type message lost, a BCR in the
+       first crossing after the release that must be ignored, an ECR that must not release
+       BUSY, recovery by a BCR at the orbit wrap and an ECR
+     - Resets, Timing line, Event-counter reset, BUSY, Register bus
+     - V 36/36, 124 flagged, requests 9/9, placements 2/2, BUSY 2/2, fragments 14/14,
+       counters. I the same
+   * - ``tb_reset_proc``
+     - ``tb_readout_mix``
+     - proc reset alone while a 340-word datagram is on the wire, eight committed fragments
+       lost, an accept and a type message lost, the release with a request and a link frame
+       in the first cycle, realignment at the orbit wrap, an ECR and exact readout after it
+     - Resets, Fragment FIFO, Bunch counter and event frames, BUSY, Register bus
+     - V 40/40, 128 idle, requests 8/9 (a miss, see the findings), placements 2/2, BUSY 2/2,
+       datagram at the reset, fragments 6/6, counters. I the same
+   * - ``tb_reset_eth``
+     - ``tb_readout_mix``
+     - eth reset alone by a 5 us oscillator stop with four fragments in the FIFO behind a
+       closed port, requests in the first eth cycle after the release, the settings written
+       again, datagram numbers from 0 and exact readout after it
+     - Resets, Fragment FIFO, Register bus, Datagram
+     - V 184/184, requests 6/6, placement 1/1, BUSY 1/1, fragments 5/5, counters. I the same
+       but placement 0/1, see the findings
 
 The status gives the events that matched in the last runs against the RTL, in Icarus (I) and
 Verilator (V). Every test passes against the stand-in in both simulators, and no check outside
 the records failed against the RTL. Every record passes in both simulators (Verilator
 ``--all``: 404 of 404 before the readout tests). With the readout tests, Verilator ``--all``
 gives 967 passed and 15 failed, all 15 in ``tb_readout_rate`` and ``tb_readout_zs_busy``, which
-stay in as listed misses (see the findings below). The readout tests have run in Verilator
-only.
+stay in as listed misses (see the findings below). ``tb_readout_zs`` and ``tb_readout_raw``
+also pass in Icarus with the same results. A reset test counts every exact record, request
+command, placement and BUSY window as one result, and lists the records it does not compare
+(flagged, idle, or cut by the reset) apart.
 The fragments, counters and BUSY of the last four rows are judged by the runner, each fragment
 as one result. An earlier Verilator run failed every row until its receive group had
 been reset once, because the reset synchronizers powered up released and an asynchronous
@@ -372,7 +493,9 @@ reset that is already high gives no edge. The synchronizer flops now power up in
 
 The short set (``--short``) holds every test except ``tb_back_to_back``, whose 140 all-zero
 events ahead of the case take most of an Icarus run, ``tb_fourstate``, which is the Icarus
-run itself, and ``tb_readout_rate`` and ``tb_readout_zs_busy``, which fail.
+run itself, and ``tb_readout_rate`` and ``tb_readout_zs_busy``, which fail. The three reset
+tests take under 50 s each in Verilator and are in the short set, ``tb_reset_proc`` with its
+listed miss.
 
 Monitor self-tests
 ------------------
@@ -424,13 +547,58 @@ and each of these runs must fail.
      - counters fail
    * - the same run, ``busy_p`` raised after its last change
      - BUSY check fails, still asserted at the end
+   * - ``tb_reset_proc`` against the RTL, status 0 expected for ``L1ID`` in the reset
+     - request 1 fails
+   * - the same run, ``busy_p`` expected low in the reset
+     - BUSY window 0 fails
+   * - the same run, the first-cycle request two bytes earlier
+     - placement 0 fails
+   * - the same run, a timing message placed against the bunch release at power-up
+     - placement fails
+   * - the same run, an idle slot over the record of case event 20
+     - record where the lanes must idle
+   * - the same run, a flagged slot over case event 22, which has no failed row
+     - record lacks the link error flag
+   * - the same run, a flagged slot in the idle stretch
+     - no record where one is due
+   * - the same run, the proc reset taken 20 us late
+     - no datagram on the wire at the reset
+   * - the same run, word 9 of the first fragment after the reset flipped
+     - fragment 2 fails at word 9
+   * - the same run, ``L1ID`` expected one higher
+     - counters fail
+   * - ``tb_reset_eth`` against the RTL, the first-cycle request required to answer
+     - request 0 fails
+   * - the same run, datagram numbers expected to go on after the reset
+     - fragment 1 fails, datagram never came
+
+Three one-line faults planted in copies of the RTL were each caught by the reset tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test
+     - Caught by
+   * - the broadcast decoder armed at reset (``idle_run`` reset to 12 in ``timing_rx``)
+     - ``tb_reset_bunch``
+     - ``PARITY_ERROR_COUNT`` 1 where 0 is due. The decoder takes a message from the first
+       crossings after the release, which fails its parity, and the BCR is still not counted
+   * - proc registers never answer status 1 (``reg_file``)
+     - ``tb_reset_proc``
+     - request 1 fails, ``L1ID`` answers status 0 in the reset
+   * - the datagram number kept through the eth reset (``eth_readout``)
+     - ``tb_reset_eth``
+     - fragments 1 to 4 fail, numbered from 1
 
 Running
 -------
 
 ``python3 sim/tb/run.py --short`` runs the short set in Verilator, ``--all`` every scenario,
-``--fourstate`` the Icarus run and ``--selftest`` the loopback runs above with the readout run
-against the RTL. A name runs one
+``--fourstate`` the Icarus run and ``--selftest`` the loopback runs above with the readout and
+reset runs against the RTL. ``--build`` moves the work files out of ``build/tb``, ``--rtl`` and
+``--model`` take the design and the model from other folders, and ``--timeout`` replaces the
+time-out of every scenario, which a readout test in Icarus needs. A name runs one
 scenario, or a case of ``tests/cases`` with default settings. ``--simulator icarus`` runs any of
 them in Icarus and ``--dut standin`` against the stand-in. The work files of a run are in
 ``build/tb/<scenario>_<simulator>_<dut>``: the case with its added events (``full.case``), the
@@ -457,6 +625,19 @@ vector files, the plan read by the testbench and ``sim.log``.
      - 35 s
    * - ``tb_readout_rate`` (445 us simulated)
      - 52 s
+   * - ``tb_reset_bunch``, ``tb_reset_proc`` or ``tb_reset_eth`` with the model
+     - 26 to 46 s
+   * - ``tb_readout_zs`` in Icarus (265 us simulated)
+     - 24 to 32 min
+   * - ``tb_readout_raw`` in Icarus
+     - 34 min
+   * - a reset test in Icarus (282 us simulated)
+     - 14 to 27 min
+
+The last five rows were taken with 4 to 38 processes sharing 15 cores, where a Verilator
+build took 131 to 328 s and ``--short`` with its build 13 min 43 s. At about 0.2 us simulated
+per second, Icarus is too slow for the readout and reset tests in the short set, so they run
+there in Verilator only.
 
 Not covered
 -----------
@@ -473,16 +654,43 @@ Not covered
   requests of a burst are dropped (3 replies to 4 requests in ``tb_readout_zs``, 3 to 5 in
   ``tb_readout_raw``). The runs print the replies, but nothing checks their number or
   ``RX_DROP_COUNT``.
-- ARP, MDIO, the flash controller, the ``RESET`` register and the eth reset are left to the
-  unit testbenches of the Ethernet port and the register file.
-- Resets of the proc, eth and bunch domains alone are not exercised. The board has no reset
-  pin, and a bunch clock outage would need a second alignment.
+- ARP, MDIO, the flash controller and ``RESET`` bits 2 to 7 are left to the unit testbenches
+  of the Ethernet port and the register file. The eth_rx domain alone (bit 6 and its clock
+  watchdog) and the tx domain of the second release are not reset at the top level.
+- An unlock of the main PLL resets bunch and proc together, and no test stops the bunch
+  clock. The three domains are reset alone only as Domain resets describes.
+- An eth reset with a fragment in progress is not exercised, so its rewrite after the
+  release is not seen. The board commits a fragment later than the model (see the open
+  findings), and the pins do not show which fragment is in progress, so we stop the
+  oscillator 25 us after the last own accept.
+- A proc reset during a settings transfer and a counter clear during a reset are not
+  exercised.
+- A command takes about 33 eth cycles, so the command after the one that releases proc runs
+  about 28 eth cycles after the release. The specification allows status 1 or 0 there, and in
+  our runs it was 0 already. No test therefore sees status 1 after a release, only during
+  the reset, and the release request carries no read.
 - A case that sets ``first_bcn`` keeps it only as the first case of a scenario.
 - A clock that comes back before the watchdog has reset its group is not tested. The
   specification has the link hunt again in that case too, but gives no mechanism for it.
 
 Open findings
 -------------
+
+A request whose first byte reaches the pins 4 ns after the eth release is dropped without a
+count, because the eth_rx domain leaves reset 64 ns after eth and its start-of-frame
+delimiter comes 4 ns before that. The interface description now gives that window.
+
+The eth placement of ``tb_reset_eth`` holds in Verilator only. The PLL model releases eth
+8 ns later in Icarus (105.844 us against 105.836 us, and 2.604 us against 2.596 us at
+power-up), so there the first request starts 4 ns before the release and the placement check
+fails. Both simulators lose that request and answer the one behind it as specified.
+
+A record under way when proc enters reset is cut, and the lanes go idle in the middle of it.
+In one Icarus run the host started its byte grid 4 ns off, through a race at time 0 that the
+host now avoids, and the proc reset of ``tb_reset_proc`` came 8 ns later than in Verilator
+(78.316 us). It cut the record of frame slot 29 after its header, which a receiver sees as a
+bad CRC. The interface description now says that such a record is cut, and the test allows a
+cut record in the 120 crossings after the reset.
 
 The readout runs show three differences between the RTL and the readout model. They are open
 items of the readout unit, and the failing tests stay in ``--all``.

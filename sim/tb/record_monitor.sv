@@ -257,11 +257,23 @@ module record_monitor (
     if (latency < latency_min) latency_min = latency;
     if (latency > latency_max) latency_max = latency;
 
-    // unchecked content outside the case
-    if (slot < first_slot || slot >= first_slot + event_count) begin
+    // lanes idle in a reset
+    if (void_mode(slot) == 1) begin
+      error($sformatf("record %010h for frame slot %0d, where the lanes must send idle",
+                      record[399:360], slot));
+      return;
+    end
+
+    // rows failing the header check while the bunch counter is wrong
+    if (void_mode(slot) == 2 && !record[40 * (TICKS - 1) + 5])
+      error($sformatf("record %010h for frame slot %0d lacks the link error flag",
+                      record[399:360], slot));
+
+    // unchecked content outside the case or in a reset
+    if (slot < first_slot || slot >= first_slot + event_count || void_mode(slot) >= 0) begin
       warmup_records = warmup_records + 1;
       $display("SLOT %0d header %010h latency %0.3f ns", slot, record[399:360], latency / 1000.0);
-      if (!record_crc_good(record))
+      if (!record_crc_good(record) && void_mode(slot) != 3)
         error($sformatf("record of frame slot %0d has a bad CRC", slot));
       if (deviation > latency_tolerance || deviation < -latency_tolerance)
         error($sformatf("record of frame slot %0d ends %0.1f ps from T0 + 40 crossings", slot,
@@ -311,7 +323,17 @@ module record_monitor (
     integer slot;
     if (in_record) error("the last record was cut short by the end of the run");
     for (slot = 1; slot < first_slot + event_count; slot = slot + 1)
-      if (!seen[slot]) begin
+      if (void_mode(slot) >= 0) begin
+        if (slot >= first_slot)
+          $display("EVENT %0d VOID bcn %03h %s", slot - first_slot,
+                   event_bcn[slot - first_slot][11:0],
+                   !seen[slot] ? "no record" :
+                   void_mode(slot) == 2 ? "record flagged" :
+                   void_mode(slot) == 3 ? "record may be cut" : "record not compared");
+        if (void_mode(slot) == 2 && !seen[slot])
+          error($sformatf("no record for frame slot %0d, which the bunch reset must not stop",
+                          slot));
+      end else if (!seen[slot]) begin
         if (slot >= first_slot) begin
           events_failed = events_failed + 1;
           $display("EVENT %0d FAIL bcn %03h record never came", slot - first_slot,

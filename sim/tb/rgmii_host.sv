@@ -255,12 +255,15 @@ module rgmii_host #(
   integer     queue_length [0:QUEUE_FRAMES-1];
   bit         queue_bad_fcs [0:QUEUE_FRAMES-1];
   integer     queue_error_at [0:QUEUE_FRAMES-1];
+  integer     queue_gap [0:QUEUE_FRAMES-1];        // idle bytes added ahead of the frame
+  integer     next_gap = 0;                        // taken by the next frame queued
   integer     queue_written = 0;
   integer     queue_read = 0;
   integer     queue_fill = 0;
 
   // frames sent, by queue number, at the pins
   real        sent_sfd [0:MAX_FRAMES-1];
+  real        sent_first [0:MAX_FRAMES-1];          // first preamble byte at the pins
   real        sent_end [0:MAX_FRAMES-1];
   integer     sent_count = 0;
 
@@ -278,6 +281,8 @@ module rgmii_host #(
     queue_length[slot] = length;
     queue_bad_fcs[slot] = bad_fcs;
     queue_error_at[slot] = error_at;
+    queue_gap[slot] = next_gap;
+    next_gap = 0;
     for (i = 0; i < length; i = i + 1)
       queue_byte[(queue_start[slot] + i) % QUEUE_BYTES] = build_byte[i];
     queue_fill = queue_fill + length;
@@ -306,6 +311,10 @@ module rgmii_host #(
     idle_bytes = 12;
     slot = 0;
     length = 0;
+
+    // Settings made at time 0 by the testbench are taken first in every simulator, so the
+    // byte grid has the same phase in all of them.
+    #1;
     forever begin
       if (receive_clock_stopped || obey_phy_reset && phy_reset_n !== 1'b1) begin
         #(receive_period / 2.0);
@@ -314,7 +323,7 @@ module rgmii_host #(
         bad = 1'b0;
         value = 8'd0;
         if (state == 0 && !hold_sending && queue_read < queue_written
-            && idle_bytes >= 12 + extra_gap) begin
+            && idle_bytes >= 12 + extra_gap + queue_gap[queue_read % QUEUE_FRAMES]) begin
           state = 1;
           position = 0;
           slot = queue_read % QUEUE_FRAMES;
@@ -323,6 +332,7 @@ module rgmii_host #(
         end
         if (state == 1) begin
           valid = 1'b1;
+          if (position == 0) sent_first[queue_read % MAX_FRAMES] = $realtime;
           if (position < 7) begin
             value = 8'h55;
           end else if (position == 7) begin
@@ -411,6 +421,7 @@ module rgmii_host #(
   logic [31:0] readout_store [0:MAX_READOUT_WORDS-1];
   integer      readout_fill = 0;
   integer      datagram_count = 0;
+  integer      datagram_number = 0;            // number due in the next datagram
   integer      response_count = 0;
   integer      arp_replies = 0;
 
@@ -643,8 +654,9 @@ module rgmii_host #(
         log_frame(KIND_BAD, 0, 0, 0);
         return;
       end
-      if (get32(42) != datagram_count)
-        error($sformatf("readout datagram number %0d, expected %0d", get32(42), datagram_count));
+      if (get32(42) != datagram_number)
+        error($sformatf("readout datagram number %0d, expected %0d", get32(42), datagram_number));
+      datagram_number = get32(42) + 1;
       if (readout_fill + (udp_length - 12) / 4 > MAX_READOUT_WORDS) begin
         error("readout store full");
         return;

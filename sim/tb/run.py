@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import itertools
 import json
 import os
 import random
@@ -9,13 +10,14 @@ import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 TB = os.path.join(ROOT, "sim", "tb")
 CASES = os.path.join(ROOT, "tests", "cases")
 SCENARIOS = os.path.join(TB, "scenarios")
 BUILD = os.path.join(ROOT, "build", "tb")
+RTL = os.path.join(ROOT, "rtl")
 TB_SOURCES = ["tb_pkg.sv", "timing_tx.sv", "link_tx.sv", "record_monitor.sv", "rgmii_host.sv",
               "tb_top.sv"]
 STANDIN_SOURCES = ["jf_standin.sv"]
@@ -55,10 +57,27 @@ COUNTERS = {
 }
 ACCESS_CROSSINGS = 200         # allowance for one register access at the end of a run
 
+# RESET REGISTERS
+RESET_REGISTER, STATUS_REGISTER, STICKY_REGISTER = 0x034, 0x200, 0x204
+BOARD_ID, L1ID_REGISTER, BCR_COUNT, ECR_COUNT = 0x000, 0x210, 0x260, 0x264
+PARITY_ERROR_COUNT = 0x270
+READ, WRITE = 1, 2
+DOMAINS = {"bunch": 0, "proc": 1, "eth": 2}
+IN_RESET = {"bunch": 0x4, "proc": 0x2}      # STATUS bits
+REQUEST_CROSSINGS = 120        # a request has run by then, 3 us after it leaves the host
 
-sys.path.insert(0, os.path.join(ROOT, "model"))
-from jfmodel import readout as readout_model            # noqa: E402
-from jfmodel.link import truncate_frame                 # noqa: E402
+
+MODEL = os.path.join(ROOT, "model")
+readout_model = truncate_frame = None
+
+
+def load_model(folder):
+    global MODEL, readout_model, truncate_frame
+    MODEL = os.path.abspath(folder)
+    sys.path.insert(0, MODEL)
+    from jfmodel import readout
+    from jfmodel.link import truncate_frame as truncate
+    readout_model, truncate_frame = readout, truncate
 
 
 class SetupError(Exception):
@@ -91,6 +110,9 @@ class Scenario:
     pings: list = field(default_factory=list)         # (event, crossing, count, bytes, gap)
     own_accepts: list = field(default_factory=list)   # event
     check_busy: bool = False
+    resets: list = field(default_factory=list)        # (domain, event, crossing, hold, gap)
+    oscillator: tuple = None                          # (event, crossing, ns, access ps)
+    first_bcn: int = None
 
     @property
     def readout(self):
@@ -180,6 +202,16 @@ def parse_scenario_line(scenario, key, args):
         scenario.check_busy = True
     elif key == "pings":
         scenario.pings.append(tuple(number(arg) for arg in args[:5]))
+    elif key == "first_bcn":
+        scenario.first_bcn = number(args[0]) % ORBIT
+    elif key == "reset":
+        if args[0] not in ("bunch", "proc"):
+            raise ValueError(args[0])
+        scenario.resets.append((args[0],) + tuple(float(arg) if index == 2 else number(arg)
+                                                  for index, arg in enumerate(args[1:5])))
+    elif key == "oscillator_stop":
+        scenario.oscillator = (number(args[0]), number(args[1]), float(args[2]),
+                               float(args[3]))
     else:
         raise ValueError(key)
 
@@ -324,7 +356,7 @@ def case_text(config, first_bcn, entries, extra_down=None):
 
 def run_model(case_path, vector_path):
     command = [sys.executable, "-m", "jfmodel", "vectors", case_path, "-o", vector_path]
-    environment = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"))
+    environment = dict(os.environ, PYTHONPATH=MODEL)
     if os.path.exists(vector_path):
         os.remove(vector_path)
     result = subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True)
@@ -334,7 +366,6 @@ def run_model(case_path, vector_path):
 
 def check_registers(vector_path):
     """The config lines of a case are not written to the board, so each must hold its default."""
-    sys.path.insert(0, os.path.join(ROOT, "model"))
     from jfmodel.event import DEFAULT_CONFIG
     with open(vector_path) as handle:
         for line in handle:
@@ -481,6 +512,10 @@ def prepare(scenario, work):
         if case.first_bcn is not None:
             raise SetupError(f"{case.name} sets first_bcn, so it must come first or run alone")
     wanted_bcn = cases[0].first_bcn or 0
+    if scenario.first_bcn is not None:
+        if cases[0].first_bcn is not None:
+            raise SetupError(f"{cases[0].name} sets first_bcn, so the scenario may not")
+        wanted_bcn = scenario.first_bcn
 
     entries, position, case_total = build_entries(scenario, cases)
     stops = group_stops(scenario, entries, position, case_total)
@@ -558,16 +593,21 @@ def prepare(scenario, work):
         plan = {"pre": pre, "first_slot": first_slot, "accepts": accepts,
                 "messages": [list(message) for message in messages],
                 "registers": scenario.registers}
+        reset_lines = reset_plan(scenario, plan, crossing_of, aligned)
         with open(os.path.join(work, "readout.json"), "w") as handle:
             json.dump(plan, handle)
         readout_lines, drain = readout_plan(scenario, work, plan, crossing_of, end_crossing)
+        readout_lines += reset_lines
         end_crossing = drain + ACCESS_CROSSINGS * (len(COUNTERS) + 2)
         total_frames = end_crossing // FRAME_CROSSINGS + 2
-    elif scenario.own_accepts or scenario.writes or scenario.pings:
-        raise SetupError("own accepts, writes and pings need register lines for the readout")
+    elif scenario.own_accepts or scenario.writes or scenario.pings or scenario.resets \
+            or scenario.oscillator:
+        raise SetupError("own accepts, writes, pings and resets need register lines")
+    lost = set(plan["lost_messages"]) if scenario.readout else set()
     bunch = 0
     counts = []
-    resets = {start + 11 for start, command, _, parity in messages if command == 0 and parity}
+    resets = {start + 11 for start, command, _, parity in messages
+              if command == 0 and parity and start not in lost}
     for crossing in range(total_frames * FRAME_CROSSINGS + 1):
         counts.append(bunch)
         bunch = 0 if crossing in resets else (bunch + 1) % ORBIT
@@ -610,6 +650,142 @@ def prepare(scenario, work):
     return entries, windows, len(masks)
 
 
+# RESETS
+
+def reset_plan(scenario, plan, crossing_of, aligned):
+    """Plan lines of the domain resets, and the messages, accepts and fragments they cost."""
+    lines, requests = [], []
+    plan.update(lost_messages=[], lost_accepts=[], invalidate=[], proc_reset=None,
+                eth_reset=None)
+    messages = plan["messages"]
+    if (scenario.resets or scenario.oscillator) and scenario.bunch_drift[0]:
+        raise SetupError("resets are placed in time without bunch clock drift")
+
+    def request(crossing, gap, commands):
+        lines.append(f"Y {crossing:.4f} {gap} {len(commands)} " + " ".join(
+            f"{opcode} {address} {data:x} {status} {mask:x} {value:x}"
+            for opcode, address, data, status, mask, value in commands))
+        requests.append(crossing)
+        return len(requests) - 1
+
+    def void(first_crossing, last_crossing, idle, record_end=False):
+        shift = 40 if record_end else 0
+        first = -(-(first_crossing - shift - aligned) // FRAME_CROSSINGS)
+        last = (last_crossing - shift - aligned) // FRAME_CROSSINGS
+        if last >= first:
+            lines.append(f"V {first} {last} {idle}")
+
+    def busy(first, last, level):
+        lines.append(f"H {bunch_time(first):.1f} {bunch_time(last):.1f} {level}")
+
+    for domain, event, offset, hold, gap in scenario.resets:
+        start = crossing_of(event, offset)
+        release = start + hold
+        settled = release + REQUEST_CROSSINGS
+        if hold < 2 * REQUEST_CROSSINGS:
+            raise SetupError(f"a {domain} reset must be held {2 * REQUEST_CROSSINGS} crossings")
+        bit = 1 << DOMAINS[domain]
+        probe = BCR_COUNT if domain == "bunch" else L1ID_REGISTER
+        request(start, -1, [(WRITE, RESET_REGISTER, bit, 0, 0, 0)])
+        flag = IN_RESET[domain]
+        held = [(READ, probe, 0, 1, 0, 0), (READ, STATUS_REGISTER, 0, 0, flag, flag)]
+        if domain == "proc":
+            # bunch counters reach eth through the proc snapshot
+            held.append((READ, BCR_COUNT, 0, 1, 0, 0))
+        request(start + REQUEST_CROSSINGS, -1, held)
+        request(release, -1, [(WRITE, RESET_REGISTER, 0, 0, 0, 0)])
+        first = request(release, gap, [(READ, probe, 0, 0, 0, 0),
+                                       (READ, STATUS_REGISTER, 0, 0, flag, 0)])
+        lines.append(f"Z {DOMAINS[domain]} 0 {first}")
+        if domain == "proc":
+            lines.append("Z 1 2 0")
+
+        # accepts and messages held off by the reset
+        for accept in plan["accepts"]:
+            if (start - 10 <= accept < start + REQUEST_CROSSINGS
+                    or release - 10 <= accept < settled):
+                raise SetupError(f"accept at crossing {accept} falls where the {domain} reset "
+                                 f"may or may not hold it")
+            if start <= accept < release:
+                plan["lost_accepts"].append(accept)
+        after = [index for index, (begin, command, _, parity) in enumerate(messages)
+                 if begin > release]
+        for begin, command, data, parity in messages:
+            if start - 11 <= begin <= settled and (domain == "bunch" or command != 0):
+                plan["lost_messages"].append(begin)
+        if domain == "bunch" and after and messages[after[0]][0] <= settled:
+            lines.append(f"Z 0 1 {after[0]}")
+        plan["invalidate"].append(start)
+
+        # recovery by a BCR, and the ECR that follows it
+        bcr = next((begin for begin, command, _, parity in messages
+                    if begin > settled and command == 0 and parity), None)
+        ecr = next((begin for begin, command, _, parity in messages
+                    if bcr is not None and begin > bcr and command == 1 and parity), None)
+        if ecr is None:
+            raise SetupError(f"the {domain} reset is not followed by a BCR and an ECR")
+        busy(start + REQUEST_CROSSINGS, ecr + 11, 1)
+        if not any(ecr <= crossing < ecr + 400 for crossing in plan["accepts"]):
+            busy(ecr + 100, ecr + 400, 0)
+        check = ecr + 100
+        if domain == "bunch":
+            void(start - FRAME_CROSSINGS, bcr + 12 + FRAME_CROSSINGS, 0)
+            void(start + REQUEST_CROSSINGS, bcr - FRAME_CROSSINGS, 2)
+            bcrs = sum(1 for begin, command, _, parity in messages
+                       if settled < begin < check - 12 and command == 0 and parity)
+            ecrs = sum(1 for begin, command, _, parity in messages
+                       if settled < begin < check - 12 and command == 1 and parity)
+            request(check, -1, [(READ, BCR_COUNT, 0, 0, 0xFFFF, bcrs),
+                                (READ, ECR_COUNT, 0, 0, 0xFFFF, ecrs),
+                                (READ, PARITY_ERROR_COUNT, 0, 0, 0xFFFF, 0)])
+        else:
+            slot, rest = divmod(bcr + 12 - aligned, FRAME_CROSSINGS)
+            if rest:
+                raise SetupError("the BCR after a proc reset must fall on a frame start")
+            if bcr - release < 8 * FRAME_CROSSINGS:
+                raise SetupError("the BCR after a proc reset must leave the links eight frames")
+            void(start, start + REQUEST_CROSSINGS, 3, record_end=True)
+            void(start + REQUEST_CROSSINGS + 1, aligned + FRAME_CROSSINGS * slot + 40, 1,
+                 record_end=True)
+            plan["proc_reset"] = {"crossing": start, "release": settled, "slot": slot,
+                                  "aligned": bcr + 12}
+            request(check, -1, [(READ, L1ID_REGISTER, 0, 0, 0, 0),
+                                (READ, STATUS_REGISTER, 0, 0, 0x1A, 0x18)])
+
+    if scenario.oscillator:
+        event, offset, length, access = scenario.oscillator
+        stop = crossing_of(event, offset)
+        restart = bunch_time(stop) + 1000.0 * length
+        lines.append(f"O {bunch_time(stop):.1f} {1000.0 * length:.1f}")
+        crossing = (restart + access - bunch_time(0)) / BUNCH_PERIOD
+        # The eth_rx domain leaves reset on its own clock after eth, and the specification
+        # gives no bound for it, so the first request may be lost. The one behind it may not.
+        reads = [(READ, BOARD_ID, 0xFFFFFFFF, 0x4A460001), (READ, STICKY_REGISTER, 0x201, 0x201),
+                 (READ, REGISTERS["READOUT_PORT"][0], 0xFFFF, 0)]
+        first = request(crossing, -1, [(opcode, address, 0, -2, mask, value)
+                                       for opcode, address, mask, value in reads])
+        request(crossing, 0, [(opcode, address, 0, 0, mask, value)
+                              for opcode, address, mask, value in reads])
+        lines.append(f"Z 2 0 {first}")
+        lines.append(f"U {int(crossing) + 40}")
+        busy(stop + 20, (restart + 2.0e6 - bunch_time(0)) / BUNCH_PERIOD, 1)
+        rewritten = int(crossing) + 2400
+        for accept in plan["accepts"]:
+            if stop <= accept < rewritten:
+                raise SetupError(f"accept at crossing {accept} falls before the settings are "
+                                 f"written again after the eth reset")
+        plan["eth_reset"] = {"stop": bunch_time(stop), "restart": restart}
+
+    order = sorted(range(len(requests)), key=lambda index: requests[index])
+    if order != list(range(len(requests))):
+        raise SetupError("reset requests overlap in time")
+    return lines
+
+
+def bunch_time(crossing):
+    return 10000.0 + BUNCH_PERIOD * crossing
+
+
 # READOUT
 
 def readout_plan(scenario, work, plan, crossing_of, end_crossing):
@@ -629,8 +805,8 @@ def readout_plan(scenario, work, plan, crossing_of, end_crossing):
 
     # Datagrams in accept order, each as soon as its fragment can be built and the line is
     # free, pushed past the READOUT_PORT holds and the echo replies.
-    result = readout_model.run_readout(model_run(plan, read_readout_events(
-        os.path.join(work, "full.vec"), plan, set())))
+    events = read_readout_events(os.path.join(work, "full.vec"), plan, set())
+    results = [readout_model.run_readout(run) for run in model_segments(plan, events)]
     stalls = []
     hold_from = None
     for crossing, value in sorted(holds):
@@ -643,7 +819,8 @@ def readout_plan(scenario, work, plan, crossing_of, end_crossing):
         begin = crossing_of(reference, offset) * 25.0
         stalls.append((begin, begin + count * (length + 90 + gap) * 8.0 * 2))
     line_free = 0.0
-    for accept in result.accepts:
+    taken = [accept for result in results for accept in result.accepts]
+    for accept in taken:
         if not accept.taken or accept.discarded:
             continue
         start = max(line_free, accept.crossing * 25.0 + 6000.0)
@@ -653,7 +830,7 @@ def readout_plan(scenario, work, plan, crossing_of, end_crossing):
         line_free = start + (4 * len(accept.words) + 70) * 8.0
     due = int(line_free / 25.0) + 400
     due = max(due, end_crossing)
-    lines.append(f"D {len(result.fragments)} {due}")
+    lines.append(f"D {len(expected_datagrams(plan, results, None)[0])} {due}")
     return lines, due
 
 
@@ -696,16 +873,18 @@ def read_readout_events(path, plan, busy_events):
 
 def read_datagrams(path):
     datagrams, busy = [], []
+    # (number, start ps, words, end ps)
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if words[0] == "G":
-                number, start, count = int(words[1]), float(words[2]), int(words[3])
-                values = [int(word, 16) for word in words[4:]]
+                number, start, end, count = (int(words[1]), float(words[2]), float(words[3]),
+                                             int(words[4]))
+                values = [int(word, 16) for word in words[5:]]
                 if len(values) != count:
                     raise SetupError(f"{path}: datagram {number} holds {len(values)} words, "
                                      f"not {count}")
-                datagrams.append((number, start, values))
+                datagrams.append((number, start, values, end))
             elif words[0] == "U":
                 busy.append((float(words[1]), int(words[2])))
             else:
@@ -735,16 +914,18 @@ def check_readout(scenario, work, text, spoil=None):
         if match and " busy" in match.group(4):
             busy_events.add(int(match.group(1)))
     events = read_readout_events(os.path.join(work, "full.vec"), plan, busy_events)
-    run = model_run(plan, events)
-    run.reads_held = pinned_starts(datagrams)
+    runs = model_segments(plan, events)
+    for run in runs:
+        run.reads_held = pinned_starts(datagrams)
 
-    # the grid of implementation latencies, and the result nearest to the run
-    received = [words for _, _, words in datagrams]
-    candidates = readout_model.run_all(run)
+    # the grid of implementation latencies, and the results nearest to the run
+    received = [words for _, _, words, _ in datagrams]
+    starts = [start for _, start, _, _ in datagrams]
+    candidates = [readout_model.run_all(run) for run in runs]
     spoil = spoil or {}
     if "fragment" in spoil:
         index, word = spoil["fragment"]
-        for candidate in candidates:
+        for candidate in candidates[-1]:
             if index < len(candidate.fragments):
                 words = list(candidate.fragments[index])
                 words[word] ^= 1
@@ -752,21 +933,29 @@ def check_readout(scenario, work, text, spoil=None):
     if spoil.get("busy_end") and busy:
         busy.append((busy[-1][0] + 1000.0, 1))
 
-    def equal_count(candidate):
-        return sum(list(one) == two for one, two in zip(candidate.fragments, received))
-    best = max(candidates, key=equal_count)
-    numbers = [number for number, _, _ in datagrams]
-    expected = best.fragments
+    def equal_count(combination):
+        due = expected_datagrams(plan, combination, starts)[0]
+        return sum(list(one) == two for one, two in zip(due, received))
+    combinations = [list(combination) for combination in itertools.product(*candidates)]
+    chosen = max(combinations, key=equal_count)
+    best = chosen[-1]
+    expected, expected_numbers, lost = expected_datagrams(plan, chosen, starts)
+    if spoil.get("numbers"):
+        expected_numbers = list(range(len(expected_numbers)))
+    restart = expected_numbers.index(0, 1) if 0 in expected_numbers[1:] else 0
+    since_eth_reset = len(expected) - restart
+    numbers = [number for number, _, _, _ in datagrams]
     position = 0
     for index, words in enumerate(expected):
-        if position < len(datagrams) and numbers[position] == index:
+        if position < len(datagrams) and numbers[position] == expected_numbers[index]:
             got = received[position]
             start = datagrams[position][1]
             position += 1
             if list(words) == got:
                 outcome.passed += 1
                 outcome.lines.append(f"{scenario.name} fragment {index:<3} PASS {len(got)} words, "
-                                     f"datagram at {start / 1.0e6:.3f} us")
+                                     f"datagram {numbers[position - 1]} at "
+                                     f"{start / 1.0e6:.3f} us")
                 continue
             differing = [k for k in range(min(len(words), len(got))) if words[k] != got[k]]
             note = (f"{len(got)} words, expected {len(words)}" if len(words) != len(got) else
@@ -776,11 +965,16 @@ def check_readout(scenario, work, text, spoil=None):
             note = "datagram never came"
         outcome.failed += 1
         outcome.lines.append(f"{scenario.name} fragment {index:<3} FAIL {note}")
-    if len(received) > len(expected) or numbers != list(range(len(numbers))):
+    if len(received) > len(expected) or position < len(received):
         outcome.failed += 1
         outcome.lines.append(f"{scenario.name}: datagrams {numbers[:8]}... for "
                              f"{len(expected)} fragments")
-    outcome.lines.append(f"    model timing {best.latency}, {len(candidates)} distinct outcomes "
+    if lost:
+        outcome.lines.append(f"    {lost} fragments lost in the reset, as specified")
+    outcome.lines += reset_readout_report(scenario, plan, datagrams, text, outcome,
+                                          spoil.get("reset_shift", 0.0))
+    outcome.lines.append(f"    model timing {best.latency}, "
+                         f"{' x '.join(str(len(each)) for each in candidates)} distinct outcomes "
                          f"on the grid")
     if datagrams:
         overflows = sum(1 for words in received if len(words) > 8 and words[8] & 0xF == 2)
@@ -797,9 +991,11 @@ def check_readout(scenario, work, text, spoil=None):
         if line.startswith("COUNTER "):
             address, value = (int(word, 16) for word in line.split()[1:3])
             read[COUNTERS.get(address, hex(address))] = value
-    wanted = dict(best.counters, l1id=best.l1id, datagram_count=len(expected))
+    wanted = dict(best.counters, l1id=best.l1id, datagram_count=since_eth_reset)
     if "counter" in spoil:
         wanted[spoil["counter"]] += 1
+    if "bunch_counter" in spoil:
+        wanted["l1id"] += 1
     wrong = [f"{name} {read.get(name)} expected {wanted[name]}" for name in COUNTERS.values()
              if read.get(name) != wanted.get(name)]
     if wrong:
@@ -916,6 +1112,76 @@ def level_at(steps, cycle):
     return level
 
 
+def model_segments(plan, events):
+    """Model runs, one before and one after a proc reset, which loses the fragments not yet
+    started and restarts the event count at the new alignment."""
+    proc = plan.get("proc_reset")
+    if not proc:
+        return [model_run(plan, events)]
+    before = model_run(plan, events, last=proc["crossing"])
+    renumbered = [replace(event, count=event.count - proc["slot"]) for event in events
+                  if event.count >= proc["slot"]]
+    after = model_run(plan, renumbered, first=proc["release"])
+    return [before, after]
+
+
+def expected_datagrams(plan, results, starts):
+    """Fragments due at the host with their datagram numbers, and what the reset lost.
+
+    starts holds the start time of every datagram received, or None while planning.
+    """
+    proc, eth = plan.get("proc_reset"), plan.get("eth_reset")
+    if proc:
+        first, second = results
+        boundary = bunch_time(proc["aligned"])
+        kept = (len([start for start in starts if start < boundary]) if starts is not None
+                else len(first.fragments))
+        kept = min(kept, len(first.fragments))
+        due = first.fragments[:kept] + second.fragments
+        return due, list(range(len(due))), len(first.fragments) - kept
+    result = results[0]
+    if eth:
+        taken = [accept for accept in result.accepts if accept.taken and not accept.discarded]
+        sent = (len([start for start in starts if start < eth["stop"]]) if starts is not None
+                else 0)
+        due, numbers = [], []
+        for index, words in enumerate(result.fragments):
+            if index < sent:
+                due.append(words)
+                numbers.append(index)
+            elif bunch_time(taken[index].crossing) > eth["stop"]:
+                due.append(words)
+                numbers.append(len(due) - 1 - sent)
+        return due, numbers, len(result.fragments) - len(due)
+    return result.fragments, list(range(len(result.fragments))), 0
+
+
+PROBE_LINE = re.compile(r"PROBE proc reset asserted last at ([-\d.]+) ns")
+
+
+def reset_readout_report(scenario, plan, datagrams, text, outcome, shift=0.0):
+    """The datagram on the wire when proc entered reset must have been sent whole.
+
+    The time of the reset is taken from the probe of the testbench, which only places it.
+    """
+    if not plan.get("proc_reset"):
+        return []
+    match = next(filter(None, map(PROBE_LINE.match, text.splitlines())), None)
+    if not match:
+        outcome.failed += 1
+        return [f"{scenario.name} reset datagram FAIL the testbench did not see the proc reset"]
+    reset = float(match.group(1)) * 1000.0 + shift
+    flying = [(number, start, end) for number, start, _, end in datagrams if start < reset < end]
+    if not flying:
+        outcome.failed += 1
+        return [f"{scenario.name} reset datagram FAIL no datagram on the wire at "
+                f"{reset / 1.0e6:.3f} us, when proc entered reset"]
+    number, start, end = flying[0]
+    outcome.passed += 1
+    return [f"{scenario.name} reset datagram PASS datagram {number} on the wire from "
+            f"{start / 1.0e6:.3f} to {end / 1.0e6:.3f} us, proc reset at {reset / 1.0e6:.3f} us"]
+
+
 def pinned_starts(datagrams):
     """Model ns windows that hold datagram k back until the time at which the board sent it.
 
@@ -923,19 +1189,27 @@ def pinned_starts(datagrams):
     commits, which wait for room in the FIFO, so the datagram starts are taken from the run.
     """
     spans, previous = [], 0.0
-    for _, start, _ in datagrams:
+    for _, start, _, _ in datagrams:
         begin = start / 1000.0 - 10.0
         spans.append((previous, begin))
         previous = begin + 1.0
     return spans
 
 
-def model_run(plan, events):
-    messages = [readout_model.Message(crossing, "accept") for crossing in plan["accepts"]]
+def model_run(plan, events, first=None, last=None):
+    """The readout model's run over the accepts and messages from crossing first to last."""
+    def inside(crossing):
+        return (first is None or crossing >= first) and (last is None or crossing < last)
+    lost_accepts = set(plan.get("lost_accepts", ()))
+    lost_messages = set(plan.get("lost_messages", ()))
+    messages = [readout_model.Message(crossing, "accept") for crossing in plan["accepts"]
+                if crossing not in lost_accepts and inside(crossing)]
     kinds = {0: "bcr", 1: "ecr", 2: "ttype"}
     for start, command, data, parity in plan["messages"]:
-        if parity and command in kinds:
+        if parity and command in kinds and start not in lost_messages and inside(start):
             messages.append(readout_model.Message(start + 11, kinds[command], data))
+    messages += [readout_model.Message(crossing, "invalidate")
+                 for crossing in plan.get("invalidate", ()) if inside(crossing)]
     settings = readout_model.Settings(**{REGISTERS[name][1]: value
                                          for name, value in plan["registers"].items()
                                          if REGISTERS[name][1]})
@@ -946,14 +1220,14 @@ def model_run(plan, events):
 # SIMULATORS
 
 def dut_sources():
-    listing = os.path.join(ROOT, "rtl", "files.f")
+    listing = os.path.join(RTL, "files.f")
     if os.path.exists(listing):
         sources = read_listing(listing)
     else:
-        sources = sorted(glob.glob(os.path.join(ROOT, "rtl", "*.v")))
+        sources = sorted(glob.glob(os.path.join(RTL, "*.v")))
     models = os.path.join(ROOT, "sim", "ecp5", "models.f")
-    if not os.path.exists(os.path.join(ROOT, "rtl", "jf_top.v")):
-        raise SetupError("rtl/jf_top.v is missing")
+    if not os.path.exists(os.path.join(RTL, "jf_top.v")):
+        raise SetupError(f"{RTL}/jf_top.v is missing")
     if not os.path.exists(models):
         raise SetupError("sim/ecp5/models.f is missing")
     return read_listing(models) + sources
@@ -997,9 +1271,9 @@ def build(simulator, dut):
     if simulator == "verilator":
         command = (["verilator", "--binary", "--timing", "-j", "2", "--Mdir", out, "-o", "tb_top",
                     "--top-module", "tb_top", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-                    "-Wno-style", "-Wno-MULTIDRIVEN", f"-I{ROOT}/rtl"] + defines + sources)
+                    "-Wno-style", "-Wno-MULTIDRIVEN", f"-I{RTL}"] + defines + sources)
     else:
-        command = (["iverilog", "-g2012", "-o", binary, "-s", "tb_top", "-I", f"{ROOT}/rtl"]
+        command = (["iverilog", "-g2012", "-o", binary, "-s", "tb_top", "-I", RTL]
                    + defines + sources)
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
@@ -1023,7 +1297,8 @@ class Outcome:
     text: str = ""
 
 
-EVENT_LINE = re.compile(r"EVENT (\d+) (PASS|FAIL) bcn (\w+)(.*)")
+EVENT_LINE = re.compile(r"EVENT (\d+) (PASS|FAIL|VOID) bcn (\w+)(.*)")
+CHECK_LINE = re.compile(r"(REQUEST \d+ \d+|PLACEMENT \d+|BUSY WINDOW \d+) (PASS|FAIL)")
 
 
 def simulate(scenario, simulator, dut, extra=(), work_name=None, spoil=None):
@@ -1032,6 +1307,11 @@ def simulate(scenario, simulator, dut, extra=(), work_name=None, spoil=None):
     try:
         binary = build(simulator, dut)
         entries, windows, alternatives = prepare(scenario, work)
+        if spoil and "plan" in spoil:
+            with open(os.path.join(work, "plan.txt")) as handle:
+                lines = handle.read().splitlines()
+            with open(os.path.join(work, "plan.txt"), "w") as handle:
+                handle.write("\n".join(spoil["plan"](lines)) + "\n")
     except SetupError as error:
         outcome.failed += 1
         outcome.lines.append(f"{scenario.name}: cannot run: {error}")
@@ -1064,9 +1344,13 @@ def simulate(scenario, simulator, dut, extra=(), work_name=None, spoil=None):
     details = [line for line in text.splitlines() if line.startswith(("ERROR", "  tick"))]
 
     fills_passed = 0
+    voids = []
     for index, entry in enumerate(entries):
         status, note = reported.get(index, ("FAIL", "no result"))
         window = " (relock window)" if index in windows else ""
+        if status == "VOID":
+            voids.append(f"{entry.label} {note}")
+            continue
         if status == "PASS":
             outcome.passed += 1
             if entry.case_event < 0:
@@ -1078,6 +1362,20 @@ def simulate(scenario, simulator, dut, extra=(), work_name=None, spoil=None):
     if fills_passed:
         outcome.lines.append(f"{scenario.name} {fills_passed} all-zero events between the cases "
                              f"PASS")
+    if voids:
+        kinds = {}
+        for void in voids:
+            kind = void.split(" ", 1)[1]
+            kinds[kind] = kinds.get(kind, 0) + 1
+        outcome.lines.append(f"{scenario.name} {len(voids)} events in resets, from "
+                             f"{voids[0].split()[0]} to {voids[-1].split()[0]}: " + ", ".join(
+                                 f"{count} {kind}" for kind, count in kinds.items()))
+    for line in text.splitlines():
+        match = CHECK_LINE.match(line)
+        if match:
+            outcome.passed += match.group(2) == "PASS"
+            outcome.failed += match.group(2) == "FAIL"
+            outcome.lines.append(f"{scenario.name} {line}")
 
     finished = re.search(r"TB_RESULT (PASS|FAIL)", text)
     if code is None:
@@ -1092,7 +1390,7 @@ def simulate(scenario, simulator, dut, extra=(), work_name=None, spoil=None):
     outcome.lines += [f"    {line}" for line in details[:20]]
     summary = [line for line in text.splitlines()
                if line.startswith(("monitor:", "stand-in:", "four-state:", "host:", "registers:",
-                                   "readout:", "WRITE", "PINGS"))]
+                                   "readout:", "WRITE", "PINGS", "PROBE"))]
     outcome.lines += [f"    {line}" for line in summary]
     if scenario.readout:
         readout = check_readout(scenario, work, text, spoil)
@@ -1195,6 +1493,63 @@ def readout_selftest(simulator):
     return outcome
 
 
+def edit_plan(lines, tag, index, change):
+    """The plan with line number index among those of the tag changed."""
+    found = [position for position, line in enumerate(lines) if line.split()[0] == tag]
+    lines = list(lines)
+    lines[found[index]] = change(lines[found[index]].split())
+    return lines
+
+
+def reset_selftest(simulator):
+    """Reset runs against the RTL with their expectations or placements spoiled."""
+    def proc_plan(lines):
+        # the read of L1ID during the reset expects status 0 where 1 is due
+        lines = edit_plan(lines, "Y", 1, lambda words: " ".join(
+            words[:4] + ["1", words[5], words[6], "0"] + words[8:]))
+        lines = edit_plan(lines, "H", 0, lambda words: " ".join(words[:3] + ["0"]))
+        lines = edit_plan(lines, "Y", 3, lambda words: " ".join(
+            words[:2] + [str(int(words[2]) - 2)] + words[3:]))
+        first_slot = int(next(line for line in lines if line.startswith("A ")).split()[2])
+        slot = first_slot + 165
+        return lines + [f"V {slot} {slot} 1", f"V {slot + 2} {slot + 2} 2",
+                        f"V {first_slot + 60} {first_slot + 60} 2", "Z 0 1 5"]
+    proc = read_scenario("tb_reset_proc")
+    spoil = {"plan": proc_plan, "reset_shift": 2.0e7, "fragment": (0, 9),
+             "bunch_counter": True}
+    result = simulate(proc, simulator, "rtl", work_name="selftest_reset_proc", spoil=spoil)
+    text = result.text + "\n" + "\n".join(result.lines)
+    checks = [("status 0 expected where 1 is due", r"REQUEST 1 0 FAIL"),
+              ("BUSY expected low in the reset", r"BUSY WINDOW 0 FAIL"),
+              ("first-cycle request two bytes early", r"PLACEMENT 0 FAIL"),
+              ("timing message not after the release", r"PLACEMENT 2 FAIL"),
+              ("record where the lanes must idle", r"where the lanes must send idle"),
+              ("link error flag where none is due", r"lacks the link error flag"),
+              ("record expected in an idle slot", r"which the bunch reset must not stop"),
+              ("datagram on the wire 20 us later", r"reset datagram FAIL"),
+              ("word 9 of the first fragment after it", r"fragment 2 +FAIL word 9"),
+              ("L1ID expected one higher", r"counters FAIL l1id")]
+
+    eth = read_scenario("tb_reset_eth")
+    eth_spoil = {"numbers": True, "plan": lambda lines: edit_plan(
+        lines, "Y", 0, lambda words: " ".join(
+            words[:3] + ["0" if index % 6 == 4 else word
+                         for index, word in enumerate(words[3:])]))}
+    eth_result = simulate(eth, simulator, "rtl", work_name="selftest_reset_eth", spoil=eth_spoil)
+    eth_text = eth_result.text + "\n" + "\n".join(eth_result.lines)
+    eth_checks = [("lost request expected to answer", r"REQUEST 0 0 FAIL"),
+                  ("datagram numbers not restarted", r"fragment 1 +FAIL datagram never came")]
+    outcome = Outcome()
+    for name, pattern, source in ([(name, pattern, text) for name, pattern in checks]
+                                  + [(name, pattern, eth_text) for name, pattern in eth_checks]):
+        caught = re.search(pattern, source) is not None
+        outcome.passed += caught
+        outcome.failed += not caught
+        outcome.lines.append(f"selftest reset {name:<40} must fail: "
+                             f"{'PASS' if caught else 'FAIL'}")
+    return outcome
+
+
 def fourstate_selftest():
     scenario = read_scenario("tb_fourstate")
     result = simulate(scenario, "icarus", "standin", ["+unknown_busy=1"], work_name="selftest_x")
@@ -1215,7 +1570,19 @@ def main(argv=None):
                         help="loopback runs that must fail, for the monitor")
     parser.add_argument("--fourstate", action="store_true", help="the Icarus four-state run")
     parser.add_argument("--list", action="store_true")
+    parser.add_argument("--build", help="work folder, build/tb by default")
+    parser.add_argument("--rtl", help="folder of the design sources, rtl/ by default")
+    parser.add_argument("--model", help="folder holding the jfmodel package, model/ by default")
+    parser.add_argument("--timeout", type=int, help="seconds allowed for each simulation, in "
+                        "place of the scenario's own")
     args = parser.parse_args(argv)
+    load_model(args.model or MODEL)
+
+    global BUILD, RTL
+    if args.build:
+        BUILD = os.path.abspath(args.build)
+    if args.rtl:
+        RTL = os.path.abspath(args.rtl)
 
     if args.list:
         for name in all_scenarios():
@@ -1244,13 +1611,15 @@ def main(argv=None):
             total.failed += 1
             print(f"{name}: {error}")
             continue
+        if args.timeout:
+            scenario.timeout = args.timeout
         outcome = simulate(scenario, simulator, args.dut)
         total.passed += outcome.passed
         total.failed += outcome.failed
         print("\n".join(outcome.lines), flush=True)
     if args.selftest:
         for outcome in (selftest(args.simulator), fourstate_selftest(),
-                        readout_selftest(args.simulator)):
+                        readout_selftest(args.simulator), reset_selftest(args.simulator)):
             total.passed += outcome.passed
             total.failed += outcome.failed
             print("\n".join(outcome.lines), flush=True)

@@ -82,6 +82,41 @@ package tb_pkg;
   integer datagrams_due = 0;
   integer readout_deadline = 0;         // crossing by which every datagram must be in
 
+  // REQUESTS WITH EXPECTED ANSWERS
+  localparam integer MAX_REQUESTS = 64;
+  localparam integer MAX_COMMANDS = 256;
+  integer request_count = 0;
+  real    request_crossing [0:MAX_REQUESTS-1];   // crossings, with a fraction
+  integer request_gap [0:MAX_REQUESTS-1];       // -1 at its crossing, else bytes behind
+  integer request_first [0:MAX_REQUESTS-1];     // first command
+  integer request_commands [0:MAX_REQUESTS-1];
+  integer command_count = 0;
+  integer command_opcode [0:MAX_COMMANDS-1];
+  integer command_address [0:MAX_COMMANDS-1];
+  integer command_data [0:MAX_COMMANDS-1];
+  integer command_status [0:MAX_COMMANDS-1];    // -1 any, -2 status 0 or no answer
+  integer command_mask [0:MAX_COMMANDS-1];
+  integer command_value [0:MAX_COMMANDS-1];
+  integer setup_again_count = 0;                // the settings written again after an eth reset
+  integer setup_again_crossing [0:7];
+
+  // RESETS
+  localparam integer MAX_VOID = 16;
+  real    oscillator_stop = -1.0;               // ps, time at which osc_25m stops
+  real    oscillator_length = 0.0;              // ps
+  integer void_count = 0;
+  integer void_first [0:MAX_VOID-1];            // frame slots whose record is not compared
+  integer void_last [0:MAX_VOID-1];
+  integer void_kind [0:MAX_VOID-1];             // void mode, see void_mode
+  integer busy_window_count = 0;
+  real    busy_window_from [0:MAX_VOID-1];      // ps, busy_p must hold the level throughout
+  real    busy_window_to [0:MAX_VOID-1];
+  integer busy_window_level [0:MAX_VOID-1];
+  integer placement_count = 0;
+  integer placement_domain [0:MAX_VOID-1];      // 0 bunch, 1 proc, 2 eth
+  integer placement_kind [0:MAX_VOID-1];        // 0 request, 1 broadcast message, 2 link frame
+  integer placement_index [0:MAX_VOID-1];       // request, message or link
+
   // BUSY PIN
   bit busy_initial = 1'b1;              // level at 1 ps, before any change is logged
   integer busy_changes = 0;
@@ -159,6 +194,16 @@ package tb_pkg;
     reg [271:0] body;
     body = {6'h2C, link[4:0], bcn[4:0], 256'd0};
     return {body, crc16({240'd0, body}, 272)};
+  endfunction
+
+  // Void mode of a frame slot: -1 compared as usual, 0 not compared, 1 no record may come,
+  // 2 a record with the link error flag, 3 a record cut by a reset may come
+  function automatic integer void_mode(input integer slot);
+    integer i;
+    void_mode = -1;
+    for (i = 0; i < void_count; i = i + 1)
+      if (slot >= void_first[i] && slot <= void_last[i] && void_kind[i] > void_mode)
+        void_mode = void_kind[i];
   endfunction
 
   function automatic bit record_crc_good(input [40*TICKS-1:0] record);
@@ -345,6 +390,58 @@ package tb_pkg;
           end else code = 0;
         end
         "D": code = $fscanf(fd, "%d %d", datagrams_due, readout_deadline) == 2;
+        "Y": begin
+          code = $fscanf(fd, "%f %d %d", x, b, c) == 3;
+          if (code && request_count < MAX_REQUESTS && command_count + c <= MAX_COMMANDS) begin
+            request_crossing[request_count] = x;
+            request_gap[request_count] = b;
+            request_first[request_count] = command_count;
+            request_commands[request_count] = c;
+            request_count = request_count + 1;
+            for (e = 0; e < c && code; e = e + 1) begin
+              code = $fscanf(fd, "%d %d %h %d %h %h", command_opcode[command_count],
+                             command_address[command_count], command_data[command_count],
+                             command_status[command_count], command_mask[command_count],
+                             command_value[command_count]) == 6;
+              command_count = command_count + 1;
+            end
+          end else code = 0;
+        end
+        "U": begin
+          code = $fscanf(fd, "%d", a) == 1;
+          if (code && setup_again_count < 8) begin
+            setup_again_crossing[setup_again_count] = a;
+            setup_again_count = setup_again_count + 1;
+          end else code = 0;
+        end
+        "O": code = $fscanf(fd, "%f %f", oscillator_stop, oscillator_length) == 2;
+        "V": begin
+          code = $fscanf(fd, "%d %d %d", a, b, c) == 3;
+          if (code && void_count < MAX_VOID) begin
+            void_first[void_count] = a;
+            void_last[void_count] = b;
+            void_kind[void_count] = c;
+            void_count = void_count + 1;
+          end else code = 0;
+        end
+        "H": begin
+          code = $fscanf(fd, "%f %f %d", x, y, a) == 3;
+          if (code && busy_window_count < MAX_VOID) begin
+            busy_window_from[busy_window_count] = x;
+            busy_window_to[busy_window_count] = y;
+            busy_window_level[busy_window_count] = a;
+            busy_window_count = busy_window_count + 1;
+          end else code = 0;
+        end
+        "Z": begin
+          code = $fscanf(fd, "%d %d %d", a, b, c) == 3;
+          if (code && placement_count < MAX_VOID) begin
+            placement_domain[placement_count] = a;
+            placement_kind[placement_count] = b;
+            placement_index[placement_count] = c;
+            placement_count = placement_count + 1;
+          end else code = 0;
+        end
         "W": begin
           code = $fscanf(fd, "%d", a) == 1;
           if (code && a >= 0 && a < MAX_EVENTS) window[a] = 1;

@@ -46,8 +46,16 @@ module tb_top;
     end
   endgenerate
 
-  // local oscillator, unrelated to the bunch clock
-  always #20000 osc_25m = ~osc_25m;
+  // Local oscillator, unrelated to the bunch clock. A scenario can stop it, which unlocks the
+  // eth PLL and resets the eth domain alone.
+  always begin
+    #20000;
+    if (oscillator_stop >= 0.0 && $realtime >= oscillator_stop
+        && $realtime < oscillator_stop + oscillator_length)
+      osc_25m = 1'b0;
+    else
+      osc_25m = ~osc_25m;
+  end
 
   wire        readout_valid;
   wire [31:0] readout_word;
@@ -171,7 +179,8 @@ module tb_top;
     logic [31:0] value;
     real deadline;
     wait (plan_loaded);
-    if (setup_count == 0 && write_count == 0 && counter_count == 0 && ping_count == 0) begin
+    if (setup_count == 0 && write_count == 0 && counter_count == 0 && ping_count == 0
+        && request_count == 0) begin
       registers_done = 1'b1;
       disable registers;
     end
@@ -182,26 +191,37 @@ module tb_top;
     #(6000000.0);
     register_read(32'h000, value);
     if (value != 32'h4A460001) fail($sformatf("BOARD_ID reads %08h", value));
-    for (i = 0; i < setup_count; i = i + 1) register_write(setup_address[i], setup_value[i]);
-    for (i = 0; i < setup_count; i = i + 1) begin
-      register_read(setup_address[i], value);
-      if (value != setup_value[i])
-        fail($sformatf("register %03h reads %08h after a write of %08h", setup_address[i],
-                       value, setup_value[i]));
-    end
-    $display("registers: %0d written and read back by %0.3f us", setup_count,
-             $realtime / 1.0e6);
+    write_settings();
     if ($realtime > bunch_time(24.0 * pre_frames - 12.0))
       fail("the settings were not in place before the aligning BCR");
 
-    // writes and host stalls during the run
+    // writes, requests with expected answers and host stalls during the run
     fork
-      for (i = 0; i < write_count; i = i + 1) begin
-        if (bunch_time(write_crossing[i]) > $realtime)
-          #(bunch_time(write_crossing[i]) - $realtime);
-        register_write(write_address[i], write_value[i]);
-        $display("WRITE %0d %03h %08h done at %0.3f ns", write_crossing[i], write_address[i],
-                 write_value[i], $realtime / 1000.0);
+      begin : timed_requests
+        integer q, r, u;
+        real next_q, next_r, next_u;
+        q = 0;
+        r = 0;
+        u = 0;
+        while (q < write_count || r < request_count || u < setup_again_count) begin
+          next_q = q < write_count ? bunch_time(write_crossing[q]) : 1.0e30;
+          next_r = r < request_count ? bunch_time(request_crossing[r]) : 1.0e30;
+          next_u = u < setup_again_count ? bunch_time(setup_again_crossing[u]) : 1.0e30;
+          if (next_q <= next_r && next_q <= next_u) begin
+            if (next_q > $realtime) #(next_q - $realtime);
+            register_write(write_address[q], write_value[q]);
+            $display("WRITE %0d %03h %08h done at %0.3f ns", write_crossing[q],
+                     write_address[q], write_value[q], $realtime / 1000.0);
+            q = q + 1;
+          end else if (next_r <= next_u) begin
+            if (next_r > $realtime) #(next_r - $realtime);
+            send_requests(r, r);
+          end else begin
+            if (next_u > $realtime) #(next_u - $realtime);
+            write_settings();
+            u = u + 1;
+          end
+        end
       end
       for (w = 0; w < ping_count; w = w + 1) ping_burst(w);
     join
@@ -222,8 +242,8 @@ module tb_top;
     fd = $fopen("readout.txt", "w");
     for (i = 0; i < host.frame_count && i < host.MAX_FRAMES; i = i + 1)
       if (host.frame_kind[i] == host.KIND_READOUT && host.frame_tag[i] != drop) begin
-        $fwrite(fd, "G %0d %0.0f %0d", host.frame_tag[i], host.frame_first[i],
-                host.frame_words[i]);
+        $fwrite(fd, "G %0d %0.0f %0.0f %0d", host.frame_tag[i], host.frame_first[i],
+                host.frame_last[i], host.frame_words[i]);
         for (w = 0; w < host.frame_words[i]; w = w + 1)
           $fwrite(fd, " %08h", host.readout_store[host.frame_offset[i] + w]);
         $fwrite(fd, "\n");
@@ -234,6 +254,80 @@ module tb_top;
     $fclose(fd);
     registers_done = 1'b1;
   end
+
+  task automatic write_settings;
+    integer i;
+    logic [31:0] value;
+    for (i = 0; i < setup_count; i = i + 1) register_write(setup_address[i], setup_value[i]);
+    for (i = 0; i < setup_count; i = i + 1) begin
+      register_read(setup_address[i], value);
+      if (value != setup_value[i])
+        fail($sformatf("register %03h reads %08h after a write of %08h", setup_address[i],
+                       value, setup_value[i]));
+    end
+    $display("registers: %0d written and read back by %0.3f us", setup_count,
+             $realtime / 1.0e6);
+  endtask
+
+  // REQUESTS WITH EXPECTED ANSWERS
+  // A request and the ones chained behind it by a gap are queued together, so the gaps hold
+  // at the pins, and each answer is then checked command by command.
+  integer request_queued [0:MAX_REQUESTS-1];      // host queue number
+  integer request_sequence [0:MAX_REQUESTS-1];
+
+  task automatic send_requests(input integer first, output integer next);
+    integer r, k, c, index;
+    logic [7:0] status;
+    logic [31:0] value;
+    bit good;
+    next = first + 1;
+    while (next < request_count && request_gap[next] >= 0) next = next + 1;
+    host.hold_sending = 1'b1;
+    for (r = first; r < next; r = r + 1) begin
+      for (k = 0; k < request_commands[r]; k = k + 1) begin
+        c = request_first[r] + k;
+        host.command_opcode[k] = command_opcode[c];
+        host.command_address[k] = command_address[c];
+        host.command_mask[k] = 32'd0;
+        host.command_data[k] = command_data[c];
+      end
+      request_sequence[r] = host.next_sequence;
+      host.next_sequence = host.next_sequence + 1;
+      host.next_gap = request_gap[r] > 0 ? request_gap[r] : 0;
+      // Icarus crashes on an array element as the output of a task in another module.
+      host.send_request(request_sequence[r][15:0], request_commands[r], index);
+      request_queued[r] = index;
+    end
+    host.hold_sending = 1'b0;
+
+    // Answers come in request order, so the last one bounds the wait for the others, some
+    // of which may be lost by design.
+    host.wait_response({16'h4A46, request_sequence[next - 1][15:0]}, 0, 1.0e8, index);
+    for (r = first; r < next; r = r + 1) begin
+      host.wait_response({16'h4A46, request_sequence[r][15:0]}, 0, 1.0e6, index);
+      for (k = 0; k < request_commands[r]; k = k + 1) begin
+        c = request_first[r] + k;
+        status = index < 0 ? 8'hFF : host.response_status(index, k);
+        value = index < 0 ? 32'd0 : host.response_value(index, k);
+        // status -2 allows a request that is never answered
+        good = command_status[c] == -2 && status == 8'hFF
+               || (command_status[c] == -1 || status == command_status[c]
+                   || command_status[c] == -2 && status == 8'd0)
+                  && (value & command_mask[c]) == command_value[c];
+        $write("REQUEST %0d %0d %s sent %0.3f ns, answered %0.3f ns, ", r, k,
+               good ? "PASS" : "FAIL",
+               host.sent_first[request_queued[r] % host.MAX_FRAMES] / 1000.0,
+               index < 0 ? -1.0 : host.frame_last[index % host.MAX_FRAMES] / 1000.0);
+        $write("opcode %0d address %03h status %0d value %08h, ", command_opcode[c],
+               command_address[c], status, value);
+        $display("expected status %0d value %08h under %08h", command_status[c],
+                 command_value[c], command_mask[c]);
+        if (!good)
+          fail($sformatf("request %0d command %0d answered status %0d value %08h", r, k,
+                         status, value));
+      end
+    end
+  endtask
 
   // Identical echo requests queue up while the host holds them and then leave back to back,
   // so the echo replies, which take the transmitter before readout, hold the datagrams back.
@@ -249,6 +343,96 @@ module tb_top;
     host.extra_gap = 0;
     $display("PINGS %0d of %0d bytes from crossing %0d sent by %0.3f ns", ping_total[w],
              ping_length[w], ping_crossing[w], $realtime / 1000.0);
+  endtask
+
+  // ETH RESET
+  // Frames cut by the stopped transmit clock are logged, not errors, and the datagram numbers
+  // start again from 0 after the reset.
+  initial begin : oscillator_watch
+    wait (plan_loaded);
+    if (oscillator_stop >= 0.0) begin
+      #(oscillator_stop - $realtime);
+      host.cut_allowed = 1'b1;
+      host.datagram_number = 0;
+      #(oscillator_length + 4000000.0);
+      host.cut_allowed = 1'b0;
+      $display("host: %0d frames cut in the eth reset", host.cut_frames);
+    end
+  end
+
+  // RESET EDGES
+  // The reset synchronizer outputs are read only to show where an access fell against the
+  // release. No check of the design uses them.
+  real release_time [0:2];
+  real assert_time [0:2];
+
+  initial begin : reset_edges_init
+    integer d;
+    for (d = 0; d < 3; d = d + 1) begin
+      release_time[d] = -1.0;
+      assert_time[d] = -1.0;
+    end
+  end
+
+`ifndef LOOPBACK
+  always @(posedge dut.rst_bunch) assert_time[0] = $realtime;
+  always @(negedge dut.rst_bunch) release_time[0] = $realtime;
+  always @(posedge dut.rst_proc) assert_time[1] = $realtime;
+  always @(negedge dut.rst_proc) release_time[1] = $realtime;
+  always @(posedge dut.rst_eth) assert_time[2] = $realtime;
+  always @(negedge dut.rst_eth) release_time[2] = $realtime;
+`endif
+
+  function automatic string domain_name(input integer d);
+    return d == 0 ? "bunch" : d == 1 ? "proc" : "eth";
+  endfunction
+
+  // An access placed for the first cycle after a release must start within one period of its
+  // own port after the last release of the domain.
+  task automatic check_placements;
+    integer i, d, l, f;
+    real start, delta, period, frame_at;
+    for (i = 0; i < placement_count; i = i + 1) begin
+      d = placement_domain[i];
+      if (placement_kind[i] == 0) begin
+        start = host.sent_first[request_queued[placement_index[i]] % host.MAX_FRAMES];
+        period = 8000.0;
+      end else if (placement_kind[i] == 1) begin
+        start = bunch_time(message_crossing[placement_index[i]] + 0.5) + ttc_delay;
+        period = bunch_period;
+      end else begin
+        start = -1.0e30;
+        for (l = 0; l < ROWS; l = l + 1)
+          for (f = 0; f < total_frames; f = f + 1) begin
+            frame_at = group_time(l / 5, (FRAME_BITS * f + link_bits[l]) / 12.0)
+                       + link_offset[l];
+            if (frame_at > release_time[d] && (start < release_time[d] || frame_at < start))
+              start = frame_at;
+          end
+        period = bunch_period / 3.0;
+      end
+      delta = start - release_time[d];
+      $display("PLACEMENT %0d %s %s release at %0.3f ns, access at %0.3f ns, %0.3f ns after",
+               i, delta > 0.0 && delta <= period ? "PASS" : "FAIL", domain_name(d),
+               release_time[d] / 1000.0, start / 1000.0, delta / 1000.0);
+      if (!(delta > 0.0 && delta <= period))
+        fail($sformatf("access %0d is not in the first %s cycle after the release", i,
+                       domain_name(d)));
+    end
+  endtask
+
+  task automatic check_busy_windows;
+    integer i;
+    bit good;
+    for (i = 0; i < busy_window_count; i = i + 1) begin
+      good = !busy_level_seen(!busy_window_level[i], busy_window_from[i], busy_window_to[i]);
+      $display("BUSY WINDOW %0d %s busy_p at %0d from %0.3f to %0.3f us", i,
+               good ? "PASS" : "FAIL", busy_window_level[i], busy_window_from[i] / 1.0e6,
+               busy_window_to[i] / 1.0e6);
+      if (!good)
+        fail($sformatf("busy_p left %0d between %0.3f and %0.3f us", busy_window_level[i],
+                       busy_window_from[i] / 1.0e6, busy_window_to[i] / 1.0e6));
+    end
   endtask
 
   // RUN
@@ -288,6 +472,12 @@ module tb_top;
     finish_at = bunch_time(end_crossing);
     #(finish_at - $realtime);
     monitor.finish_checks();
+    check_busy_windows();
+    check_placements();
+    for (k = 0; k < 3; k = k + 1)
+      if (assert_time[k] >= 0.0)
+        $display("PROBE %s reset asserted last at %0.3f ns, released last at %0.3f ns",
+                 domain_name(k), assert_time[k] / 1000.0, release_time[k] / 1000.0);
     if (!registers_done) fail("register accesses were still under way at the end of the run");
 `ifdef LOOPBACK
     dut.finish_checks();
