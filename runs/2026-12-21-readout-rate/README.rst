@@ -49,3 +49,44 @@ The queue limit goes into the specification and the model with its reason, or th
 sized so that only the buffer can refuse an accept, and the builder writes each word as room
 comes. The rate run is then repeated. Icarus was not run, and no ECR falls inside a partial
 fragment in this scenario.
+
+Repeated after the fix
+----------------------
+
+The accept queue now holds 64 entries and the fragment builder writes one word per cycle as
+room comes (doc/microarchitecture/readout.rst). We repeated the scenario on the RTL of commit
+``fc9cd57`` with ``python3 sim/tb/run.py --all`` in Verilator, on a copy of that commit. Every
+fragment, counter and BUSY change now agrees with the model.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - ``25472a0``
+     - ``fc9cd57``
+   * - accepts taken, ignored
+     - 39, 5
+     - 44, 0
+   * - fragments equal to the model
+     - 32 of 44
+     - 44 of 44
+   * - datagrams, of them buffer overflows
+     - 39, 16
+     - 44, 21
+   * - datagrams on the wire
+     - 78.282 to 364.890 us, 8,299 words, 115.8 MB/s
+     - 77.962 to 370.130 us, 8,384 words, 114.8 MB/s
+   * - BUSY asserted
+     - 74.343 us, model ``E`` 6
+     - 74.343 us, model ``E`` 6
+   * - BUSY released
+     - 350.702 us, model ``W`` 569
+     - 351.660 us, model ``W`` 407 (release level 400)
+   * - record latency
+     - 1000.000 ns
+     - 1000.000 ns
+
+BUSY drops for one bunch cycle at 74.918 us while the model's ``E`` is still 6, and rises
+again at 74.943 us. It lies inside the check's allowance of 60 proc cycles and is listed as
+an open point of the readout unit. ``tb_readout_zs_busy`` passes in the same run. Icarus was
+not run on this scenario.
