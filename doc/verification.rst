@@ -444,14 +444,14 @@ that did not finish or a time-out.
      - ``tb_readout_mix``
      - ``tb_readout_zs`` with the BUSY timing judged
      - BUSY
-     - V 134/134, fragments 24/24, counters, BUSY timing fails
+     - V 134/134, fragments 24/24, counters, BUSY timing
    * - ``tb_readout_rate``
      - ``tb_readout_rate``
      - 44 events with every tower non-zero, own accepts on every one at latency 256, types
        12 crossings after each, Ethernet at line rate, ``BUSY_EVENTS`` 6, word levels 1200 and
        400
      - Sizes and the worst case, BUSY, R4, R18
-     - V 44/44, fragments 32/44, counters and BUSY timing fail
+     - V 44/44, fragments 44/44, counters, BUSY timing
    * - ``tb_reset_bunch``
      - ``tb_readout_mix``
      - bunch reset alone in mid-traffic with an accept and a type message lost, a BCR in the
@@ -480,9 +480,10 @@ that did not finish or a time-out.
 The status gives the events that matched in the last runs against the RTL, in Icarus (I) and
 Verilator (V). Every test passes against the stand-in in both simulators, and no check outside
 the records failed against the RTL. Every record passes in both simulators (Verilator
-``--all``: 404 of 404 before the readout tests). With the readout tests, Verilator ``--all``
-gives 967 passed and 15 failed, all 15 in ``tb_readout_rate`` and ``tb_readout_zs_busy``, which
-stay in as listed misses (see the findings below). ``tb_readout_zs`` and ``tb_readout_raw``
+``--all``: 404 of 404 before the readout tests). On the RTL of commit ``fc9cd57`` Verilator
+``--all`` gives 1,300 passed and 9 failed, all 9 in ``tb_reset_bunch``, whose register
+requests wait behind readout datagrams, so that its release comes 4.3 us after the accesses
+planned for the first cycle after it (see the findings below). ``tb_readout_zs`` and ``tb_readout_raw``
 also pass in Icarus with the same results. A reset test counts every exact record, request
 command, placement and BUSY window as one result, and lists the records it does not compare
 (flagged, idle, or cut by the reset) apart.
@@ -493,7 +494,8 @@ reset that is already high gives no edge. The synchronizer flops now power up in
 
 The short set (``--short``) holds every test except ``tb_back_to_back``, whose 140 all-zero
 events ahead of the case take most of an Icarus run, ``tb_fourstate``, which is the Icarus
-run itself, and ``tb_readout_rate`` and ``tb_readout_zs_busy``, which fail. The three reset
+run itself, and ``tb_readout_rate`` and ``tb_readout_zs_busy``, the full-length readout runs.
+The three reset
 tests take under 50 s each in Verilator and are in the short set, ``tb_reset_proc`` with its
 listed miss.
 
@@ -692,47 +694,10 @@ host now avoids, and the proc reset of ``tb_reset_proc`` came 8 ns later than in
 bad CRC. The interface description now says that such a record is cut, and the test allows a
 cut record in the 120 crossings after the reset.
 
-The readout runs show three differences between the RTL and the readout model. They are open
-items of the readout unit, and the failing tests stay in ``--all``.
-
-- Accept queue limit (``tb_readout_rate``). The board stops taking own accepts while 32 are
-  outstanding (``accept_control``, ``queue_full``) and counts them in ``OWN_ACCEPT_IGNORED``.
-  L1ID 38, 39, 41, 42 and 43 were ignored, so the run has 39 fragments where the model has 44.
-  The specification names three causes for an ignored accept (Accepts and event numbers) and
-  this is none of them. Either the limit goes into the specification and the model, or the
-  queue must hold every accept that the buffer can still take or overflow.
-- Buffer slot release (``tb_readout_rate``). With the datagram starts held to those of the run,
-  the model copies event 21 at cycle 1100 of its event, 52 cycles before the copy limit, and
-  lets 22 to 25 overflow. The board lets 21 to 23 overflow and copies 24, then 29 and 34 where
-  the model copies 26 and 31. The board therefore frees a buffer slot at least 200 proc cycles
-  later than the model after the FIFO has room. One cause would be a builder that waits for
-  room for the whole fragment before it writes, where the model writes each word as room
-  comes.
-- Build time of sparse fragments (``tb_readout_zs_busy``). ``busy_p`` rises at 90.960 us,
-  10.3 us after the model's ``W`` passes ``BUSY_WORDS_ON`` (1024). The datagram starts are those
-  of the run, so the difference lies in the commits. It fits a builder that takes about as long
-  for a sparse zero-suppressed fragment as for a full one, where the model writes one word per
-  cycle. In raw mode (``tb_readout_raw``) the BUSY timing agrees. The readout unit testbench takes
-  its commits from the design, so it cannot see this.
-
-The rate run itself gave these figures:
-
-.. list-table:: ``tb_readout_rate``
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - events, own accepts at 256 crossings
-     - 44, 44
-   * - accepts taken, ignored
-     - 39, 5
-   * - fragments and datagrams, of them buffer overflows
-     - 39, 16
-   * - datagrams
-     - 78.282 to 364.890 us, 8,299 words, 115.8 MB/s of payload
-   * - BUSY asserted
-     - 74.343 us, model ``E`` 6 (``BUSY_EVENTS`` 6)
-   * - BUSY released
-     - 350.702 us, model ``W`` 569 (``BUSY_WORDS_OFF`` 400)
-   * - record latency
-     - 1000.000 ns for every one of the 44 events
+The readout runs showed three differences between the RTL and the readout model: the accept
+queue refused own accepts beyond 32 outstanding, the builder freed buffer slots at least 200
+proc cycles late, and sparse zero-suppressed fragments took about as long as full ones. The
+queue now holds 64 entries and the builder writes one word per cycle as room comes
+(doc/microarchitecture/readout.rst). On the RTL of commit ``fc9cd57`` both
+``tb_readout_rate`` and ``tb_readout_zs_busy`` pass, and the rate run gives the figures of
+``runs/2026-12-21-readout-rate``.
