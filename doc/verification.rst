@@ -154,8 +154,8 @@ must answer a request that was sent. Any error of the host fails the run.
      - the BCN of the first case event, for a case that sets none
    * - ``reset D E C H G``
      - domain ``D`` (``bunch`` or ``proc``) held through ``RESET`` from crossing ``C`` of case
-       event ``E`` for ``H`` crossings, with the first-cycle request ``G`` idle bytes behind
-       the release
+       event ``E`` for ``H`` crossings (at least 1226), with the first-cycle request ``G`` idle
+       bytes behind the release
    * - ``oscillator_stop E C NS PS``
      - ``osc_25m`` stopped for ``NS`` ns from that crossing, and the first-cycle request ``PS``
        ps after it starts again
@@ -213,12 +213,20 @@ runner plans five requests, each with its expected status and value:
      - status 0
    * - first byte in the first eth cycle after the release
      - read the same register and ``STATUS``
-     - status 0 and the bit clear, because the request runs about 80 eth cycles after the
+     - status 0 and the bit clear, because the request runs at least 80 eth cycles after the
        release and the status 1 window lasts at most 32
    * - 100 crossings after the ECR that ends the recovery
      - bunch: ``BCR_COUNT``, ``ECR_COUNT``, ``PARITY_ERROR_COUNT``. proc: ``L1ID``, ``STATUS``
      - the BCRs and ECRs decoded since the release and no parity error. ``STATUS`` bits 3 and
        4 set, bit 1 clear
+
+The release must not depend on how long readout datagrams hold back the register answers.
+The board runs a request only once the answer to the one before has left, and an answer waits
+for the frame under way on the transmit side. The reset request and the held reads can
+therefore each be held back by one frame of 1518 bytes, which takes 12.3 us with preamble and
+gap (493 crossings). The runner refuses a reset held for less than 2 * (120 + 493) = 1226
+crossings, so the release write always leaves the host at its own crossing and finds the
+request engine idle. The datagrams go on across the reset and the release.
 
 The request for the first cycle sits behind the release request with a fixed idle gap, so
 the two leave the host together. The testbench reads the outputs of the three reset
@@ -466,8 +474,8 @@ that did not finish or a time-out.
        lost, an accept and a type message lost, the release with a request and a link frame
        in the first cycle, realignment at the orbit wrap, an ECR and exact readout after it
      - Resets, Fragment FIFO, Bunch counter and event frames, BUSY, Register bus
-     - V 40/40, 128 idle, requests 8/9 (a miss, see the findings), placements 2/2, BUSY 2/2,
-       datagram at the reset, fragments 6/6, counters. I the same
+     - V 40/40, 128 idle, requests 9/9, placements 2/2, BUSY 2/2, datagram at the reset,
+       fragments 6/6, counters. I the same
    * - ``tb_reset_eth``
      - ``tb_readout_mix``
      - eth reset alone by a 5 us oscillator stop with four fragments in the FIFO behind a
@@ -481,12 +489,12 @@ The status gives the events that matched in the last runs against the RTL, in Ic
 Verilator (V). Every test passes against the stand-in in both simulators, and no check outside
 the records failed against the RTL. Every record passes in both simulators (Verilator
 ``--all``: 404 of 404 before the readout tests). On the RTL of commit ``fc9cd57`` Verilator
-``--all`` gives 1,300 passed and 9 failed, all 9 in ``tb_reset_bunch``, whose register
-requests wait behind readout datagrams, so that its release comes 4.3 us after the accesses
-planned for the first cycle after it (see the findings below). ``tb_readout_zs`` and ``tb_readout_raw``
-also pass in Icarus with the same results. A reset test counts every exact record, request
-command, placement and BUSY window as one result, and lists the records it does not compare
-(flagged, idle, or cut by the reset) apart.
+``--all`` gives 1,308 passed and 0 failed, once the resets are held long enough for register
+answers that wait behind readout datagrams (see the findings below). Before that it gave
+1,300 passed and 9 failed, all 9 in ``tb_reset_bunch``. ``tb_readout_zs`` and
+``tb_readout_raw`` also pass in Icarus with the same results. A reset test counts every exact
+record, request command, placement and BUSY window as one result, and lists the records it
+does not compare (flagged, idle, or cut by the reset) apart.
 The fragments, counters and BUSY of the last four rows are judged by the runner, each fragment
 as one result. An earlier Verilator run failed every row until its receive group had
 been reset once, because the reset synchronizers powered up released and an asynchronous
@@ -496,8 +504,7 @@ The short set (``--short``) holds every test except ``tb_back_to_back``, whose 1
 events ahead of the case take most of an Icarus run, ``tb_fourstate``, which is the Icarus
 run itself, and ``tb_readout_rate`` and ``tb_readout_zs_busy``, the full-length readout runs.
 The three reset
-tests take under 50 s each in Verilator and are in the short set, ``tb_reset_proc`` with its
-listed miss.
+tests take under 35 s each in Verilator and are in the short set.
 
 Monitor self-tests
 ------------------
@@ -573,6 +580,8 @@ and each of these runs must fail.
      - request 0 fails
    * - the same run, datagram numbers expected to go on after the reset
      - fragment 1 fails, datagram never came
+   * - ``tb_reset_bunch`` held 700 crossings
+     - run fails before simulation, the reset must be held 1226 crossings
 
 Three one-line faults planted in copies of the RTL were each caught by the reset tests:
 
@@ -701,3 +710,47 @@ queue now holds 64 entries and the builder writes one word per cycle as room com
 (doc/microarchitecture/readout.rst). On the RTL of commit ``fc9cd57`` both
 ``tb_readout_rate`` and ``tb_readout_zs_busy`` pass, and the rate run gives the figures of
 ``runs/2026-12-21-readout-rate``.
+
+A register answer waits for the frame under way on the transmit side, and the board runs the
+next request only after that answer has left. With the builder of ``fc9cd57`` more fragments
+wait in the FIFO during ``tb_reset_bunch``, and each of its reset requests waited for a
+datagram. The release write left the host at 97.176 us instead of 92.810 us, and bunch was
+released at 98.235 us, after the BCR planned for its first crossing and after the ECR that
+should count. We now hold every reset for at least 1226 crossings, which covers two answers
+each held back by a full frame (see Domain resets). ``tb_reset_bunch`` is held 1244 crossings
+and ``tb_reset_proc`` 1235.12. Both grew by a whole number of 200 ns periods, so the host
+byte clock, the eth clock and the link frames keep their phase against the release, and the
+gaps of the first-cycle requests did not need tuning again.
+
+.. list-table:: ``tb_reset_bunch`` in Verilator on the RTL of ``fc9cd57``
+   :header-rows: 1
+
+   * - Result
+     - Held 700 crossings
+     - Held 1244 crossings
+   * - release write leaves the host
+     - 97.176 us, 4.366 us after its crossing
+     - 106.416 us, 6 ns after its crossing
+   * - bunch released
+     - 98.235 us
+     - 107.485 us
+   * - placement of the first-cycle request
+     - 13.001 ns after the release
+     - 3.001 ns after
+   * - placement of the BCR
+     - 4334.5 ns before the release
+     - 15.5 ns after
+   * - ``ECR_COUNT``
+     - 1, 2 due
+     - 2
+   * - fragments
+     - 10 of 14, ECRID one low in 10 to 13
+     - 14 of 14
+   * - ``L1ID``
+     - 0x02000004, 0x03000004 due
+     - 0x03000004
+
+Datagram 5 of ``tb_reset_bunch`` is on the wire at the release, so the first-cycle request,
+which starts at the pins 3 ns after the release, runs only after the answer to the release
+write has left at 111.274 us, about 4 us after the release. Its expected answer does not
+change, because any run later than 32 eth cycles after the release gives status 0.

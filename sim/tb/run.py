@@ -65,6 +65,7 @@ READ, WRITE = 1, 2
 DOMAINS = {"bunch": 0, "proc": 1, "eth": 2}
 IN_RESET = {"bunch": 0x4, "proc": 0x2}      # STATUS bits
 REQUEST_CROSSINGS = 120        # a request has run by then, 3 us after it leaves the host
+ETHERNET_FRAME_CROSSINGS = 493  # a 1518-byte frame with preamble and gap, 12.304 us
 
 
 MODEL = os.path.join(ROOT, "model")
@@ -682,8 +683,13 @@ def reset_plan(scenario, plan, crossing_of, aligned):
         start = crossing_of(event, offset)
         release = start + hold
         settled = release + REQUEST_CROSSINGS
-        if hold < 2 * REQUEST_CROSSINGS:
-            raise SetupError(f"a {domain} reset must be held {2 * REQUEST_CROSSINGS} crossings")
+        # The board runs a request only once the answer to the one before has left, and an
+        # answer waits for the frame under way. The reset and the held reads may each be held
+        # back by one full readout frame, and the release write must still run on time.
+        needed = 2 * (REQUEST_CROSSINGS + ETHERNET_FRAME_CROSSINGS)
+        if hold < needed:
+            raise SetupError(f"a {domain} reset must be held {needed} crossings, so that readout "
+                             f"frames cannot hold back the release")
         bit = 1 << DOMAINS[domain]
         probe = BCR_COUNT if domain == "bunch" else L1ID_REGISTER
         request(start, -1, [(WRITE, RESET_REGISTER, bit, 0, 0, 0)])
@@ -1539,9 +1545,21 @@ def reset_selftest(simulator):
     eth_text = eth_result.text + "\n" + "\n".join(eth_result.lines)
     eth_checks = [("lost request expected to answer", r"REQUEST 0 0 FAIL"),
                   ("datagram numbers not restarted", r"fragment 1 +FAIL datagram never came")]
+
+    # bunch reset too short for two readout frames
+    short = read_scenario("tb_reset_bunch")
+    short.name = "selftest_reset_hold"
+    short.resets = [(domain, event, offset, 700, gap)
+                    for domain, event, offset, _, gap in short.resets]
+    short_result = simulate(short, simulator, "rtl", work_name=short.name)
+    short_text = "\n".join(short_result.lines) if short_result.failed else ""
+    short_checks = [("bunch reset held 700 crossings", r"must be held \d+ crossings")]
+
     outcome = Outcome()
     for name, pattern, source in ([(name, pattern, text) for name, pattern in checks]
-                                  + [(name, pattern, eth_text) for name, pattern in eth_checks]):
+                                  + [(name, pattern, eth_text) for name, pattern in eth_checks]
+                                  + [(name, pattern, short_text)
+                                     for name, pattern in short_checks]):
         caught = re.search(pattern, source) is not None
         outcome.passed += caught
         outcome.failed += not caught
