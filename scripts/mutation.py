@@ -39,24 +39,26 @@ CHECKS = {
 # A fault in a unit that the top-level short set does not drive (the readout and control
 # units have no traffic there) is also checked by that unit's own testbench.
 UNIT_CHECKS = [
-    (r"rtl/(eth_[a-z0-9_]+)\.v$", "tests/units/eth/run.sh"),
+    (r"rtl/(eth_[a-z0-9_]+)\.v$", "tests/units/eth/run.sh -s verilator -n"),
     (r"rtl/(reg_file|reg_bunch_link|settings_link|status_link|mdio_master|flash_[a-z_]+)\.v$",
-     "tests/units/control/run.sh"),
+     "tests/units/control/run.sh -s verilator -n"),
     (r"rtl/(readout|accept_[a-z_]+|event_ring[a-z_]*|event_buffer|fragment_[a-z_]+|ttype_[a-z_]+|busy_[a-z_]+)\.v$",
-     "tests/units/readout/run.sh"),
-    (r"rtl/(seed_[a-z_]+)\.v$", "tests/units/seed_finder/run.sh"),
-    (r"rtl/(gather[a-z_]*|tower_store|store_bank)\.v$", "tests/units/gather/run.sh"),
-    (r"rtl/(jet_record|jet_output)\.v$", "tests/units/jet_output/run.sh"),
-    (r"rtl/event_scheduler\.v$", "tests/units/readout/run.sh"),
-    (r"rtl/timing_rx\.v$", "tests/units/control/run.sh"),
+     "tests/units/readout/run.sh -s verilator"),
+    (r"rtl/(seed_[a-z_]+)\.v$", "tests/units/seed_finder/run.sh --simulator verilator --no-faults"),
+    (r"rtl/(gather[a-z_]*|tower_store|store_bank)\.v$", "tests/units/gather/run.sh -s verilator"),
+    (r"rtl/(jet_record|jet_output)\.v$", "tests/units/jet_output/run.sh -s verilator -n"),
+    (r"rtl/event_scheduler\.v$", "tests/units/readout/run.sh -s verilator"),
+    (r"rtl/timing_rx\.v$", "tests/units/control/run.sh -s verilator -n"),
 ]
 
 
 def check_command(row):
+    # The unit's own testbench runs first because it is the faster of the two, and the
+    # chain stops at the first check that fails, which is all that a caught fault needs.
     command = CHECKS[row["check"]]
     for pattern, bench in UNIT_CHECKS:
         if re.match(pattern, row["file"]):
-            return command + " && {tree}/" + bench
+            return "{tree}/" + bench + " && " + command
     return command
 
 # A fault that does not build is no test of the checks, so its row leaves the table.
