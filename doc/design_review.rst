@@ -334,8 +334,10 @@ row says so where its case is not driven.
      - Rank counting over 16 list entries and 30 new candidates takes 915 comparisons of 20
        bits against 205 today, 7,000 to 14,000 more LUTs.
      - serious risk
-     - The merge structure is chosen within the seed finder's LUT count and measured.
-     - seed finder out-of-context runs and LUT count in the run record
+     - One candidate per block of 4 by 4 towers and a list ordered by the 12-bit block sum
+       (Q1 to Q8), so that the tail ranks 26 sources, with 80 comparisons of each tail quad
+       against the list. The seed finder still misses its clock out of context.
+     - seed finder out-of-context runs and LUT count in doc/microarchitecture/seed_finder.rst
    * - T6
      - A disc tree on the whole-row read can sum 176 x 255 = 44,880. A uniform event of 255
        gives tree sums of 36,975 and 38,760, above 15 bits.

@@ -468,50 +468,36 @@ module seed_finder (
 
     // LIST SCHEDULE
     // A quad is compared with the list in the cycle after its decision, straight from the
-    // block winners, then placed, spread and merged in the next three cycles. Quad 26 to 29 is
-    // compared in the second tail step and quad 30 to 1 in the third. Neither is merged, so
-    // both go to the rank beside the list.
+    // block winners. A stream quad then goes into the list one band per cycle for five cycles.
+    // Quad 26 to 29 is compared in the second tail step and quad 30 to 1 in the third. Neither
+    // goes into the list, so both go to the rank beside it.
     reg        compare_quad;
-    reg        place_batch;
-    reg        spread_batch;
-    reg        merge_batch;
+    reg  [4:0] insert_band;         // one-hot
     wire       compare_batch   = compare_quad & ~tail[2];
     wire       compare_closing = tail[2];
+    wire       queue_load      = compare_batch & ~tail[1];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             compare_quad <= 1'b0;
-            place_batch  <= 1'b0;
-            spread_batch <= 1'b0;
-            merge_batch  <= 1'b0;
+            insert_band  <= 5'd0;
         end else begin
             compare_quad <= quad_load;
-            place_batch  <= compare_batch & ~tail[1];
-            spread_batch <= place_batch;
-            merge_batch  <= spread_batch;
+            insert_band  <= {insert_band[3:0], queue_load};
         end
 
     reg  [59:0] batch_sum;          // stream quads and quad 26 to 29
     reg  [24:0] batch_eta;
     reg  [24:0] batch_phi;
     reg  [4:0]  batch_pass;
-    reg  [24:0] closing_eta;        // quad 30 to 1
-    reg  [24:0] closing_phi;
-    reg  [4:0]  closing_pass;
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         if (compare_batch) begin
             batch_sum  <= block_sum;
             batch_eta  <= block_eta;
             batch_phi  <= block_phi;
             batch_pass <= block_pass;
         end
-        if (compare_closing) begin
-            closing_eta  <= block_eta;
-            closing_phi  <= block_phi;
-            closing_pass <= block_pass;
-        end
-    end
 
     // LATE-FAILED ROWS
     // row_late_fail is written at the verdict and held for the whole event, so the rank reads
@@ -532,8 +518,8 @@ module seed_finder (
     // SCHEDULE CHECKS
     // A violation stops the simulation, so that no testbench can read past it.
     always @(posedge clk) begin
-        if (compare_quad && (place_batch || spread_batch || merge_batch)) begin
-            $display("ERROR: seed_finder: quad compared before the list merge of the quad before");
+        if ((compare_batch && insert_band[3:0] != 4'd0) || (compare_closing && insert_band != 5'd0)) begin
+            $display("ERROR: seed_finder: quad compared before the list insertion of the quad before");
             $finish;
         end
         if (tail[3] && !(verdict_due || verdict_seen)) begin
@@ -559,17 +545,15 @@ module seed_finder (
         .rst             (rst),
         .clear           (first_column),
         .compare_batch   (compare_batch),
-        .place_batch     (place_batch),
-        .spread_batch    (spread_batch),
-        .merge_batch     (merge_batch),
         .compare_closing (compare_closing),
+        .queue_load      (queue_load),
+        .insert_band     (insert_band),
         .quad_sum        (block_sum),
+        .quad_eta        (block_eta),
+        .quad_phi        (block_phi),
         .quad_column     (block_column),
         .quad_pass       (block_pass),
         .batch_sum       (batch_sum),
-        .batch_eta       (batch_eta),
-        .batch_phi       (batch_phi),
-        .batch_pass      (batch_pass),
         .list_eta        (list_eta),
         .list_phi        (list_phi),
         .list_valid      (list_valid),
@@ -585,6 +569,7 @@ module seed_finder (
     seed_rank rank (
         .clk           (clk),
         .rst           (rst),
+        .load_en       (compare_closing),
         .rank_en       (tail[3]),
         .exit_en       (tail[4]),
         .row_late_fail (row_late_fail),
@@ -594,9 +579,9 @@ module seed_finder (
         .batch_eta     (batch_eta),
         .batch_phi     (batch_phi),
         .batch_pass    (batch_pass),
-        .closing_eta   (closing_eta),
-        .closing_phi   (closing_phi),
-        .closing_pass  (closing_pass),
+        .closing_eta   (block_eta),
+        .closing_phi   (block_phi),
+        .closing_pass  (block_pass),
         .batch_after   (batch_after),
         .batch_order   (batch_order),
         .closing_after (closing_after),

@@ -1,22 +1,20 @@
-// Candidate list of sixteen entries in list order, one quad merged in four stages.
+// Candidate list of sixteen entries in list order, filled one block winner per cycle.
 module seed_list (
     input  wire         clk,
     input  wire         rst,
 
     input  wire         clear,
     input  wire         compare_batch,
-    input  wire         place_batch,
-    input  wire         spread_batch,
-    input  wire         merge_batch,
     input  wire         compare_closing,
+    input  wire         queue_load,         // stream quad in compare
+    input  wire [4:0]   insert_band,        // one-hot, band of the quad inserted now
 
     input  wire [59:0]  quad_sum,           // block winners of the quad in compare, band j in field j
+    input  wire [24:0]  quad_eta,
+    input  wire [24:0]  quad_phi,
     input  wire [9:0]   quad_column,        // column within the quad
     input  wire [4:0]   quad_pass,
-    input  wire [59:0]  batch_sum,          // the same, registered for the merge
-    input  wire [24:0]  batch_eta,
-    input  wire [24:0]  batch_phi,
-    input  wire [4:0]   batch_pass,
+    input  wire [59:0]  batch_sum,          // quad 26 to 29, registered at its compare
 
     output reg  [79:0]  list_eta,
     output reg  [79:0]  list_phi,
@@ -47,6 +45,7 @@ module seed_list (
     reg [191:0] list_sum;
 
     // COMPARE
+    // Only the two tail quads use these comparisons, the stream quads go in by insertion.
     // A quad is compared with every list entry and with itself. A list entry wins a tie,
     // since every entry comes earlier in evaluation order. Within the quad, a tie goes to
     // the earlier column and then to the lower band. The closing quad is also compared with
@@ -90,142 +89,155 @@ module seed_list (
             after <= entry_first;
             order <= quad_first;
         end
-        if (compare_closing) begin
-            batch_after  <= after;
-            batch_order  <= order;
-            batch_before <= batch_first;
-        end
     end
 
     assign closing_after = after;
     assign closing_order = order;
 
-    // PLACES
-    // Entry i moves down by the passing batch entries that go ahead of it. The entries ahead
-    // of a batch entry are a prefix of the list, so it lands at the end of that prefix plus
-    // the passing batch entries ahead of it.
-    reg [47:0] next_move;
-    reg [79:0] next_land;           // bit 16j+s: batch entry j lands in place s
-    reg [16:0] prefix_end;
-    reg [4:0]  column;              // batch entries ahead of entry n
-    reg [2:0]  ahead;
-    reg [4:0]  rank;                // one-hot
-    integer    n, s, u;
-
-    always @* begin
-        for (n = 0; n < 16; n = n + 1)
-            next_move[3*n +: 3] = ones5(batch_pass & ~after[5*n +: 5]);
-        next_land = 80'd0;
-        for (n = 0; n < 5; n = n + 1) begin
-            prefix_end[0] = ~after[n];
-            for (s = 1; s < 16; s = s + 1)
-                prefix_end[s] = after[5*(s-1)+n] & ~after[5*s+n];
-            prefix_end[16] = after[75+n];
-            for (u = 0; u < 5; u = u + 1)
-                column[u] = order[5*u+n];
-            ahead = ones5(batch_pass & column);
-            for (u = 0; u < 5; u = u + 1)
-                rank[u] = ahead == u[2:0];
-            for (s = 0; s < 16; s = s + 1)
-                for (u = 0; u <= s && u < 5; u = u + 1)
-                    next_land[16*n+s] = next_land[16*n+s] | (batch_pass[n] & rank[u] & prefix_end[s-u]);
-        end
-    end
-
-    reg [47:0] move;
-    reg [79:0] land;
+    // QUEUE
+    // A stream quad waits in the queue while its block winners go into the list one per
+    // cycle, band 0 first. The head of the queue is field 0.
+    reg [59:0] queue_sum;
+    reg [24:0] queue_eta;
+    reg [24:0] queue_phi;
+    reg [9:0]  queue_column;
+    reg [4:0]  queue_pass;
 
     always @(posedge clk)
-        if (place_batch) begin
-            move <= next_move;
-            land <= next_land;
+        if (queue_load) begin
+            queue_sum    <= quad_sum;
+            queue_eta    <= quad_eta;
+            queue_phi    <= quad_phi;
+            queue_column <= quad_column;
+            queue_pass   <= quad_pass;
+        end else if (|insert_band) begin
+            queue_sum    <= {12'd0, queue_sum[59:12]};
+            queue_eta    <= {5'd0, queue_eta[24:5]};
+            queue_phi    <= {5'd0, queue_phi[24:5]};
+            queue_column <= {2'd0, queue_column[9:2]};
+            queue_pass   <= {1'b0, queue_pass[4:1]};
         end
 
-    // MERGE
-    // The moves never decrease down the list, so three stages of 4, 2 and 1 places spread
-    // the entries without two of them meeting. Entries pushed beyond place 15 fall out. The
-    // spread is registered after its second stage.
-    localparam WIDTH = 23;          // sum, eta, phi, valid
+    // INSERTION
+    // Every list entry that goes ahead of the head stays, the head lands after the last of
+    // them and the rest move down by one, so entry 15 falls out. A list entry wins a tie
+    // unless it came from the same quad and from a later column, since the quad goes in by
+    // band and not in evaluation order.
+    localparam WIDTH = 25;          // sum, eta, phi, column, recent
 
-    wire [16*WIDTH-1:0] spread_0;
-    wire [16*WIDTH-1:0] spread_1;
-    wire [16*WIDTH-1:0] spread_2;
-    wire [16*WIDTH-1:0] spread_3;
-    wire [47:0]         move_1;
-    wire [47:0]         move_2;
-    wire [47:0]         unused_move;
-    wire [15:0]         here_1;
-    wire [15:0]         here_2;
-    wire [15:0]         here_3;
-    reg  [16*WIDTH-1:0] spread_held;
-    reg  [47:0]         move_held;
-    reg  [15:0]         here_held;
+    reg  [15:0]          list_recent;  // inserted from the quad in the queue
+    reg  [31:0]          list_column;
+    wire [15:0]          ahead;        // entry i goes ahead of the head
+    wire [16*WIDTH-1:0]  entry;
+    wire [WIDTH-1:0]     head = {queue_sum[11:0], queue_eta[4:0], queue_phi[4:0], queue_column[1:0], 1'b1};
+    wire                 insert = |insert_band & queue_pass[0];
 
     generate
-        for (i = 0; i < 16; i = i + 1) begin : g_source
-            assign spread_0[WIDTH*i +: WIDTH] = {list_sum[12*i +: 12], list_eta[5*i +: 5],
-                                                 list_phi[5*i +: 5], list_valid[i]};
-        end
-    endgenerate
+        for (i = 0; i < 16; i = i + 1) begin : g_insert
+            wire first;
+            seed_beats insert_order (.a(list_sum[12*i +: 12]), .b(queue_sum[11:0]),
+                                     .tie(~list_recent[i] | list_column[2*i +: 2] <= queue_column[1:0]),
+                                     .beats(first));
+            assign ahead[i] = list_valid[i] & first;
+            assign entry[WIDTH*i +: WIDTH] = {list_sum[12*i +: 12], list_eta[5*i +: 5], list_phi[5*i +: 5],
+                                              list_column[2*i +: 2], list_recent[i]};
 
-    seed_spread #(.WIDTH(WIDTH), .STEP(4), .BIT(2)) spread_by_4 (
-        .value_in (spread_0), .move_in (move), .here_in (16'hffff),
-        .value_out(spread_1), .move_out(move_1), .here_out(here_1));
-    seed_spread #(.WIDTH(WIDTH), .STEP(2), .BIT(1)) spread_by_2 (
-        .value_in (spread_1), .move_in (move_1), .here_in (here_1),
-        .value_out(spread_2), .move_out(move_2), .here_out(here_2));
+            wire             land;
+            wire [WIDTH-1:0] above;
+            wire             above_valid;
+            if (i == 0) begin : g_top
+                assign land        = ~ahead[0];
+                assign above       = {WIDTH{1'b0}};
+                assign above_valid = 1'b0;
+            end else begin : g_lower
+                assign land        = ahead[i-1] & ~ahead[i];
+                assign above       = entry[WIDTH*(i-1) +: WIDTH];
+                assign above_valid = list_valid[i-1];
+            end
+            wire [WIDTH-1:0] next = ahead[i] ? entry[WIDTH*i +: WIDTH] : land ? head : above;
 
-    always @(posedge clk)
-        if (spread_batch) begin
-            spread_held <= spread_2;
-            move_held   <= move_2;
-            here_held   <= here_2;
-        end
-
-    seed_spread #(.WIDTH(WIDTH), .STEP(1), .BIT(0)) spread_by_1 (
-        .value_in (spread_held), .move_in (move_held), .here_in (here_held),
-        .value_out(spread_3), .move_out(unused_move), .here_out(here_3));
-
-    // A batch entry and a spread entry never meet in one place, so the two are simply ORed.
-    reg [16*WIDTH-1:0] merged;
-    integer            place, entry;
-
-    always @* begin
-        for (place = 0; place < 16; place = place + 1) begin
-            merged[WIDTH*place +: WIDTH] = {WIDTH{here_3[place]}} & spread_3[WIDTH*place +: WIDTH];
-            for (entry = 0; entry < 5; entry = entry + 1)
-                merged[WIDTH*place +: WIDTH] = merged[WIDTH*place +: WIDTH] |
-                    ({WIDTH{land[16*entry+place]}} & {batch_sum[12*entry +: 12], batch_eta[5*entry +: 5],
-                                                      batch_phi[5*entry +: 5], 1'b1});
-        end
-    end
-
-    generate
-        for (i = 0; i < 16; i = i + 1) begin : g_entry_write
             always @(posedge clk)
-                if (merge_batch)
-                    {list_sum[12*i +: 12], list_eta[5*i +: 5], list_phi[5*i +: 5]} <=
-                        merged[WIDTH*i+1 +: WIDTH-1];
+                if (insert) begin
+                    {list_sum[12*i +: 12], list_eta[5*i +: 5], list_phi[5*i +: 5], list_column[2*i +: 2]} <=
+                        next[WIDTH-1:1];
+                    list_recent[i] <= next[0] & ~queue_load;
+                end else if (queue_load) begin
+                    list_recent[i] <= 1'b0;
+                end
 
             always @(posedge clk or posedge rst)
                 if (rst)
                     list_valid[i] <= 1'b0;
                 else if (clear)
                     list_valid[i] <= 1'b0;
-                else if (merge_batch)
-                    list_valid[i] <= merged[WIDTH*i];
+                else if (insert)
+                    list_valid[i] <= ahead[i] ? list_valid[i] : land | above_valid;
         end
     endgenerate
 
+    // LAST BAND BESIDE QUAD 26 TO 29
+    // In release 2 band 4 of quad 22 to 25 can go in while quad 26 to 29 is compared with
+    // the list as it was before. The head is then compared with that quad as well, and the
+    // comparisons of the entries that move are shifted when quad 30 to 1 is compared.
+    wire [4:0]  head_first;         // bit m: the head goes ahead of quad entry m
+    reg         late_insert;
+    reg  [15:0] late_ahead;
+    reg  [4:0]  late_first;
+
+    generate
+        for (m = 0; m < 5; m = m + 1) begin : g_late
+            seed_beats late_order (.a(queue_sum[11:0]), .b(quad_sum[12*m +: 12]), .tie(1'b1),
+                                   .beats(head_first[m]));
+        end
+    endgenerate
+
+    always @(posedge clk)
+        if (compare_batch) begin
+            late_insert <= insert_band[4] & queue_pass[0];
+            late_ahead  <= ahead;
+            late_first  <= head_first;
+        end
+
+    wire [79:0] final_after;
+
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : g_final
+            if (i == 0) begin : g_top
+                assign final_after[4:0] = late_insert & ~late_ahead[0] ? late_first : after[4:0];
+            end else begin : g_lower
+                assign final_after[5*i +: 5] = ~late_insert | late_ahead[i] ? after[5*i +: 5] :
+                                               late_ahead[i-1] ? late_first : after[5*i-5 +: 5];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk)
+        if (compare_closing) begin
+            batch_after  <= final_after;
+            batch_order  <= order;
+            batch_before <= batch_first;
+        end
+
     // COUNT
-    wire [4:0] total = {1'b0, candidates} + {2'd0, ones5(quad_pass)};
+    // The pass bits are counted a cycle after the compare, to keep the adder off the pick.
+    // The last count lands in cycle 81, ahead of the exit that reads it.
+    reg  [4:0] counted_pass;
+    reg        count_due;
+    wire [4:0] total = {1'b0, candidates} + {2'd0, ones5(counted_pass)};
+
+    always @(posedge clk)
+        counted_pass <= quad_pass;
 
     always @(posedge clk or posedge rst)
-        if (rst)
+        if (rst) begin
+            count_due  <= 1'b0;
             candidates <= 4'd0;
-        else if (clear)
-            candidates <= 4'd0;
-        else if (compare_batch | compare_closing)
-            candidates <= total > 5'd13 ? 4'd13 : total[3:0];
+        end else begin
+            count_due <= compare_batch | compare_closing;
+            if (clear)
+                candidates <= 4'd0;
+            else if (count_due)
+                candidates <= total > 5'd13 ? 4'd13 : total[3:0];
+        end
 
 endmodule

@@ -3,6 +3,7 @@ module seed_rank (
     input  wire         clk,
     input  wire         rst,
 
+    input  wire         load_en,
     input  wire         rank_en,
     input  wire         exit_en,
     input  wire [19:0]  row_late_fail,
@@ -13,7 +14,7 @@ module seed_rank (
     input  wire [24:0]  batch_eta,          // quad 26 to 29
     input  wire [24:0]  batch_phi,
     input  wire [4:0]   batch_pass,
-    input  wire [24:0]  closing_eta,        // quad 30 to 1
+    input  wire [24:0]  closing_eta,        // quad 30 to 1, straight from the pick
     input  wire [24:0]  closing_phi,
     input  wire [4:0]   closing_pass,
     input  wire [79:0]  batch_after,        // bit 5i+j: entry i goes ahead of batch entry j
@@ -66,10 +67,23 @@ module seed_rank (
         end
     endfunction
 
-    function [3:0] ones8;
-        input [7:0] x;
+    function [19:0] near_rows;
+        input [4:0] eta;
+        reg   [19:0] row;
         begin
-            ones8 = add3(ones4(x[3:0]), ones4(x[7:4]));
+            row       = 20'd1 << eta;
+            near_rows = row | {row[18:0], 1'b0} | {1'b0, row[19:1]};
+        end
+    endfunction
+
+    // rows 4j - 1 to 4j + 4 of band j, zero beyond the edges
+    function [5:0] near_band;
+        input [19:0] rows;
+        input [2:0]  band;
+        reg   [21:0] wide;
+        begin
+            wide      = {1'b0, rows, 1'b0};
+            near_band = wide[4*band +: 6];
         end
     endfunction
 
@@ -80,26 +94,65 @@ module seed_rank (
         end
     endfunction
 
-    // SOURCES
+    // SOURCE COPIES
+    // The rank keeps its own copy of every source, written in cycle 80, so that the drop, the
+    // counts and the seed multiplexer read only registers placed beside them. Each copy comes
+    // with the rows that drop it, the source row and both neighbours. A passing tail entry of
+    // band j lies in rows 4j to 4j + 3, so its drop rows are built from the band and the two
+    // lower eta bits.
+    reg  [129:0] source_eta;
+    reg  [129:0] source_phi;
+    reg  [25:0]  source_valid;
+    reg  [319:0] list_near;         // bit 20s+r: a late fail of row r drops list entry s
+    reg  [59:0]  tail_near;         // bit 6s+k: row 4j - 1 + k drops tail entry s of band j
+
+    genvar list_index, band;
+    generate
+        for (list_index = 0; list_index < 16; list_index = list_index + 1) begin : g_copy_list
+            always @(posedge clk)
+                if (load_en) begin
+                    source_eta[5*list_index +: 5]   <= list_eta[5*list_index +: 5];
+                    source_phi[5*list_index +: 5]   <= list_phi[5*list_index +: 5];
+                    source_valid[list_index]        <= list_valid[list_index];
+                    list_near[20*list_index +: 20]  <= near_rows(list_eta[5*list_index +: 5]);
+                end
+        end
+
+        for (band = 0; band < 5; band = band + 1) begin : g_copy_tail
+            wire [19:0] batch_rows   = near_rows({band[2:0], batch_eta[5*band +: 2]});
+            wire [19:0] closing_rows = near_rows({band[2:0], closing_eta[5*band +: 2]});
+
+            always @(posedge clk)
+                if (load_en) begin
+                    source_eta[80+5*band +: 5]     <= batch_eta[5*band +: 5];
+                    source_eta[105+5*band +: 5]    <= closing_eta[5*band +: 5];
+                    source_phi[80+5*band +: 5]     <= batch_phi[5*band +: 5];
+                    source_phi[105+5*band +: 5]    <= closing_phi[5*band +: 5];
+                    source_valid[16+band]          <= batch_pass[band];
+                    source_valid[21+band]          <= closing_pass[band];
+                    tail_near[6*band +: 6]         <= near_band(batch_rows, band);
+                    tail_near[30+6*band +: 6]      <= near_band(closing_rows, band);
+                end
+        end
+    endgenerate
+
+    // ORDER
     // Sources 0 to 15 are the list entries, 16 to 20 the batch of quad 26 to 29 and 21 to 25
     // that of quad 30 to 1. For every source, ahead_list holds the list entries and
-    // ahead_batch the tail entries that go ahead of it.
-    wire [129:0] source_eta   = {closing_eta, batch_eta, list_eta};
-    wire [129:0] source_phi   = {closing_phi, batch_phi, list_phi};
-    wire [25:0]  source_valid = {closing_pass, batch_pass, list_valid};
+    // ahead_tail the tail entries that go ahead of it.
     reg  [415:0] ahead_list;        // bit 16s+i
-    reg  [259:0] ahead_batch;       // bit 10s+j, tail source 16+j
+    reg  [259:0] ahead_tail;        // bit 10s+j, tail source 16+j
     integer      s, i, j;
 
     always @* begin
-        ahead_list  = 416'd0;
-        ahead_batch = 260'd0;
+        ahead_list = 416'd0;
+        ahead_tail = 260'd0;
         for (s = 0; s < 16; s = s + 1) begin
             for (i = 0; i < s; i = i + 1)
                 ahead_list[16*s+i] = 1'b1;
             for (j = 0; j < 5; j = j + 1) begin
-                ahead_batch[10*s+j]   = ~batch_after[5*s+j];
-                ahead_batch[10*s+5+j] = ~closing_after[5*s+j];
+                ahead_tail[10*s+j]   = ~batch_after[5*s+j];
+                ahead_tail[10*s+5+j] = ~closing_after[5*s+j];
             end
         end
         for (s = 0; s < 5; s = s + 1) begin
@@ -108,24 +161,21 @@ module seed_rank (
                 ahead_list[16*(21+s)+i] = closing_after[5*i+s];
             end
             for (j = 0; j < 5; j = j + 1) begin
-                ahead_batch[10*(16+s)+j]   = batch_order[5*j+s];
-                ahead_batch[10*(16+s)+5+j] = ~batch_before[5*s+j];
-                ahead_batch[10*(21+s)+j]   = batch_before[5*j+s];
-                ahead_batch[10*(21+s)+5+j] = closing_order[5*j+s];
+                ahead_tail[10*(16+s)+j]   = batch_order[5*j+s];
+                ahead_tail[10*(16+s)+5+j] = ~batch_before[5*s+j];
+                ahead_tail[10*(21+s)+j]   = batch_before[5*j+s];
+                ahead_tail[10*(21+s)+5+j] = closing_order[5*j+s];
             end
         end
     end
 
     // DROP AND COUNTS
-    // row_late_fail holds the verdict from cycle 81 on. A source in or next to a late-failed
-    // row is dropped. The kept sources ahead are counted in four groups here, the two halves
-    // of the list and the two tail quads, and the counts are added at the exit.
-    wire [19:0]  near_fail = row_late_fail | {row_late_fail[18:0], 1'b0} | {1'b0, row_late_fail[19:1]};
+    // row_late_fail holds the verdict from cycle 81 on. The kept sources ahead are counted in
+    // two groups, list entries and tail entries, and the two counts are added at the exit.
     wire [25:0]  keep;
-    reg  [103:0] next_early_count;  // list entries 0 to 7
-    reg  [103:0] next_late_count;   // list entries 8 to 15
-    reg  [77:0]  next_batch_count;
-    reg  [77:0]  next_closing_count;
+    wire [129:0] next_list_count;
+    wire [129:0] next_tail_count;
+    wire [103:0] next_tail_short;   // at most 10, four bits
     reg  [25:0]  next_eligible;
     reg  [3:0]   tail_ahead;
     reg          listed;
@@ -133,22 +183,50 @@ module seed_rank (
     integer      source;
 
     seed_keep drop (
-        .near_fail (near_fail),
-        .eta       (source_eta),
-        .valid     (source_valid),
-        .keep      (keep)
+        .row_late_fail (row_late_fail),
+        .list_near     (list_near),
+        .tail_near     (tail_near),
+        .valid         (source_valid),
+        .keep          (keep)
     );
+
+    genvar count_index;
+    generate
+        for (count_index = 0; count_index < 26; count_index = count_index + 1) begin : g_count
+            // a list entry has the entries before it ahead, so only their keep bits are counted
+            if (count_index == 0) begin : g_head
+                assign next_list_count[4:0] = 5'd0;
+            end else if (count_index < 16) begin : g_list
+                seed_count #(.WIDTH(count_index), .MASKED(0)) list_ahead (
+                    .ahead (ahead_list[16*count_index +: count_index]),
+                    .keep  (keep[count_index-1:0]),
+                    .count (next_list_count[5*count_index +: 5])
+                );
+            end else begin : g_tail
+                seed_count #(.WIDTH(16), .MASKED(1)) list_ahead (
+                    .ahead (ahead_list[16*count_index +: 16]),
+                    .keep  (keep[15:0]),
+                    .count (next_list_count[5*count_index +: 5])
+                );
+            end
+
+            seed_count #(.WIDTH(10), .MASKED(1)) tail_ahead (
+                .ahead (ahead_tail[10*count_index +: 10]),
+                .keep  (keep[25:16]),
+                .count (next_tail_count[5*count_index +: 5])
+            );
+
+            assign next_tail_short[4*count_index +: 4] = next_tail_count[5*count_index +: 4];
+            wire unused = next_tail_count[5*count_index+4];
+        end
+    endgenerate
 
     // A source is in the list of the event when fewer than 16 sources go ahead of it. The
     // list entries ahead of a tail entry are a prefix, so entry 15 - n decides for n tail
     // entries ahead.
     always @* begin
         for (source = 0; source < 26; source = source + 1) begin
-            next_early_count[4*source +: 4]   = ones8(ahead_list[16*source +: 8] & keep[7:0]);
-            next_late_count[4*source +: 4]    = ones8(ahead_list[16*source+8 +: 8] & keep[15:8]);
-            next_batch_count[3*source +: 3]   = ones5(ahead_batch[10*source +: 5] & keep[20:16]);
-            next_closing_count[3*source +: 3] = ones5(ahead_batch[10*source+5 +: 5] & keep[25:21]);
-            tail_ahead = ones10(ahead_batch[10*source +: 10] & source_valid[25:16]);
+            tail_ahead = ones10(ahead_tail[10*source +: 10] & source_valid[25:16]);
             prefix     = ahead_list[16*source +: 16];
             if (source < 16)
                 listed = {1'b0, tail_ahead} < 5'd16 - source[4:0];
@@ -158,19 +236,15 @@ module seed_rank (
         end
     end
 
-    reg [103:0] early_count;
-    reg [103:0] late_count;
-    reg [77:0]  batch_count;
-    reg [77:0]  closing_count;
+    reg [129:0] list_count;
+    reg [103:0] tail_count;
     reg [25:0]  eligible;
 
     always @(posedge clk)
         if (rank_en) begin
-            early_count   <= next_early_count;
-            late_count    <= next_late_count;
-            batch_count   <= next_batch_count;
-            closing_count <= next_closing_count;
-            eligible      <= next_eligible;
+            list_count <= next_list_count;
+            tail_count <= next_tail_short;
+            eligible   <= next_eligible;
         end
 
     // EXIT
@@ -181,12 +255,10 @@ module seed_rank (
     generate
         for (source_index = 0; source_index < 26; source_index = source_index + 1) begin : g_slot
             seed_slot slot (
-                .eligible     (eligible[source_index]),
-                .early_count  (early_count[4*source_index +: 4]),
-                .late_count   (late_count[4*source_index +: 4]),
-                .batch_count  (batch_count[3*source_index +: 3]),
-                .closing_count(closing_count[3*source_index +: 3]),
-                .pick         (pick[12*source_index +: 12])
+                .eligible   (eligible[source_index]),
+                .list_count (list_count[5*source_index +: 5]),
+                .tail_count (tail_count[4*source_index +: 4]),
+                .pick       (pick[12*source_index +: 12])
             );
         end
     endgenerate

@@ -2,16 +2,12 @@
 (* keep_hierarchy *)
 module seed_slot (
     input  wire        eligible,
-    input  wire [3:0]  early_count,
-    input  wire [3:0]  late_count,
-    input  wire [2:0]  batch_count,
-    input  wire [2:0]  closing_count,
+    input  wire [4:0]  list_count,
+    input  wire [3:0]  tail_count,
     output wire [11:0] pick             // one-hot, the seed this source becomes
 );
 
-    wire [4:0] list_ahead  = {1'b0, early_count} + {1'b0, late_count};
-    wire [3:0] quads_ahead = {1'b0, batch_count} + {1'b0, closing_count};
-    wire [5:0] total       = {1'b0, list_ahead} + {2'd0, quads_ahead};
+    wire [5:0] total = {1'b0, list_count} + {2'd0, tail_count};
 
     genvar n;
     generate

@@ -6,11 +6,12 @@ gather in cycle 83, six cycles after column 31 is at its input. It forms the 3x3
 and seed keys one column at a time. Every second column a step compares three key columns
 with two banks of 77 comparators, and in every 2x2 lane of a column pair it keeps the one
 tower that can be a local maximum. The lanes of two pairs make a quad of four columns, and
-each band of four rows of a quad is one block. The block winners of a quad go into a
-16-entry list held in list order. The last two quads do not enter the list. They are ranked
-with it after the CRC verdict, which drops the candidates in and next to late-failed rows and
-gives the seeds. The rules are those of the specification (sections Event schedule and
-latency, Jet algorithm), and the ports are those of the unit interfaces (section Seed finder).
+each band of four rows of a quad is one block. The block winners of a quad are inserted one
+per cycle into a 16-entry list held in list order. The last two quads do not enter the list.
+They are ranked with it after the CRC verdict, which drops the candidates in and next to
+late-failed rows and gives the seeds. The rules are those of the specification (sections
+Event schedule and latency, Jet algorithm), and the ports are those of the unit interfaces
+(section Seed finder).
 
 .. list-table:: Modules
    :header-rows: 1
@@ -21,16 +22,16 @@ latency, Jet algorithm), and the ports are those of the unit interfaces (section
      - column input, block sums and keys, key columns, comparator banks, lanes, block
        winners, tail schedule
    * - ``seed_list``
-     - candidate list: compare, place, spread and merge of a quad, comparisons of the two
-       tail quads
+     - candidate list: queue and insertion of a stream quad, comparisons of the two tail quads
    * - ``seed_rank``
-     - counts of kept candidates ahead, first-16 test, seed multiplexer and seed registers
+     - copies of the 26 rank sources, counts of kept candidates ahead, first-16 test, seed
+       multiplexer and seed registers
    * - ``seed_keep``
      - keep bits of the 26 rank sources from ``row_late_fail``
+   * - ``seed_count``
+     - count of the kept sources ahead of one rank source in one group
    * - ``seed_slot``
      - seed slot of one rank source, one-hot
-   * - ``seed_spread``
-     - one stage of the list spread, entries move down by a power of two
    * - ``seed_beats``
      - one comparison on one carry chain, with the winner of a tie as an input
 
@@ -164,26 +165,48 @@ Candidate list
 --------------
 
 The list holds 16 entries in list order (block sum, eta, phi, valid), with the valid entries
-first. A quad goes in four registered stages, one cycle apart.
+first. Each entry also keeps the column of its block winner within the quad and a bit that
+marks it as inserted from the quad now in the queue.
 
-- **Compare.** The block winners of the quad, straight from the pick, are compared with every
-  list entry (80 comparisons of 12 bits, a list entry wins a tie) and with each other (10, a
-  tie goes to the earlier column and then to the lower band). The results and the block
-  winners are registered.
-- **Place.** Entry ``i`` moves down by the number of passing block winners that go ahead of
-  it, 0 to 5. The entries ahead of a block winner are a prefix of the list, so the winner
-  lands at the end of that prefix plus the passing winners of its quad ahead of it. The moves
-  and the landing places (one-hot) are registered.
-- **Spread.** The moves never decrease down the list, so stages of 4, 2 and 1 places spread
-  the entries without two of them meeting. The first two stages are registered.
-- **Merge.** The last stage moves the entries by one place, and the winners are ORed into
-  their places. An entry or a winner that lands beyond place 15 falls out.
+- **Compare.** In the cycle after the decision the block winners, straight from the pick, are
+  compared with every list entry (80 comparisons of 12 bits) and with each other (10). Only
+  the two tail quads use these results. The passing winners are counted for
+  ``seed_overflow``.
+- **Queue.** A stream quad is copied into a five-entry queue in the same cycle, band 0 at the
+  head.
+- **Insertion.** In each of the next five cycles the head is compared with the 16 list entries
+  (16 comparisons). The entries that go ahead of it are a prefix of the list. They stay, the
+  head lands behind them and the rest move down by one, so entry 15 falls out. A head that
+  does not pass leaves the list as it is. The queue then moves up by one.
 
-Every list entry comes earlier in evaluation order than the quad in compare, so the list wins
-every tie. The list is cleared with column 0 of the next event. A quad must not be compared
-before the quad before it has merged. In release 1 the second pairs of two quads are decided
-eight cycles apart and in release 2 at least six, against the four that the stages need. The
-simulation stops with an error if a compare meets a place, a spread or a merge.
+A list entry wins a tie against the head unless it was inserted from the same quad and from a
+later column. The quad goes in by band and not in evaluation order, so a block winner of band
+2 in column 0 must still go ahead of an equal one of band 1 in column 3. Entries from earlier
+quads always win, because they come earlier in evaluation order.
+
+The list is cleared with column 0 of the next event. In release 1 the second pairs of two
+stream quads are decided eight cycles apart and in release 2 at least six, against the five
+that an insertion needs, so a queue is never overwritten before its last band is in. The
+simulation stops with an error if a quad is compared while bands 0 to 3 of the quad before are
+still being inserted, or if quad 30-1 is compared while any band is.
+
+Last stream quad
+~~~~~~~~~~~~~~~~
+
+Quad 22-25 is decided by the step that key 27 starts, the cycle after column 28 arrives. In
+release 1 column 28 comes six cycles before column 31, so its last band is inserted in
+``T + 1`` and the list is final before quad 26-29 is compared in ``T + 2``.
+
+In release 2 columns 28 to 31 span five cycles, so the quad is decided in ``T - 4``, picked in
+``T - 3`` and its bands go in from ``T - 2`` to ``T + 2``. Band 4 then goes in while quad
+26-29 is compared with the list as it was before. In that cycle the head is also compared with
+the five winners of quad 26-29, and the comparisons, the landing place and the pass bit of the
+head are registered. When quad 30-1 is compared in ``T + 3``, the comparisons of quad 26-29
+are shifted in the same way as the list entries (entries behind the head move down by one,
+the head takes its own row) before the rank reads them. This happens in every release-2
+event of the unit testbench, and in 100 of its 423 events band 4 passes, so the shift is
+checked against the model. A span of four cycles would put band 4 into the compare of quad
+30-1 and stop the simulation with the error above.
 
 Tail
 ----
@@ -205,27 +228,27 @@ captured (``T``, cycle 77 in release 1).
    * - 73
      -
      - quad 22-25 picked
-     - compare 22-25
+     - compare 22-25, queue loaded
    * - 74
      -
      -
-     - place 22-25
+     - insert band 0 of 22-25
    * - 75
      -
      -
-     - spread 22-25
+     - insert band 1
    * - 76
      - step 27, 28, 29
      - first pair of quad 26-29 decided
-     - merge 22-25, the list is final
+     - insert band 2
    * - 77
      - column 31 at the input, keys 30, 31 and 0
      -
-     -
+     - insert band 3
    * - 78
      - step 29, 30, 31, lane tops of pair 0-1
      - quad 26-29 decided
-     -
+     - insert band 4, the list is final
    * - 79
      - step 31, 0, 1
      - quad 26-29 picked, quad 30-1 decided
@@ -233,7 +256,7 @@ captured (``T``, cycle 77 in release 1).
    * - 80
      -
      - quad 30-1 picked
-     - compare 30-1 with the list, with 26-29 and with itself
+     - compare 30-1 with the list, with 26-29 and with itself, rank copies written
    * - 81
      -
      -
@@ -247,7 +270,7 @@ captured (``T``, cycle 77 in release 1).
      -
      - seeds out, ``seeds_ready``
 
-Quad 26-29 is compared but not placed, so the list stays as it was after quad 22-25. The
+Quad 26-29 is compared but not inserted, so the list stays as it was after quad 22-25. The
 list, the two tail quads and their comparisons are the 26 sources of the rank.
 
 Rank and seeds
@@ -261,18 +284,25 @@ rows are good. Seed ``n`` is the kept source in the list with exactly ``n`` kept
 of it. A source that is in the list has every source ahead of it in the list too, so the
 count needs no first-16 test of its own.
 
-- Cycle 81 forms the keep bits from ``row_late_fail`` and counts, for every source, the kept
-  sources ahead in four groups: list entries 0 to 7, list entries 8 to 15, quad 26-29 and
-  quad 30-1. The counts are plain logic, so they map to LUTs. The four counts, and whether the
-  source is kept and in the list, are registered.
-- Cycle 82 adds the four counts, decodes slots 0 to 11 and multiplexes eta and phi into the
-  seed registers.
+- Cycle 80 copies eta, phi and valid of all 26 sources into registers of the rank, with the
+  rows that drop each one (its own row and both neighbours). The list is final by then and
+  the tail quads come straight from their registers or from the pick. A tail entry of band
+  ``j`` can only lie in rows ``4j`` to ``4j + 3``, so its drop rows are the six rows ``4j - 1``
+  to ``4j + 4``.
+- Cycle 81 forms the keep bits from ``row_late_fail`` and the drop rows and counts, for every
+  source, the kept sources ahead in two groups: list entries and tail entries. The two
+  counts, and whether the source is kept and in the list, are registered.
+- Cycle 82 adds the two counts, decodes slots 0 to 11 and multiplexes eta and phi from the
+  copies into the seed registers.
 
 The list entries ahead of a tail entry are a prefix of the list, so the first-16 test of a
 tail entry with ``n`` tail entries ahead is the comparison bit of list entry ``15 - n``.
-``seed_keep`` and ``seed_slot`` are kept as hierarchies of their own. Flattened, synthesis
-copied the keep multiplexers into every count and the slot decode into every bit of the seed
-multiplexer, and the rank took 10,675 LUT4 against 5,670.
+A list entry has exactly the entries before it ahead, so its list count takes only their keep
+bits. ``seed_keep``, ``seed_count`` and ``seed_slot`` are kept as hierarchies of their own.
+Flattened, synthesis copied the keep logic into every count and the slot decode into every
+bit of the seed multiplexer. With the counts flat, it also built the list counts of
+successive list entries from each other, a chain of nine cells through the sources (10.75 ns
+on grade 8).
 
 ``seed_overflow`` comes from a count of the passing block winners of the event, tail quads
 included, that saturates at 13.
@@ -305,7 +335,9 @@ The figures come from the project flow for one unit::
 which synthesizes with ``synth_ecp5`` and places and routes out of context with the heap placer,
 router1 and seed 1, at 160 MHz on grade 8 and 133 MHz on grade 7 (the proc clocks of the two
 releases, a third faster). The ports are not registered in these runs, so the paths from
-``row_late_fail`` and ``column_et`` are not timed.
+``row_late_fail`` and ``column_et`` are not timed. We therefore also time the unit behind a
+register on every input, as ``link_align`` and the scheduler drive it, with the same synthesis,
+placer, router and seed (``nextpnr-ecp5 --out-of-context --freq 160`` and ``--freq 133``).
 
 .. list-table:: Cells after synthesis
    :header-rows: 1
@@ -316,28 +348,29 @@ releases, a third faster). The ports are not registered in these runs, so the pa
      - FF
      - LUT4 with CCU2C as two
    * - keys, banks, lanes and block winners
-     - 3,598
+     - 2,812
      - 3,175
-     - 4,397
-     - 9,948
+     - 4,304
+     - 9,162
    * - ``seed_list``
-     - 3,317
-     - 810
-     - 1,125
-     - 4,937
-   * - ``seed_rank`` with ``seed_keep`` and ``seed_slot``
-     - 5,670
+     - 2,033
+     - 957
+     - 798
+     - 3,947
+   * - ``seed_rank`` with ``seed_keep``, ``seed_count`` and ``seed_slot``
+     - 6,945
      - 78
-     - 439
-     - 5,826
+     - 1,051
+     - 7,101
    * - unit
-     - 12,585
-     - 4,063
-     - 5,961
-     - 20,711
+     - 11,790
+     - 4,210
+     - 6,153
+     - 20,210
 
-The parts were synthesized alone and the first row is the rest of the unit. No block RAM or
-multiplier is used. After packing the unit takes 22,873 ``TRELLIS_COMB`` cells.
+The unit row is the netlist of the grade-8 run. The list and the rank were synthesized alone
+and the first row is the rest of the unit. No block RAM or multiplier is used. The unit takes
+20,210 LUT4 with CCU2C counted as two, against the 6,500 of the estimate in the requirements.
 
 .. list-table:: Out-of-context timing
    :header-rows: 1
@@ -346,20 +379,33 @@ multiplier is used. After packing the unit takes 22,873 ``TRELLIS_COMB`` cells.
      - Clock
      - fmax
      - Worst path
-   * - grade 8
+   * - grade 8, ports as they are
      - 160 MHz
-     - 93.9 MHz
-     - 10.65 ns, seed slot of a tail source to ``seed_phi`` in cycle 82
-   * - grade 7
+     - 98.4 MHz
+     - 10.17 ns, drop rows of a list entry through its keep bit into the list count of a
+       tail entry in cycle 81
+   * - grade 7, ports as they are
      - 133 MHz
-     - 78.6 MHz
-     - 12.73 ns, the same path
+     - 87.5 MHz
+     - 11.42 ns, the same path
+   * - grade 8, inputs registered
+     - 160 MHz
+     - 89.5 MHz
+     - 11.18 ns, ``row_late_fail`` through a keep bit into the list count of a tail entry
+       in cycle 81
+   * - grade 7, inputs registered
+     - 133 MHz
+     - 85.4 MHz
+     - 11.70 ns, the same path
 
-On grade 8 the worst path runs from the registered counts through the slot adder and decode
-of ``seed_slot`` to the seed multiplexer, 1.8 ns of logic in nine cells and 8.5 ns of
-routing, 3.3 ns of it on one net from a slot to the multiplexer.
+On grade 8 the worst path runs through twelve cells, several of them the wide multiplexers
+of a slice, with 2.6 ns of logic and 7.6 ns of routing. Two of its nets take 2.0 ns each, one
+inside the keep tree and one from the keep bit to the count, because every keep bit feeds the
+counts of up to 25 sources. Cycle 82 is no longer the worst path in any of the four runs.
+The unit packs into 22,456 ``TRELLIS_COMB`` cells.
 
-The figures moved as follows (grade 8, out of context, seeds in cycle 83 in every version).
+The figures moved as follows (grade 8, seeds in cycle 83 in every version). The first three
+rows were timed with the ports as they are, the rest with registered inputs.
 
 .. list-table:: Versions of the unit
    :header-rows: 1
@@ -377,10 +423,44 @@ The figures moved as follows (grade 8, out of context, seeds in cycle 83 in ever
        counts in four groups, keep bits and slots as hierarchies of their own
      - 20,711
      - 93.9 MHz
+   * - the same, inputs registered
+     - 20,619
+     - 87.8 MHz
+   * - rank copies and drop rows written in cycle 80, counts in two groups
+     - 21,203
+     - 100.5 MHz
+   * - as above, block winners inserted one per cycle in place of the four-stage merge
+     - 19,357
+     - 93.0 MHz
+   * - as above, each count in a hierarchy of its own, six drop rows per tail entry
+     - 20,014
+     - 92.2 MHz
+   * - as above, block winners counted a cycle after the compare
+     - 20,103
+     - 89.5 MHz
 
-In the second version the worst path ran from ``key_a`` through bank y, the lanes and the
-pick of the closing quad into its registers (10.81 ns). Registering the pass bits and the
-comparisons at the decision and picking in the next cycle took that path out.
+The cells of the last five rows come from the netlists of the registered runs, which differ by
+about a hundred LUT4 from those of the project flow. Each step removed the worst path of the
+step before, but the last three rows are slower than the rank copies alone. Their worst path
+is again the drop and the counts of cycle 81, and with one placer seed per version we have not
+measured how much of the difference is placement.
+
+- With registered inputs the design before this pass failed in cycle 82 (11.39 ns), from the
+  registered counts through the slot adder and decode into the seed multiplexer, with 2.0 ns
+  nets from the slots to sources placed next to the list.
+- The rank copies took the list registers out of the multiplexer. The worst path moved to
+  cycle 81 (9.95 ns), from ``row_late_fail`` through the keep bits into the tail counts.
+- The list insertion saved 1,846 LUT4 equivalents. With flat counts synthesis then chained the
+  list counts of successive entries (10.75 ns). Counts of their own broke the chain at a cost
+  of about 840 LUT4 in the rank.
+- The next worst path (10.85 ns) ran from the pass bits of a quad through the pick into the
+  adder of the candidate count, once the queue also loaded the nets of the pick. The count
+  now adds the pass bits a cycle later.
+
+Out of context the rank alone, behind registers, reaches 104.3 MHz with flat counts and 101.1
+MHz with counts of their own, its worst path in cycle 81 in both. With four count groups the
+worst path moves to cycle 82 (103.1 MHz), so neither split of the work between the two cycles
+gains more than a few percent.
 
 Verification
 ------------
@@ -392,36 +472,40 @@ late-failed rows from cycle 81 and resets in mid-event. It compares the seeds, t
 ``select_seeds`` of the model. The design passes it in both cadences, with Verilator and with
 Icarus, and every fault that it plants in a copy of the design is caught.
 
-Besides, a bench kept outside the repository ran 3,000 random events in each cadence against the model, with sparse towers of
-equal value (many equal block sums), lattices with holes, dense random towers and candidates
-packed into the tail columns, thresholds from 0 to 200 and late-failed rows (each row with
-probability 0.08, and whole groups of five in one event in ten). Of the 3,000 events, 1,883
-had more than twelve candidates. All matched.
+A bench kept outside the repository runs random events against the model, with sparse towers
+of equal value (many equal block sums), lattices with holes, dense random towers and
+candidates packed into the tail columns, thresholds from 0 to 200 and late-failed rows (each
+row with probability 0.08, and whole groups of five in one event in ten). On this design it
+ran 3,000 events in each of the four cadences of the testbench, 1,860 of them with more than
+twelve candidates, and all matched.
 
-The two schedule checks were each seen to fail once. Presenting every column one cycle early
-puts the rank in cycle 80 and stops the simulation with the verdict error. A copy of the design
-whose merge strobe never drops stops with the merge error at the next quad.
+The schedule checks were each seen to fail once. A copy of the design that flags the verdict
+a cycle late stops with the verdict error, and a copy whose insertion strobe never stops ends
+with the insertion error at the next quad, in both cadences. Two more copies, made by hand
+and not planted by the testbench, each fail it:
+
+- without the shift of the quad 26-29 comparisons, 17 to 18 events of each release-2 run
+  give wrong seeds and release 1 passes, as it should
+- with the list winning every tie against the head, 15 events give wrong seeds in every run
 
 Open points
 -----------
 
-- Neither grade meets its clock. Grade 8 reaches 93.9 MHz against 160 MHz and grade 7
-  78.6 MHz against 133 MHz. The worst paths are now in the rank, in cycles 81 and 82, and
-  most of their delay is routing between the 26 sources, their counts and the seed
-  multiplexer. The path from ``row_late_fail`` through the keep bits into the counts (cycle
-  81) is not timed in these runs because the port is not registered. It is about nine cells
-  deep, so with ``link_align`` in front it is not expected to pass either. The next steps are
-  a rank with fewer sources (quad 26-29 merged into the list in cycle 80, which needs a merge
-  of two stages for that quad only) and a seed multiplexer that takes the slot decode in its
-  first level.
-- The unit takes 20,711 LUT4 with CCU2C counted as two, against the 6,500 of the estimate in
-  the requirements. Keys, banks, lanes and block winners take 9,948 on their own (the keys,
-  banks and lanes took 9,127 in the design before), which already exceeds it, and the list and
-  the rank add 10,763. The spread and the landings of the list (about 2,800 LUT4)
-  could give way to inserting one block winner per cycle, since stream quads are at least six
-  cycles apart, but the two tail quads still need the rank.
+- Neither grade meets its clock. Grade 8 reaches 98.4 MHz against 160 MHz (89.5 MHz with
+  registered inputs) and grade 7 87.5 MHz against 133 MHz (85.4 MHz). The worst path is in
+  cycle 81, from ``row_late_fail`` and the drop rows through the keep bits into the counts,
+  and three quarters of its delay is routing.
+- The rank has two cycles after the verdict for the drop, a count over up to 25 sources, the
+  slot decode and a 26-way multiplexer, about 13 cells. At the routing delays above that is
+  well over 6.25 ns per cycle. A faster rank needs fewer sources (quad 26-29 in the list
+  before the verdict, which the release-2 cadence does not leave room for) or the verdict
+  earlier.
+- The unit takes 20,210 LUT4 with CCU2C counted as two, against the 6,500 of the estimate in
+  the requirements. Keys, banks, lanes and block winners take 9,162 on their own, which
+  already exceeds it. The rank grew by about 1,300 while the list lost about 1,000.
 - The lane tops of pair 0-1 take 30 comparators and the seven comparisons per band of a quad
   another 35, so that no comparison follows the banks in the decision cycle.
+- The list insertion relies on columns 28 to 31 spanning at least five cycles in release 2.
+  A tighter cadence stops the simulation (see Last stream quad).
 - In release 2 the order of verdict and rank holds only while the verdict follows the read
   of word 71 as column 31 follows the read of word 67 (see Verdict and the second release).
-

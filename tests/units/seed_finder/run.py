@@ -55,8 +55,7 @@ SOURCE_FAULTS = [
     ("threshold_strict", "seed_finder.v", r"(assign a_sum_pass\[r\] = [^;]*)>= threshold;",
      r"\g<1>> threshold;", "release1"),
     # the rows dropped around a late-failed row move up by one
-    ("keep_mask_shifted", "seed_rank.v", r"\{1'b0, row_late_fail\[19:1\]\}", "{row_late_fail[17:0], 2'b0}",
-     "six_in_five_1"),
+    ("keep_mask_shifted", "seed_rank.v", r"\{row\[18:0\], 1'b0\}", "{2'b0, row[19:2]}", "six_in_five_1"),
     # the list is cut at 17 or at 15 entries for the list sources, at 15 for the tail quads
     ("cut_at_17_list", "seed_rank.v", r"5'd16 - source", "5'd17 - source", "release1"),
     ("cut_at_15_list", "seed_rank.v", r"5'd16 - source", "5'd15 - source", "six_in_five_2"),
