@@ -189,7 +189,7 @@ units:
 	status=0
 	for bench in $(UNIT_BENCHES); do
 	    name=$$(echo $$bench | tr / _)
-	    ( $$bench > $(BUILD)/units/$$name.log 2>&1; echo $$? > $(BUILD)/units/$$name.status ) &
+	    ( code=0; $$bench > $(BUILD)/units/$$name.log 2>&1 || code=$$?; echo $$code > $(BUILD)/units/$$name.status ) &
 	done
 	wait
 	for bench in $(UNIT_BENCHES); do

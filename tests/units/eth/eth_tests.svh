@@ -605,6 +605,7 @@
     fragments_checked = fragments_put;
     readout_frames_seen = host.frame_count;
     host.datagram_count = 0;
+    host.datagram_number = 0;
     host.hold_sending = 1'b1;
     for (k = 0; k < 3; k = k + 1) put_fragment(17 + 100 * k, 600 + k);
     command(0, 8'h01, 32'h58, 32'd0, 32'd0);
