@@ -47,39 +47,46 @@ timing, hold and every clock crossing, packs the bitstream and writes a run reco
 ## Status
 
 Test figures come from the tests of the head commit, as `doc/verification.rst` records them,
-and full-size figures from the commit that each run record names. The main path was re-planned
-to the second release's stage count (specification, Second release), and the readout, register
-file, Ethernet port and flash controller were built since the first full-size run (commit
-`8572df5`, `runs/2026-12-20-full-size-grade8/`), whose figures describe an older design.
+and full-size figures from the commit that each run record names. Since the last full-size
+run of the complete design (commit `09734a8`, `runs/2026-12-21-full-size-blocks/`) the seed
+finder has changed again (`cac1f67`), so those figures describe the design one step before
+the head.
 
 ### Met
 
-- Bit-exact model of every rounding step and of the readout fragments, with 321 tests written
-  from the specification (`tests/model/`), including the ten-tick record and the review cases
-  S2 and S4.
+- Bit-exact model of every rounding step and of the readout fragments, with 361 tests written
+  from the specification (`tests/model/`), including the ten-tick record, the block rule of
+  the candidate list and the review cases S2 and S4.
 - Efficiency, resolution and the late-CRC measure from the model
-  (`runs/2026-12-20-model-physics/`).
+  (`runs/2026-12-20-model-physics/`), and their change under the block rule
+  (`runs/2026-12-21-model-blocks/`): turn-on points move by less than the bin error.
 - Re-planned main path: seeds in cycle 83, four gather windows per cycle, density in 95, header
   in 96 and payload in 99, 21 stages from the read of word 67 to the header and 24 to the
   payload. The second-release budget closes with at least 10.7 ns at every record tick, counted
   with the handover's write and read edges and an assumed 1.0 ns write-to-read time. The
-  re-plan was reviewed on concrete cases (doc/design_review.rst, S1 to S5 and T1 to T15).
+  re-plan and the block rule were reviewed on concrete cases (doc/design_review.rst, S1 to S5,
+  T1 to T15, Q1 to Q8).
 - Every unit is built and in the top level: receive path, timing receiver and scheduler, seed
   finder, store and gather, record unit and lanes, readout (accept pipeline, event ring and
   buffer, fragment builder, fragment FIFO, BUSY), register file with the settings and status
   crossings, Ethernet port (RGMII, MAC, ARP, ICMP echo, IPv4, UDP, register protocol, readout
-  datagrams) and flash controller. Lint passes on the whole design (commit `3fedc1e`).
+  datagrams) and flash controller. Lint passes on the whole design.
 - Board-level testbench at the pins: every record ends exactly 1000 ns after its event's
   bunch-clock edge. A network host on the RGMII pins writes the registers and reads them back,
   and every readout datagram is compared word for word with the readout model, in
-  zero-suppressed mode (24 of 24 fragments) and raw mode (22 of 22), with the readout port
-  closed until the fragment FIFO fills and BUSY rises. The Verilator short set passes 572 of
-  572 results (`doc/verification.rst`).
+  zero-suppressed and raw mode, with the readout port closed until the fragment FIFO fills and
+  BUSY rises. Each of the proc, eth and bunch domains is reset alone in mid-traffic with a
+  register access in the first cycle after the release. Verilator `--all` passes 1,308 of
+  1,308 results on the RTL of `fc9cd57`, and the short set passes 898 of 898 on `61ae2fa`
+  (`doc/verification.rst`).
+- Full-length readout run at the stated rates (`runs/2026-12-21-readout-rate/`): one event per
+  24 crossings, own accepts on every event at the longest accept latency with every tower
+  non-zero, Ethernet at line rate, BUSY asserted and released at its levels; 44 of 44
+  fragments equal the model's.
 - Unit testbenches, each run in Verilator and Icarus and each with checks seen to fail on
-  planted faults: receive path, seed finder (11, both column cadences), gather (12), record
-  unit (43), readout (26), Ethernet port (49), register file and control (40). The tests of
-  the specification's table for the readout and control units fail on the faults it names
-  (`faults.sh` in `tests/units/readout`, `eth` and `control`).
+  planted faults: receive path, seed finder (33 runs, both column cadences, 17 faults),
+  gather (17), record unit (44), readout (32, 10 named faults), Ethernet port (49), register
+  file and control (40).
 - Planted faults of `tests/mutations/table.csv`: rows 1, 3, 6, 7, 8, 9, 10 and 11 are caught;
   row 4 is shown equivalent and row 12 was drawn in its place.
 - Top level with every port on its ball and I/O standard, checked against the Trellis iodb by
@@ -89,20 +96,16 @@ file, Ethernet port and flash controller were built since the first full-size ru
 
 ### Open
 
-- Timing closure at full size is not reached. Out of context at grade 8 the seed finder
-  reaches 51.7 MHz (its one-cycle list merge in the tail), the gather 129.4 MHz, the record
-  unit 129.6 MHz and the readout 146 to 153 MHz against the 160 MHz aim; the Ethernet port and
-  register file meet 167 MHz. The whole design fills 91% of the device's logic after packing,
-  because the seed finder grew to about 31,400 cells. A tree merge of the seed finder's tail
-  was built and measured at 59.6 MHz and 40,328 cells and not installed
-  (`runs/2026-12-21-full-size-grade8/`).
-- The full-size run of the integrated design is recorded in `runs/2026-12-21-full-size-grade8/`.
-- The full-length readout rate run fails against the model: 32 of 44 fragments match, because
-  the readout unit ignores own accepts beyond 32 outstanding and frees buffer slots later than
-  the model (`runs/2026-12-21-readout-rate/`). In zero-suppressed mode BUSY rises 10.3 us after
-  the model's word count passes its level (`tb_readout_zs_busy`). Both tests stay in `--all`
-  as listed misses.
-- The readout tests at the top level have run in Verilator only.
+- Timing closure at full size is not reached, and the complete design has not been routed.
+  At commit `09734a8` it fills 84% of the logic, only one of four seeds placed, the heap
+  placer cannot legalise the gather's window registers, and nextpnr estimated proc at
+  39.9 MHz after placement (`runs/2026-12-21-full-size-blocks/`).
+- Out of context at grade 8 the seed finder reaches 98.4 MHz (its cycle-81 rank of 26
+  sources), the gather 129.4 MHz, the record unit 147.5 MHz and the readout 135 to 139 MHz
+  against the 160 MHz aim; the Ethernet port and register file meet 167 MHz. At grade 7 the
+  seed finder reaches 87.5, the gather 112.1 and the record unit 126.3 MHz against 133 MHz.
+- `tb_reset_eth` misses its eth placement check in Icarus, because the PLL model releases eth
+  8 ns later there than in Verilator (`doc/verification.rst`).
 - Line coverage of the testbench and the smoke test on the synthesized netlist are not measured
   yet.
 - Release 2 (grade 7, 100 MHz) is not built; the main path has its stage count.
@@ -111,11 +114,13 @@ file, Ethernet port and flash controller were built since the first full-size ru
 
 | Item | Reason |
 |---|---|
-| CRC errors found after the seed search | A late CRC error cannot remove the row from the seed search within the latency. Candidates in and next to the row are dropped; 45% of events with such an error at a pileup mean of 1 still differ from the zeroed event (specification, Known deviations). |
+| CRC errors found after the seed search | A late CRC error cannot remove the row from the seed search within the latency. Candidates in and next to the row are dropped, and with them the other maxima of their 4x4 blocks; 48% of events with such an error at a pileup mean of 1 still differ from the zeroed event (`runs/2026-12-21-model-blocks/`, specification, Known deviations). |
 | Area in the record | The ten-tick record carries a jet's area as its seed eta, not as a field, because an area field needs an eleventh tick that leaves the second release below its 10 ns margin (specification, Area in the record). |
 | Timing not closed | See Open above and the run records. |
-| Resource estimates exceeded | Seed finder about 28,000 LUT4 equivalents against 6,500, gather about 19,400 against 12,000, record unit about 5,400 with 13 multipliers against 2,500 and 2, readout about 4,800 against 4,500, Ethernet port and register file about 5,100 against 3,000 (synthesis of commit `3fedc1e`). |
-| Review cases not yet separate events | The two-tower wrap case (T1), a 255 tower in a failed row inside a kept disc (T2), a uniform event of 255 in the gather (T6), seventeen candidates with five dropped (T11) and data at the unused store addresses (T14) are not yet events of their own (doc/design_review.rst). |
+| Seed finder clock | Five structures of the candidate list and its tail have missed 120 MHz out of context. The best, one candidate per 4x4 block with a rank of the two tail quads, reaches 98.4 MHz at grade 8 and 87.5 MHz at grade 7 (`cac1f67`); its limit is the cycle-81 drop and count of up to 25 sources, three quarters of it routing (doc/microarchitecture/seed_finder.rst). |
+| Accept queue guard | A full 64-entry accept queue still refuses an own accept, which the specification's causes for an ignored accept do not include. It needs more than 64 accepts outstanding, so the central trigger would have to ignore BUSY (doc/microarchitecture/readout.rst). |
+| Resource estimates exceeded | Seed finder 20,630 LUT4 equivalents against 6,500, gather with the store 19,404 against 13,800, record unit 5,514 with 13 multipliers against 2,500 and 2, readout 5,644 against 4,500, Ethernet port and register file 5,928 against 3,000 (synthesis of commit `09734a8`, `runs/2026-12-21-full-size-blocks/`). |
+| Review cases not yet separate events | The two-tower wrap case (T1), a 255 tower in a failed row inside a kept disc (T2), a uniform event of 255 in the gather (T6) and data at the unused store addresses (T14) are not yet events of their own; seventeen candidates with five dropped (T11) is a model test but not an RTL event (doc/design_review.rst). |
 | RTL cases not driven | A main PLL unlock at the top level, the proc reset in the exact cycle of R22, the two-snapshot wait of the counter clear (R24, whose RTL test does not fail without it) and an ECR in exactly the cycle of a commit (R25). |
 | Fallback boot | The flash layout and the ecpmulti image follow our reading of the ECP5 sysCONFIG Usage Guide (Dual Boot and Multi-Boot); it is not checked on a board, and ecpmulti's golden-image option fails here. |
 | RGMII timing | The PHY's internal delays are assumed in both directions and the receive budget leaves 0.1 ns (doc/microarchitecture/ethernet.rst). |
