@@ -33,9 +33,10 @@ The CI test command is
 It runs the model tests, the flow tests, Verilator lint, the unit testbenches, the short
 top-level testbench set and the planted faults of `tests/mutations/table.csv`. `.ci/run` installs
 what it needs and then runs `make test`, synthesis of the whole design and packing for the
-device. On this machine, shared with other runs, `.ci/run` passed in 55.6 minutes on a clean clone of
-commit `961e2bd`, well over the twenty minutes that we aim at; the planted faults, each of which
-runs the top-level short set and its unit's testbench, take about half of it. The protocol
+device. On this machine, shared with two place-and-route runs, `.ci/run` passed in 50.7 minutes
+on a clean clone of commit `61ae2fa`, well over the twenty minutes that we aim at. The time of
+each step was not measured. Each planted fault now runs its unit's testbench in Verilator
+first and the top-level short set only when that passes. The protocol
 models run outside CI with `make model` (Debian package `rumur`), and `make ooc-table` times
 every unit of `flow/ooc_units.csv` alone at both grades. Full-size runs are outside CI as well:
 
