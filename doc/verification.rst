@@ -487,7 +487,9 @@ that did not finish or a time-out.
 
 The status gives the events that matched in the last runs against the RTL, in Icarus (I) and
 Verilator (V). Every test passes against the stand-in in both simulators, and no check outside
-the records failed against the RTL. Every record passes in both simulators (Verilator
+the records failed against the RTL apart from the eth placement of ``tb_reset_eth`` in Icarus.
+The short set passed 898 of 898 in Verilator in the CI run of commit ``61ae2fa``, with the
+seed finder of ``cac1f67``. Every record passes in both simulators (Verilator
 ``--all``: 404 of 404 before the readout tests). On the RTL of commit ``fc9cd57`` Verilator
 ``--all`` gives 1,308 passed and 0 failed, once the resets are held long enough for register
 answers that wait behind readout datagrams (see the findings below). Before that it gave
