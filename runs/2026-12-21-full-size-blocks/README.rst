@@ -199,10 +199,14 @@ Cause
 What follows
 ------------
 
-The window masks move from the synchronous reset into the capture logic or the adder
-inputs, so that each window has one control set. The seed finder's front end and the gather
-must shrink before a routed closure run is worth its hours. Then the run is repeated on all
-four seeds.
+The window masks must leave the synchronous reset, so that each window has one control set.
+An AND in the capture is no answer: synthesized alone, a window then takes 188 LUT4 instead
+of 44 with the same 160 flip-flops (16 reset nets, on the clear bits only, instead of 32),
+about 12,700 LUT4 more over the 88 windows. The mask has to go into the first adder level,
+where each carry-chain LUT has two inputs free for the two mask bits.
+
+The seed finder's front end and the gather must shrink before a routed closure run is worth
+its hours. Then the run is repeated on all four seeds.
 
 Not checked
 -----------
