@@ -13,9 +13,9 @@ routed figures, no hold, crossing or OUTREG check and no bitstream from this run
 
 A second run of seed 2 with router2 (the same placement, since the static placer gave the
 same wire length at every step) reduced the overused wires from 130,039 to 92,658 in three
-iterations and then stalled at 94,069 in the fourth. It was still running when this record
-was written, as was router1 on seed 2, which had 225,893 of its 289,995 arcs left after
-6,023 s.
+iterations and then rose again to 94,069 and 99,462 in the fourth and fifth. It was still
+running when this record was written, as was router1 on seed 2, which had 224,042 of its
+289,995 arcs left after 7,682 s.
 
 .. image:: placement.png
 
@@ -140,7 +140,7 @@ Placement
      - 89.42
 
 Router1 on seed 2 had 289,995 arcs to route. After 3,433 s, 230,548 were left, with about
-30% of each batch ripped up, and after 6,023 s 225,893.
+30% of each batch ripped up, and after 7,682 s 224,042.
 
 The heap placer stopped with::
 
