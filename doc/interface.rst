@@ -268,6 +268,19 @@ specification that holds the rule, or says that the rule is given here only.
        once and takes no frame from the write until its release, so frames that reach the
        board meanwhile are lost without a count. The bit reads 0 once that request has ended.
      - Register map, Resets
+   * - write of ``PHY_CONTROL`` bit 0 and the requests behind it
+     - the request that wrote it runs to its end and is answered. ``phy_reset_n`` is low from
+       1 ms after its last command for 10 ms, and frames that reach the PHY from then until
+       its link is up again are lost without a count. The bit reads 1 until ``phy_reset_n``
+       rises, and writes to it meanwhile change nothing.
+     - Register map, PHY management
+   * - ``READOUT_PORT`` written 0 while a datagram waits for the transmitter
+     - the datagram is not granted while the port is 0 and leaves to the next port written
+       that is not 0. A datagram granted before the write leaves to the old port.
+     - Register map, Transmit arbitration
+   * - ``MDIO_ACCESS`` write that would stop the link
+     - status 4, and no frame is sent
+     - Register map
    * - setting written during an event
      - applies at the first ``event_tick`` 0 after its capture, and a capture in the cycle of
        ``event_tick`` 0 waits one event. The settings of one datagram land together.

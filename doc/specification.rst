@@ -1469,7 +1469,8 @@ answer with status 1. Counters are 32 bits unless stated, wrap, and are cleared 
      - RW
      - eth
      - destination UDP port. While it is 0 no readout datagram is sent and fragments wait in
-       the FIFO.
+       the FIFO. A datagram takes the port of the cycle in which the transmitter grants it, and
+       is not granted while that port is 0.
    * - 0x030
      - ``COMMAND``
      - 2
@@ -1493,7 +1494,7 @@ answer with status 1. Counters are 32 bits unless stated, wrap, and are cleared 
      - 0
      - RW
      - eth
-     - bit 0 holds ``phy_reset_n`` low
+     - bit 0 resets the PHY once, after the request that set it
    * - 0x03C
      - ``MDIO_ACCESS``
      - 32
@@ -1851,16 +1852,25 @@ starting 1 ms after the last command of the request that wrote ``COMMAND`` bit 1
 completed. The response to that request leaves within tens of microseconds, so it has been
 sent by then.
 
-After the eth domain leaves reset, ``phy_reset_n`` stays low for 10 ms. It is also low while
-``PHY_CONTROL`` bit 0 is set. MDC runs at the eth clock divided by 64 (1.95 MHz).
+After the eth domain leaves reset, ``phy_reset_n`` stays low for 10 ms. A write of 1 to
+``PHY_CONTROL`` bit 0 resets the PHY the same way, once. The request that wrote it runs to its
+end and is answered, and ``phy_reset_n`` goes low 1 ms after the last command of that request
+has completed and stays low for 10 ms. The bit reads 1 from the write until ``phy_reset_n``
+rises again and then 0, so the bit ends by itself and no write can hold the PHY, which carries
+the register bus, in reset. MDC runs at the eth clock divided by 64 (1.95 MHz).
 
 Notes on the register map:
 
 - ``SOURCE_ID``: bits 30 to 24 are ignored on a write and read 0.
 - ``MDIO_ACCESS``: a write while a frame is under way completes when that frame has ended and
-  then starts its own, up to 33 us later. Bits other than 28 and 25 to 0 are ignored.
-- ``PHY_CONTROL``: clearing bit 0 releases ``phy_reset_n`` at once. The 10 ms low time applies
-  only after the eth reset.
+  then starts its own, up to 33 us later. Bits other than 28 and 25 to 0 are ignored. A write
+  frame (bit 28 set) that would stop the link answers status 4 and sends no frame, for any PHY
+  address: to register 0 with bit 14 (loopback), bit 11 (power-down) or bit 10 (isolate) set or
+  bit 12 (auto-negotiation enable) clear, and to register 9 with bit 9 (1000BASE-T full
+  duplex advertised) clear. Read frames and writes to other registers are not checked.
+- ``PHY_CONTROL``: a write of 0 before the end of the request that wrote 1 cancels the reset.
+  From the end of that request until ``phy_reset_n`` rises, writes to the register answer
+  status 0 and change nothing.
 - ``FLASH_COMMAND``: the values 0 and 5 to 7 answer status 4. A page command uses
   ``FLASH_ADDRESS`` bits 23 to 8 and an erase bits 23 to 16, the lower bits are ignored.
 - ``FLASH_STATUS``: bits 1 and 2 are cleared by the next command taken. A command whose flash

@@ -58,19 +58,26 @@ module eth_tx (
     // ARBITRATION
     // Fixed priority, decided only while no frame is under way. The choice is registered a
     // cycle ahead, which is safe because a source holds its request until its grant.
-    reg [2:0] phase;
-    reg [1:0] kind;
-    reg [1:0] winner;
-    reg       waiting;
+    // READOUT_PORT can be written 0 at any time, so the readout request counts only with a
+    // port that is not 0, and the port is registered with that decision for the grant.
+    reg [2:0]  phase;
+    reg [1:0]  kind;
+    reg [1:0]  winner;
+    reg        waiting;
+    reg [15:0] readout_port_taken;
+
+    wire readout_ready = readout_request && readout_port != 16'd0;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            winner  <= ARP;
-            waiting <= 1'b0;
+            winner             <= ARP;
+            waiting            <= 1'b0;
+            readout_port_taken <= 16'd0;
         end else begin
-            winner  <= arp_request ? ARP : response_request ? RESPONSE
-                     : echo_request ? ECHO : READOUT;
-            waiting <= arp_request || response_request || echo_request || readout_request;
+            winner             <= arp_request ? ARP : response_request ? RESPONSE
+                                : echo_request ? ECHO : READOUT;
+            waiting            <= arp_request || response_request || echo_request || readout_ready;
+            readout_port_taken <= readout_port;
         end
 
     // FRAME FIELDS
@@ -254,7 +261,8 @@ module eth_tx (
                         endcase
                         source_port      <= (winner == READOUT) ? READOUT_SOURCE_PORT
                                                                 : REGISTER_PORT;
-                        destination_port <= (winner == READOUT) ? readout_port : response_port;
+                        destination_port <= (winner == READOUT) ? readout_port_taken
+                                                                : response_port;
                     end
 
                 // The lengths settle during the preamble, and the header checksum three cycles

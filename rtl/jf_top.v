@@ -1,5 +1,8 @@
 // Jet finder board top level: pins, clocks, resets, the main path, readout and control.
-module jf_top (
+module jf_top #(
+    parameter [20:0] PHY_RESET_CYCLES = 21'd1250000,    // 10 ms
+    parameter [16:0] PHY_RESET_WAIT   = 17'd125000      // 1 ms
+) (
     // TIMING
     input  wire        bunch_clk_p,
     input  wire        ttc_data_p,
@@ -390,7 +393,10 @@ module jf_top (
     wire        eth_rx_reset;
     wire        phy_mdio_out, phy_mdio_oe;
 
-    reg_file registers (
+    reg_file #(
+        .PHY_RESET_CYCLES(PHY_RESET_CYCLES),
+        .PHY_RESET_WAIT  (PHY_RESET_WAIT)
+    ) registers (
         .clk_eth(clk_eth),
         .rst_eth(rst_eth),
         .clk_proc(clk_proc),

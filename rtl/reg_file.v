@@ -1,6 +1,8 @@
 // Register file of the eth domain with its links to proc and bunch, PHY management and flash.
 module reg_file #(
-    parameter [15:0] FIRMWARE_VERSION = 16'h0001
+    parameter [15:0] FIRMWARE_VERSION = 16'h0001,
+    parameter [20:0] PHY_RESET_CYCLES = 21'd1250000,    // 10 ms
+    parameter [16:0] PHY_RESET_WAIT   = 17'd125000      // 1 ms
 ) (
     // CLOCKS AND RESETS
     input  wire         clk_eth,
@@ -174,7 +176,6 @@ module reg_file #(
     localparam [9:0] FLASH_BUFFER        = 10'h100;
 
     // Timer loads in eth cycles of 8 ns.
-    localparam [20:0] PHY_RESET_CYCLES  = 21'd1250000;   // 10 ms
     localparam [16:0] REBOOT_DELAY      = 17'd125000;    // 1 ms
     localparam [16:0] REBOOT_PULSE      = 17'd125;       // 1 us
 
@@ -715,6 +716,10 @@ module reg_file #(
     reg        commit_after_reset;
     reg        reboot_armed;
     reg        reboot_start;
+    reg        phy_reset_start;
+    reg        phy_reset_pending;   // from the end of the request to the end of the pulse
+    wire       phy_reset_pulse;
+    reg        phy_reset_pulse_last;
     reg        clear_settings_done;
     reg        clear_bunch_done;
     reg        clear_proc_lost;
@@ -722,6 +727,14 @@ module reg_file #(
 
     wire is_write      = opcode == OPCODE_WRITE || opcode == OPCODE_MODIFY;
     wire flash_blocked = flash_busy && ((is_write && flash_register) || buffer_access);
+
+    // A management write that would stop the link is refused, because the link carries the
+    // register bus and no later request could undo it: loopback, power-down, isolate or no
+    // auto-negotiation in register 0, or no 1000BASE-T full duplex advertised in register 9.
+    wire mdio_stops_link = new_value[28] &&
+                           ((new_value[20:16] == 5'd0 && (new_value[14] || new_value[11] ||
+                                                          new_value[10] || !new_value[12])) ||
+                            (new_value[20:16] == 5'd9 && !new_value[9]));
 
     wire [31:0] present  = old_value | buffer_hold;
     wire [31:0] modified = opcode == OPCODE_MODIFY ? (present & ~mask) | (write_data & mask) : write_data;
@@ -820,6 +833,9 @@ module reg_file #(
             bunch_clear_start    <= 1'b0;
             reboot_armed         <= 1'b0;
             reboot_start         <= 1'b0;
+            phy_reset_start      <= 1'b0;
+            phy_reset_pending    <= 1'b0;
+            phy_reset_pulse_last <= 1'b0;
             clear_settings_done  <= 1'b0;
             clear_bunch_done     <= 1'b0;
             clear_proc_lost      <= 1'b0;
@@ -838,6 +854,13 @@ module reg_file #(
             settings_clear_start <= 1'b0;
             bunch_clear_start    <= 1'b0;
             reboot_start         <= 1'b0;
+            phy_reset_start      <= 1'b0;
+            phy_reset_pulse_last <= phy_reset_pulse;
+
+            if (phy_reset_pulse_last && !phy_reset_pulse) begin
+                phy_control       <= 1'b0;
+                phy_reset_pending <= 1'b0;
+            end
 
             case (state)
                 // TAKE A COMMAND
@@ -893,7 +916,8 @@ module reg_file #(
                 // A management frame under way finishes before the next one starts, so a write
                 // to MDIO_ACCESS can wait here for up to 33 us.
                 STATE_RANGE:
-                    if (!in_range(register_range, new_value[11:0])) begin
+                    if (!in_range(register_range, new_value[11:0])
+                        || (mdio_register && mdio_stops_link)) begin
                         status <= STATUS_RANGE;
                         state  <= STATE_DONE;
                     end else if (!mdio_register || !mdio_busy) begin
@@ -938,7 +962,9 @@ module reg_file #(
                             end
                         end
                         RESET:            reset_hold <= new_value[7:0];
-                        PHY_CONTROL:      phy_control <= new_value[0];
+                        PHY_CONTROL:
+                            if (!phy_reset_pending)
+                                phy_control <= new_value[0];
                         MDIO_ACCESS: begin
                             mdio_command <= {new_value[28], new_value[25:0]};
                             mdio_start   <= 1'b1;
@@ -999,8 +1025,13 @@ module reg_file #(
                     reg_read_data <= status != STATUS_DONE ? 32'd0 :
                                      opcode == OPCODE_WRITE ? present : response_value;
                     state         <= STATE_IDLE;
-                    // RESET bit 6 ends with its request, because eth_rx holds every later one.
+                    // RESET bit 6 and PHY_CONTROL bit 0 end by themselves, because each holds
+                    // the path of every later request.
                     if (last) begin
+                        if (phy_control && !phy_reset_pending) begin
+                            phy_reset_start   <= 1'b1;
+                            phy_reset_pending <= 1'b1;
+                        end
                         reboot_start    <= reboot_armed;
                         reboot_armed    <= 1'b0;
                         settings_commit <= settings_dirty;
@@ -1043,41 +1074,38 @@ module reg_file #(
 
     // PHY RESET AND REBOOT
     reg [20:0] phy_timer;
-    reg [16:0] reboot_timer;
-    reg        reboot_waiting;
-    reg        reboot_pulse;
+    wire       reboot_pulse;
+
+    // The PHY reset and the reboot start 1 ms after the request that asked for them, once its
+    // response has left through the PHY. That response leaves within tens of microseconds.
+    delayed_pulse #(.WIDTH(21)) phy_reset_sequence (
+        .clk   (clk_eth),
+        .rst   (rst_eth),
+        .start (phy_reset_start),
+        .delay ({4'd0, PHY_RESET_WAIT}),
+        .length(PHY_RESET_CYCLES),
+        .pulse (phy_reset_pulse)
+    );
+
+    delayed_pulse #(.WIDTH(17)) reboot_sequence (
+        .clk   (clk_eth),
+        .rst   (rst_eth),
+        .start (reboot_start),
+        .delay (REBOOT_DELAY),
+        .length(REBOOT_PULSE),
+        .pulse (reboot_pulse)
+    );
 
     always @(posedge clk_eth or posedge rst_eth)
         if (rst_eth) begin
-            phy_timer      <= PHY_RESET_CYCLES;
-            phy_reset_n    <= 1'b0;
-            reboot_timer   <= 17'd0;
-            reboot_waiting <= 1'b0;
-            reboot_pulse   <= 1'b0;
-            reconfig_n     <= 1'b1;
+            phy_timer   <= PHY_RESET_CYCLES;
+            phy_reset_n <= 1'b0;
+            reconfig_n  <= 1'b1;
         end else begin
             if (phy_timer != 21'd0)
                 phy_timer <= phy_timer - 21'd1;
-            phy_reset_n <= phy_timer == 21'd0 && !phy_control;
-
-            // The delay starts when the request's last command completes. Its response leaves
-            // within tens of microseconds, well inside the 1 ms.
-            if (reboot_start && !reboot_waiting && !reboot_pulse) begin
-                reboot_waiting <= 1'b1;
-                reboot_timer   <= REBOOT_DELAY;
-            end else if (reboot_waiting) begin
-                reboot_timer <= reboot_timer - 17'd1;
-                if (reboot_timer == 17'd1) begin
-                    reboot_waiting <= 1'b0;
-                    reboot_pulse   <= 1'b1;
-                    reboot_timer   <= REBOOT_PULSE;
-                end
-            end else if (reboot_pulse) begin
-                reboot_timer <= reboot_timer - 17'd1;
-                if (reboot_timer == 17'd1)
-                    reboot_pulse <= 1'b0;
-            end
-            reconfig_n <= !reboot_pulse;
+            phy_reset_n <= phy_timer == 21'd0 && !phy_reset_pulse;
+            reconfig_n  <= !reboot_pulse;
         end
 
 endmodule

@@ -40,7 +40,7 @@ CHECKS = {
 # units have no traffic there) is also checked by that unit's own testbench.
 UNIT_CHECKS = [
     (r"rtl/(eth_[a-z0-9_]+)\.v$", "tests/units/eth/run.sh -s verilator -n"),
-    (r"rtl/(reg_file|reg_bunch_link|settings_link|status_link|mdio_master|flash_[a-z_]+)\.v$",
+    (r"rtl/(reg_file|delayed_pulse|reg_bunch_link|settings_link|status_link|mdio_master|flash_[a-z_]+)\.v$",
      "tests/units/control/run.sh -s verilator -n"),
     (r"rtl/(readout|accept_[a-z_]+|event_ring[a-z_]*|event_buffer|fragment_[a-z_]+|ttype_[a-z_]+|busy_[a-z_]+)\.v$",
      "tests/units/readout/run.sh -s verilator"),

@@ -386,8 +386,16 @@ proc, and ``jf_top`` connects them to the units.
 PHY management
 --------------
 
-``phy_reset_n`` is low for 1,250,000 eth cycles (10 ms) after the eth reset and while
-``PHY_CONTROL`` bit 0 is set. Clearing the bit releases the pin at once.
+``phy_reset_n`` is low for ``PHY_RESET_CYCLES`` (1,250,000 eth cycles, 10 ms) after the eth
+reset. When a request ends with ``PHY_CONTROL`` bit 0 set, a timer of ``PHY_RESET_WAIT``
+(125,000 cycles, 1 ms) starts, which lets the response leave through the PHY, and then the
+pin is low for another ``PHY_RESET_CYCLES``. The bit is cleared when the pin rises, and writes
+to it are ignored from the end of the request until then. Both counts are parameters of
+``jf_top`` so that the top-level testbench can shorten them.
+
+``MDIO_ACCESS`` writes pass the link check in the range state: a write frame to register 0
+with loopback, power-down or isolate set or auto-negotiation clear, or to register 9 without
+1000BASE-T full duplex, answers status 4 and starts no frame.
 
 MDC is the eth clock divided by 64 (1.95 MHz, 512 ns). A frame is 32 preamble bits, start,
 opcode, PHY address, register address, turnaround and 16 data bits, followed by one idle bit

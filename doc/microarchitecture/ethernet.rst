@@ -337,9 +337,14 @@ every request behind it in the buffer.
 
 The winner's addresses and lengths are latched at the grant and the IPv4 header checksum is
 formed during the preamble. Sent IPv4 headers have identification 0, DF set and TTL 64. The
-readout datagram takes ``readout_mac``, ``readout_ip``, ``readout_port`` and the board's
-addresses as they are at its grant, so an address change applies from the next frame that
-starts.
+readout datagram takes ``readout_mac``, ``readout_ip`` and the board's addresses as they are
+at its grant, so an address change applies from the next frame that starts.
+
+The winner is registered a cycle before the grant. A readout request takes part only while
+``readout_port`` is not 0, and ``readout_port`` is registered in the same cycle as the
+winner, so the port that the datagram carries is the one that was tested. A write of 0
+between the sender's request and its grant therefore holds the datagram until the port is set
+again, and the sender keeps its request up meanwhile.
 
 Payload bytes pass a 32-byte FIFO in the engine, and each push is registered once before it.
 A source may push while ``payload_ready`` is high, which is registered from a fill below 12

@@ -47,7 +47,7 @@ while read -r entry; do
 done < sim/ecp5/models.f
 [ ${#models[@]} -gt 0 ] || fail "empty model list sim/ecp5/models.f"
 
-control_rtl="$rtl/reset_sync.v $rtl/reg_file.v $rtl/settings_link.v $rtl/status_link.v $rtl/mdio_master.v"
+control_rtl="$rtl/reset_sync.v $rtl/reg_file.v $rtl/delayed_pulse.v $rtl/settings_link.v $rtl/status_link.v $rtl/mdio_master.v"
 control_rtl="$control_rtl $(ls "$rtl"/reg_*.v "$rtl"/flash_*.v 2> /dev/null | grep -v '/reg_file.v$' | tr '\n' ' ')"
 timing_rtl="$rtl/reset_sync.v $rtl/timing_rx.v"
 benches="$here/tb_reg_file.sv $here/control_tests.svh $here/spi_flash.sv $here/mdio_phy.sv $here/tb_timing_restart.v"
