@@ -188,7 +188,7 @@ The register bus listens on UDP port 50000 and readout datagrams leave from port
 frames taken, the request and response layouts, the command status codes, the ordering, the
 registers with side effects and the register map are in Register bus. The readout datagram and
 the fragment are in Readout fragment. Besides register responses and readout datagrams the
-board sends only ARP replies for its own IP address.
+board sends only ARP replies for its own IP address and echo replies.
 
 Straps, flash and reboot
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,16 +270,20 @@ specification that holds the rule, or says that the rule is given here only.
      - Register map, Resets
    * - write of ``PHY_CONTROL`` bit 0 and the requests behind it
      - the request that wrote it runs to its end and is answered. ``phy_reset_n`` is low from
-       1 ms after its last command for 10 ms, and frames that reach the PHY from then until
-       its link is up again are lost without a count. The bit reads 1 until ``phy_reset_n``
-       rises, and writes to it meanwhile change nothing.
+       1 ms after its last command for 10 ms. Frames that reach the PHY from then until its
+       link is up again are lost and not counted, and readout datagrams sent meanwhile are
+       lost and counted as sent. The bit reads 1 until ``phy_reset_n`` rises, and from the end
+       of the request until then writes to it change nothing.
      - Register map, PHY management
    * - ``READOUT_PORT`` written 0 while a datagram waits for the transmitter
-     - the datagram is not granted while the port is 0 and leaves to the next port written
-       that is not 0. A datagram granted before the write leaves to the old port.
+     - the port is tested and taken in the cycle before the grant. A write that takes effect
+       by that cycle holds the datagram until the port is not 0 and the datagram leaves to
+       that port, and a later write applies to the next datagram. No datagram leaves to port
+       0. A proc reset while the datagram is held loses it with the other fragments.
      - Register map, Transmit arbitration
-   * - ``MDIO_ACCESS`` write that would stop the link
-     - status 4, and no frame is sent
+   * - write that cuts the register bus off (``MDIO_ACCESS``, ``MAC_HIGH`` and ``IP_ADDRESS``
+       values refused by the register map)
+     - status 4, and nothing changes
      - Register map
    * - setting written during an event
      - applies at the first ``event_tick`` 0 after its capture, and a capture in the cycle of

@@ -1207,8 +1207,10 @@ lost (sticky status bit 9), and the builder writes the fragment that was in prog
 from its buffer slot once the write side has left reset.
 
 A proc reset resets the write side at once. The fragment in progress is lost with the event
-buffer, and so are the committed fragments whose datagram has not started. A datagram that is
-already on the wire is sent to its end, and the read side enters reset only when it ends. The
+buffer, and so are the committed fragments whose datagram has not been granted the
+transmitter, also one that waits for a ``READOUT_PORT`` that is not 0. A datagram that has been
+granted, or requested with a port that is not 0, is sent to its end, and the read side enters
+reset only when it ends. The
 write side stays in reset until then and is released first as usual. While the read side
 waits, it takes no new value of the write pointer and starts no datagram. If the read side
 entered reset at once while the datagram went on, the datagram's read pointer would lie
@@ -1425,7 +1427,8 @@ answer with status 1. Counters are 32 bits unless stated, wrap, and are cleared 
      - 0
      - RW
      - eth
-     - MAC override bits 47 to 32
+     - MAC override bits 47 to 32. A value with bit 8 set (a group address) answers status
+       4.
    * - 0x00C
      - ``MAC_LOW``
      - 32
@@ -1440,7 +1443,8 @@ answer with status 1. Counters are 32 bits unless stated, wrap, and are cleared 
      - 0
      - RW
      - eth
-     - IP override, 0 means no override
+     - IP override, 0 means no override. An address in 0.0.0.0/8 other than 0, in
+       127.0.0.0/8 or from 224.0.0.0 up answers status 4.
    * - 0x014
      - ``READOUT_MAC_HIGH``
      - 16
@@ -1469,8 +1473,9 @@ answer with status 1. Counters are 32 bits unless stated, wrap, and are cleared 
      - RW
      - eth
      - destination UDP port. While it is 0 no readout datagram is sent and fragments wait in
-       the FIFO. A datagram takes the port of the cycle in which the transmitter grants it, and
-       is not granted while that port is 0.
+       the FIFO. The transmitter tests the port and takes it for a datagram in one cycle, the
+       cycle before its grant, so no datagram leaves to port 0, and a write that takes effect
+       after that cycle applies to the next datagram.
    * - 0x030
      - ``COMMAND``
      - 2
@@ -1864,10 +1869,14 @@ Notes on the register map:
 - ``SOURCE_ID``: bits 30 to 24 are ignored on a write and read 0.
 - ``MDIO_ACCESS``: a write while a frame is under way completes when that frame has ended and
   then starts its own, up to 33 us later. Bits other than 28 and 25 to 0 are ignored. A write
-  frame (bit 28 set) that would stop the link answers status 4 and sends no frame, for any PHY
-  address: to register 0 with bit 14 (loopback), bit 11 (power-down) or bit 10 (isolate) set or
-  bit 12 (auto-negotiation enable) clear, and to register 9 with bit 9 (1000BASE-T full
-  duplex advertised) clear. Read frames and writes to other registers are not checked.
+  frame (bit 28 set) that stops the link on every PHY answers status 4 and sends no frame, for
+  any PHY address. These are writes to register 0 with bit 14 (loopback), bit 11 (power-down)
+  or bit 10 (isolate) set or bit 12 (auto-negotiation enable) clear, to register 4 with a
+  selector (bits 4 to 0) other than 00001, and to register 9 with any of bits 15 to 12 (test
+  mode, manual master or slave) set or bit 9 (1000BASE-T full duplex) clear. Read frames and
+  writes to registers 13, 14 and 16 to 31 are not checked. A write that resets the PHY or
+  restarts auto-negotiation takes the link down for a while, so it should be the last command
+  of its request.
 - ``PHY_CONTROL``: a write of 0 before the end of the request that wrote 1 cancels the reset.
   From the end of that request until ``phy_reset_n`` rises, writes to the register answer
   status 0 and change nothing.

@@ -38,6 +38,7 @@ module eth_core (
     output wire        frag_read,
     input  wire [31:0] frag_data,
     output wire        frag_sending,
+    input  wire        frag_flush,
 
     // COUNTS
     output wire        count_rx_frame,
@@ -304,6 +305,7 @@ module eth_core (
         .frag_read          (frag_read),
         .frag_data          (frag_data),
         .frag_sending       (frag_sending),
+        .frag_flush         (frag_flush),
         .readout_port       (readout_port),
         .tx_request         (readout_request),
         .tx_length          (readout_length),

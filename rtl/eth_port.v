@@ -40,6 +40,7 @@ module eth_port #(
     output wire        frag_read,
     input  wire [31:0] frag_data,
     output wire        frag_sending,
+    input  wire        frag_flush,
 
     // COUNTS
     output wire        count_rx_frame,
@@ -90,6 +91,7 @@ module eth_port #(
         .frag_read          (frag_read),
         .frag_data          (frag_data),
         .frag_sending       (frag_sending),
+        .frag_flush         (frag_flush),
         .count_rx_frame     (count_rx_frame),
         .count_rx_error     (count_rx_error),
         .count_rx_drop      (count_rx_drop),

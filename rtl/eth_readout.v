@@ -7,6 +7,7 @@ module eth_readout (
     output wire        frag_read,
     input  wire [31:0] frag_data,
     output reg         frag_sending,
+    input  wire        frag_flush,
 
     input  wire [15:0] readout_port,
 
@@ -134,14 +135,20 @@ module eth_readout (
                     timer <= timer + 13'd1;
                     if (read_pipe[1])
                         words <= frag_data[11:0];
-                    if (timer == 13'd5) begin
+                    if (frag_flush) begin
+                        state        <= FLUSH;
+                        frag_sending <= 1'b0;
+                    end else if (timer == 13'd5) begin
                         state <= PUBLISH;
                         timer <= 13'd0;
                     end
                 end
 
                 PUBLISH:
-                    if (frag_level < words) begin
+                    if (frag_flush) begin
+                        state        <= FLUSH;
+                        frag_sending <= 1'b0;
+                    end else if (frag_level < words) begin
                         timer <= timer + 13'd1;
                         if (timer == PUBLISH_LIMIT) begin
                             state        <= FLUSH;
@@ -153,8 +160,14 @@ module eth_readout (
                         tx_length  <= {words[8:0], 2'b00} + 11'd4;
                     end
 
+                // A request may be withdrawn only while the port is 0, because the transmitter
+                // then leaves it out of the arbitration and cannot grant it.
                 GRANT:
-                    if (tx_grant) begin
+                    if (frag_flush && readout_port == 16'd0) begin
+                        state        <= FLUSH;
+                        frag_sending <= 1'b0;
+                        tx_request   <= 1'b0;
+                    end else if (tx_grant) begin
                         state       <= STREAM;
                         tx_request  <= 1'b0;
                         requested   <= 12'd0;

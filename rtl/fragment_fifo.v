@@ -22,6 +22,7 @@ module fragment_fifo (
     input  wire         frag_read,
     output wire [31:0]  frag_data,
     input  wire         frag_sending,
+    output wire         frag_flush,            // read side waiting for its reset
     output wire         fragment_fifo_reset    // STATUS bit 13
 );
 
@@ -182,6 +183,7 @@ module fragment_fifo (
     wire [11:0] level_read = write_binary - read_plus;
 
     assign frag_level = read_held ? 12'd0 : read_waiting ? fragment_level : level;
+    assign frag_flush = read_waiting;
 
     always @(posedge clk_eth or posedge read_rst)
         if (read_rst) begin

@@ -311,7 +311,7 @@ module jf_top #(
     // READOUT
     wire [11:0] frag_level;
     wire [31:0] frag_data;
-    wire        frag_read, frag_sending, fragment_fifo_reset;
+    wire        frag_read, frag_sending, frag_flush, fragment_fifo_reset;
     wire        busy_event_flag, busy_word_flag, l1id_valid;
     wire [31:0] l1id, accept_count, own_accept_count, own_accept_ignored, fragment_count;
     wire [31:0] overflow_count, ecr_discard_count, ttype_timeout_count, ttype_late_count;
@@ -357,6 +357,7 @@ module jf_top #(
         .frag_read(frag_read),
         .frag_data(frag_data),
         .frag_sending(frag_sending),
+        .frag_flush(frag_flush),
         .fragment_fifo_reset(fragment_fifo_reset),
         .busy(busy),
         .event_flag(busy_event_flag),
@@ -517,6 +518,7 @@ module jf_top #(
         .frag_read(frag_read),
         .frag_data(frag_data),
         .frag_sending(frag_sending),
+        .frag_flush(frag_flush),
         .count_rx_frame(count_rx_frame),
         .count_rx_error(count_rx_error),
         .count_rx_drop(count_rx_drop),

@@ -50,6 +50,7 @@ module readout (
     input  wire         frag_read,
     output wire [31:0]  frag_data,
     input  wire         frag_sending,
+    output wire         frag_flush,
     output wire         fragment_fifo_reset,   // eth
 
     // BUSY pad and status, proc
@@ -295,6 +296,7 @@ module readout (
         .frag_read(frag_read),
         .frag_data(frag_data),
         .frag_sending(frag_sending),
+        .frag_flush(frag_flush),
         .fragment_fifo_reset(fragment_fifo_reset)
     );
 

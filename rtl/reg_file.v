@@ -728,13 +728,23 @@ module reg_file #(
     wire is_write      = opcode == OPCODE_WRITE || opcode == OPCODE_MODIFY;
     wire flash_blocked = flash_busy && ((is_write && flash_register) || buffer_access);
 
-    // A management write that would stop the link is refused, because the link carries the
-    // register bus and no later request could undo it: loopback, power-down, isolate or no
-    // auto-negotiation in register 0, or no 1000BASE-T full duplex advertised in register 9.
+    // A write that would cut the register bus off is refused, because no later request could
+    // undo it. Management writes: loopback, power-down, isolate or no auto-negotiation in
+    // register 0, a selector other than IEEE 802.3 in register 4, and a test mode, a manual
+    // master or slave setting or no 1000BASE-T full duplex in register 9. Address overrides:
+    // a group MAC address, and an IP address that a host cannot send to.
     wire mdio_stops_link = new_value[28] &&
                            ((new_value[20:16] == 5'd0 && (new_value[14] || new_value[11] ||
                                                           new_value[10] || !new_value[12])) ||
-                            (new_value[20:16] == 5'd9 && !new_value[9]));
+                            (new_value[20:16] == 5'd4 && new_value[4:0] != 5'b00001) ||
+                            (new_value[20:16] == 5'd9 && (new_value[15:12] != 4'd0 ||
+                                                          !new_value[9])));
+    wire address_unreachable = new_value != 32'd0 &&
+                               (new_value[31:24] == 8'd0 || new_value[31:24] == 8'd127 ||
+                                new_value[31:28] >= 4'hE);
+    wire cuts_bus_off = (mdio_register && mdio_stops_link) ||
+                        (index == MAC_HIGH && new_value[8]) ||
+                        (index == IP_ADDRESS && address_unreachable);
 
     wire [31:0] present  = old_value | buffer_hold;
     wire [31:0] modified = opcode == OPCODE_MODIFY ? (present & ~mask) | (write_data & mask) : write_data;
@@ -916,8 +926,7 @@ module reg_file #(
                 // A management frame under way finishes before the next one starts, so a write
                 // to MDIO_ACCESS can wait here for up to 33 us.
                 STATE_RANGE:
-                    if (!in_range(register_range, new_value[11:0])
-                        || (mdio_register && mdio_stops_link)) begin
+                    if (!in_range(register_range, new_value[11:0]) || cuts_bus_off) begin
                         status <= STATUS_RANGE;
                         state  <= STATE_DONE;
                     end else if (!mdio_register || !mdio_busy) begin

@@ -27,6 +27,9 @@ through ``reconfig_n`` and the configuration flash through USRMCLK.
    * - ``status_link``
      - proc, eth
      - proc snapshot of status and counters, sticky and row error transport
+   * - ``delayed_pulse``
+     - eth
+     - wait and pulse of the PHY reset and of the reboot
    * - ``mdio_master``
      - eth
      - clause 22 management frames
@@ -393,9 +396,10 @@ pin is low for another ``PHY_RESET_CYCLES``. The bit is cleared when the pin ris
 to it are ignored from the end of the request until then. Both counts are parameters of
 ``jf_top`` so that the top-level testbench can shorten them.
 
-``MDIO_ACCESS`` writes pass the link check in the range state: a write frame to register 0
-with loopback, power-down or isolate set or auto-negotiation clear, or to register 9 without
-1000BASE-T full duplex, answers status 4 and starts no frame.
+The range state also refuses the writes that would cut the register bus off, with status 4:
+the management writes to registers 0, 4 and 9 that the register map lists, a ``MAC_HIGH``
+with the group bit set, and an ``IP_ADDRESS`` in 0.0.0.0/8 (other than 0), 127.0.0.0/8 or from
+224.0.0.0 up.
 
 MDC is the eth clock divided by 64 (1.95 MHz, 512 ns). A frame is 32 preamble bits, start,
 opcode, PHY address, register address, turnaround and 16 data bits, followed by one idle bit

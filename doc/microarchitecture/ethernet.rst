@@ -116,8 +116,8 @@ RGMII timing
 ------------
 
 We use the PHY's internal delays in both directions (RGMII-ID), so the FPGA needs no clock
-shift. The PHY must be strapped or set through MDIO for internal delay on receive and
-transmit.
+shift. The PHY must be strapped for internal delay on receive and transmit. Settings made
+through MDIO are lost at every PHY reset, and the link is needed to make them.
 
 On receive, the PHY places ``rgmii_rxc`` about 2 ns after each data change. The clock enters
 on PCLKT1_0 and drives the IDDRX1F cells through the primary clock network, and the data pass
@@ -306,7 +306,9 @@ Readout sender
 
 While ``readout_port`` is not 0 and ``frag_level`` is not 0, the sender pops the length word
 and raises ``frag_sending``. It waits until ``frag_level`` covers the whole fragment, so a
-datagram never waits for a word, and then requests a frame of ``4 + 4 L`` payload bytes. The
+datagram never waits for a word, and then, with ``readout_port`` still not 0, requests a frame
+of ``4 + 4 L`` payload bytes. The request stays up until the grant, which does not come while
+the port is 0. The
 payload is the datagram number (datagrams sent since the eth reset, from 0) and the
 fragment's words, most significant byte first, read through a four-word queue with at most
 three words read ahead. ``frag_sending`` falls with ``count_datagram_sent`` when the last FCS
@@ -317,7 +319,10 @@ its length word. The write side publishes a whole fragment within 351 proc cycle
 so this happens only when the write side was reset before it finished, which the fragment FIFO
 holds off for as long as ``frag_sending`` is high. The sender then drops ``frag_sending`` and
 waits for ``frag_level`` to reach 0, which the read side reset gives it, so the next fragment
-starts on a length word.
+starts on a length word. It gives up the fragment the same way when ``frag_flush`` shows the
+read side waiting for its reset after a proc reset, from the length word until the request,
+and also while the request waits on a port of 0. A request with a port that is not 0 is never
+withdrawn, because the transmitter may already have chosen it.
 
 Transmit
 --------

@@ -72,6 +72,7 @@ module tb_eth_port;
 
   reg  [11:0] frag_level = 12'd0;
   wire        frag_read, frag_sending;
+  reg         frag_flush = 1'b0;
   reg  [31:0] frag_data = 32'd0;
 
   wire count_rx_frame, count_rx_error, count_rx_drop, count_request_drop, count_datagram_sent;
@@ -105,6 +106,7 @@ module tb_eth_port;
     .frag_read          (frag_read),
     .frag_data          (frag_data),
     .frag_sending       (frag_sending),
+    .frag_flush         (frag_flush),
     .count_rx_frame     (count_rx_frame),
     .count_rx_error     (count_rx_error),
     .count_rx_drop      (count_rx_drop),

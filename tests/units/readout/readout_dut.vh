@@ -1,4 +1,4 @@
-    wire        event_flag, word_flag, l1id_valid, fragment_fifo_reset;
+    wire        event_flag, word_flag, l1id_valid, frag_flush, fragment_fifo_reset;
     wire [31:0] l1id, accept_count, own_accept_count, own_accept_ignored, fragment_count;
     wire [31:0] overflow_count, ecr_discard_count, ttype_timeout_count, ttype_late_count;
     wire [31:0] ttype_spare_count, ttype_lost_count, busy_cycles;
@@ -42,6 +42,7 @@
         .frag_read(frag_read),
         .frag_data(frag_data),
         .frag_sending(frag_sending),
+        .frag_flush(frag_flush),
         .fragment_fifo_reset(fragment_fifo_reset),
         .busy(busy),
         .event_flag(event_flag),
