@@ -37,6 +37,7 @@ module eth_readout (
     reg [12:0] timer;
     reg        length_read;
     reg [1:0]  read_pipe;          // frag_read two and one cycles ago
+    reg        port_was_zero;
 
     // WORD QUEUE
     reg  [31:0] queue [0:3];
@@ -73,6 +74,7 @@ module eth_readout (
             timer               <= 13'd0;
             length_read         <= 1'b0;
             read_pipe           <= 2'd0;
+            port_was_zero       <= 1'b1;
             queue_write         <= 2'd0;
             queue_read          <= 2'd0;
             queue_count         <= 3'd0;
@@ -88,6 +90,7 @@ module eth_readout (
             length_read         <= 1'b0;
             count_datagram_sent <= 1'b0;
             read_pipe           <= {read_pipe[0], frag_read};
+            port_was_zero       <= readout_port == 16'd0;
 
             // QUEUE
             if (word_valid)
@@ -135,12 +138,13 @@ module eth_readout (
                     timer <= timer + 13'd1;
                     if (read_pipe[1])
                         words <= frag_data[11:0];
+                    if (timer == 13'd5) begin
+                        state <= PUBLISH;
+                        timer <= 13'd0;
+                    end
                     if (frag_flush) begin
                         state        <= FLUSH;
                         frag_sending <= 1'b0;
-                    end else if (timer == 13'd5) begin
-                        state <= PUBLISH;
-                        timer <= 13'd0;
                     end
                 end
 
@@ -160,10 +164,11 @@ module eth_readout (
                         tx_length  <= {words[8:0], 2'b00} + 11'd4;
                     end
 
-                // A request may be withdrawn only while the port is 0, because the transmitter
-                // then leaves it out of the arbitration and cannot grant it.
+                // The transmitter decides a cycle ahead of its grant and leaves out a request whose
+                // port is 0. A request is therefore withdrawn only with the port 0 in this cycle
+                // and the one before, and no grant in this cycle.
                 GRANT:
-                    if (frag_flush && readout_port == 16'd0) begin
+                    if (frag_flush && readout_port == 16'd0 && port_was_zero && !tx_grant) begin
                         state        <= FLUSH;
                         frag_sending <= 1'b0;
                         tx_request   <= 1'b0;

@@ -321,8 +321,9 @@ holds off for as long as ``frag_sending`` is high. The sender then drops ``frag_
 waits for ``frag_level`` to reach 0, which the read side reset gives it, so the next fragment
 starts on a length word. It gives up the fragment the same way when ``frag_flush`` shows the
 read side waiting for its reset after a proc reset, from the length word until the request,
-and also while the request waits on a port of 0. A request with a port that is not 0 is never
-withdrawn, because the transmitter may already have chosen it.
+and also while the request waits on a port of 0. The transmitter decides a cycle before its
+grant, so the request is withdrawn only when the port has been 0 for two cycles and no grant
+has come. A request with a port that is not 0 is sent.
 
 Transmit
 --------
