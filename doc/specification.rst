@@ -1874,7 +1874,7 @@ Notes on the register map:
   or bit 10 (isolate) set or bit 12 (auto-negotiation enable) clear, to register 4 with a
   selector (bits 4 to 0) other than 00001, and to register 9 with any of bits 15 to 12 (test
   mode, manual master or slave) set or bit 9 (1000BASE-T full duplex) clear. Read frames and
-  writes to registers 13, 14 and 16 to 31 are not checked. A write that resets the PHY or
+  writes to every other register, the vendor registers 16 to 31 among them, are not checked. A write that resets the PHY or
   restarts auto-negotiation takes the link down for a while, so it should be the last command
   of its request.
 - ``PHY_CONTROL``: a write of 0 before the end of the request that wrote 1 cancels the reset.

@@ -996,43 +996,370 @@
   endtask
 
   // PHY MANAGEMENT
+  integer mdc_rises = 0;
+
+  always @(posedge phy_mdc) mdc_rises = mdc_rises + 1;
+
+  task automatic wait_mdio_idle(output [31:0] value);
+    logic [7:0] status;
+    real limit;
+    limit = $realtime + 100.0e6;
+    status = 8'd0;
+    value = 32'h8000_0000;
+    while (value[31] && $realtime < limit) read(12'h03C, status, value);
+    check(status == 0 && !value[31], $sformatf("MDIO_ACCESS busy for 100 us, status %0d value %08h", status, value));
+  endtask
+
   task automatic test_mdio();
     logic [7:0] status;
     logic [31:0] value;
-    real limit;
-    write(12'h03C, {3'b000, 1'b1, 2'b00, 5'd3, 5'd9, 16'hC0DE}, status, value);
+    write(12'h03C, {3'b000, 1'b1, 2'b00, PHY_ADDRESS, 5'd9, 16'h0300}, status, value);
     check(status == 0, "MDIO_ACCESS write");
-    limit = $realtime + 100.0e6;
-    value = 32'h8000_0000;
-    while (value[31] && $realtime < limit) read(12'h03C, status, value);
-    check(phy.writes == 1 && phy.phy_register[9] == 16'hC0DE, "management write not seen by the PHY");
+    wait_mdio_idle(value);
+    check(phy.writes == 1 && phy.phy_register[9] == 16'h0300, "management write not seen by the PHY");
     check(phy.mdc_period > 511000.0 && phy.mdc_period < 513000.0,
           $sformatf("MDC period %0.1f ns", phy.mdc_period / 1000.0));
-    write(12'h03C, {3'b000, 1'b0, 2'b00, 5'd3, 5'd17, 16'h0}, status, value);
-    limit = $realtime + 100.0e6;
-    value = 32'h8000_0000;
-    while (value[31] && $realtime < limit) read(12'h03C, status, value);
+    write(12'h03C, {3'b000, 1'b0, 2'b00, PHY_ADDRESS, 5'd17, 16'h0}, status, value);
+    wait_mdio_idle(value);
     check(phy.reads == 1 && value[15:0] == 16'hA511, $sformatf("management read gave %04h", value[15:0]));
   endtask
 
-  // PHY RESET AND REBOOT
-  task automatic test_phy_reset();
+  // LINK CHECK OF MANAGEMENT WRITES
+  // A refused access must leave MDC still for longer than a frame and MDIO_ACCESS as it was.
+  // An accepted one must give one frame of 64 MDC rising edges, plus at most the idle bit,
+  // and reach the PHY model when it is addressed to it. A read-modify-write takes bits 15 to
+  // 0 from the last data read.
+  task automatic mdio_access(input [7:0] opcode, input [31:0] mask, input [31:0] data, input bit refused);
     logic [7:0] status;
-    logic [31:0] value;
-    real released, rose;
-    released = $realtime;
-    wait (phy_reset_n === 1'b1);
-    rose = $realtime;
-    check(rose - released > 9.9e9 && rose - released < 10.1e9,
-          $sformatf("phy_reset_n rose %0.3f ms after the eth reset", (rose - released) / 1.0e9));
-    expect_write(12'h038, 1, 0, 1, "PHY_CONTROL");
-    settle(2);
-    check(phy_reset_n == 1'b0, "PHY_CONTROL bit 0 does not hold phy_reset_n");
-    expect_write(12'h038, 0, 0, 0, "PHY_CONTROL 0");
-    settle(2);
-    check(phy_reset_n == 1'b1, "phy_reset_n low after PHY_CONTROL cleared");
+    logic [31:0] value, previous, current, frame;
+    logic [4:0] register;
+    logic [15:0] kept;
+    integer rises, writes, reads;
+    string what;
+    wait_mdio_idle(previous);
+    frame = opcode == 8'h03 ? (previous & ~mask) | (data & mask) : data;
+    register = frame[20:16];
+    what = $sformatf("frame to PHY %0d register %0d with %04h", frame[25:21], register, frame[15:0]);
+    if (frame[28]) what = {"write ", what};
+    else what = {"read ", what};
+    if (opcode == 8'h03) what = {"read-modify-write, ", what};
+    rises = mdc_rises;
+    writes = phy.writes;
+    reads = phy.reads;
+    kept = phy.phy_register[register];
+    bus(opcode, 12'h03C, mask, data, 1'b1, status, value);
+
+    if (refused) begin
+      check(status == 4, $sformatf("%s answered status %0d, expected 4", what, status));
+      settle(5000);
+      expect_read(12'h03C, 0, previous, $sformatf("MDIO_ACCESS after a refused %s", what));
+      check(mdc_rises == rises && phy.writes == writes && phy.phy_register[register] == kept,
+            $sformatf("%s was sent: %0d MDC edges, PHY register %04h", what, mdc_rises - rises,
+                      phy.phy_register[register]));
+    end else begin
+      check(status == 0, $sformatf("%s answered status %0d", what, status));
+      wait_mdio_idle(current);
+      check(mdc_rises - rises >= 64 && mdc_rises - rises <= 65,
+            $sformatf("%s gave %0d MDC edges", what, mdc_rises - rises));
+      if (frame[25:21] != PHY_ADDRESS)
+        check(phy.writes == writes && phy.reads == reads, $sformatf("%s answered by PHY %0d", what, PHY_ADDRESS));
+      else if (frame[28])
+        check(phy.writes == writes + 1 && phy.phy_register[register] == frame[15:0],
+              $sformatf("%s not seen by the PHY, register holds %04h", what, phy.phy_register[register]));
+      else
+        check(phy.reads == reads + 1 && current[15:0] == kept,
+              $sformatf("%s gave %04h, the PHY holds %04h", what, current[15:0], kept));
+    end
   endtask
 
+  task automatic mdio_write(input [4:0] address, input [4:0] register, input [15:0] data, input bit refused);
+    mdio_access(8'h02, 32'd0, {3'b000, 1'b1, 2'b00, address, register, data}, refused);
+  endtask
+
+  task automatic test_mdio_link_check();
+    integer k;
+    logic [4:0] address;
+
+    // writes that stop the link, at the PHY and at an absent address
+    for (k = 0; k < 2; k = k + 1) begin
+      address = k == 0 ? PHY_ADDRESS : 5'd17;
+      mdio_write(address, 5'd0, 16'h5140, 1'b1);     // loopback
+      mdio_write(address, 5'd0, 16'h1940, 1'b1);     // power-down
+      mdio_write(address, 5'd0, 16'h1540, 1'b1);     // isolate
+      mdio_write(address, 5'd0, 16'h0140, 1'b1);     // auto-negotiation off
+      mdio_write(address, 5'd4, 16'h01E0, 1'b1);     // selector 0
+      mdio_write(address, 5'd4, 16'h01E2, 1'b1);     // selector 2
+      mdio_write(address, 5'd9, 16'h0100, 1'b1);     // 1000BASE-T full duplex withdrawn
+      mdio_write(address, 5'd9, 16'h8200, 1'b1);     // test mode
+      mdio_write(address, 5'd9, 16'h4200, 1'b1);
+      mdio_write(address, 5'd9, 16'h2200, 1'b1);
+      mdio_write(address, 5'd9, 16'h1200, 1'b1);     // manual master or slave
+    end
+    if ($test$plusargs("refuse_register_16")) mdio_write(PHY_ADDRESS, 5'd16, 16'h4C00, 1'b1);
+
+    // writes and reads that keep it
+    mdio_write(PHY_ADDRESS, 5'd0, 16'h9140, 1'b0);
+    mdio_write(PHY_ADDRESS, 5'd0, 16'h1340, 1'b0);
+    mdio_write(PHY_ADDRESS, 5'd4, 16'h01E1, 1'b0);
+    mdio_write(PHY_ADDRESS, 5'd4, 16'h4C01, 1'b0);
+    mdio_write(PHY_ADDRESS, 5'd9, 16'h0200, 1'b0);
+    mdio_write(PHY_ADDRESS, 5'd9, 16'h0FFF, 1'b0);
+    mdio_write(PHY_ADDRESS, 5'd16, 16'h0000, 1'b0);
+    mdio_write(PHY_ADDRESS, 5'd16, 16'h4C00, 1'b0);  // bits that registers 0, 4 and 9 refuse
+    mdio_write(5'd17, 5'd0, 16'h1140, 1'b0);
+    mdio_access(8'h02, 32'd0, {3'b000, 1'b0, 2'b00, PHY_ADDRESS, 5'd0, 16'h4C00}, 1'b0);
+
+    // read-modify-write on the data of a read of register 16
+    mdio_access(8'h02, 32'd0, {3'b000, 1'b0, 2'b00, PHY_ADDRESS, 5'd16, 16'h0}, 1'b0);
+    mdio_access(8'h03, 32'h13FF_0000, {3'b000, 1'b1, 2'b00, PHY_ADDRESS, 5'd0, 16'h1140}, 1'b1);
+    mdio_access(8'h03, 32'h13FF_0000, {3'b000, 1'b1, 2'b00, PHY_ADDRESS, 5'd4, 16'h01E1}, 1'b1);
+    mdio_access(8'h03, 32'h13FF_0000, {3'b000, 1'b1, 2'b00, PHY_ADDRESS, 5'd9, 16'h0200}, 1'b1);
+    mdio_access(8'h03, 32'h13FF_0000, {3'b000, 1'b1, 2'b00, PHY_ADDRESS, 5'd17, 16'h0000}, 1'b0);
+    mdio_access(8'h03, 32'h13FF_5C00, {3'b000, 1'b1, 2'b00, PHY_ADDRESS, 5'd0, 16'h1000}, 1'b0);
+  endtask
+
+  // PHY RESET MONITOR
+  // The monitor samples rst_eth, reg_done, reg_last and phy_reset_n together at every eth
+  // edge, so distances between them are exact in eth cycles. A request ends in the cycle in
+  // which reg_done of its last command is high, and the wait is counted from that cycle.
+  localparam integer PHY_SLACK = 2;
+
+  integer expected_wait;               // 1 ms
+  integer expected_length;             // 10 ms
+
+  initial begin
+    if (!$value$plusargs("phy_wait=%d", expected_wait)) expected_wait = 125000;
+    if (!$value$plusargs("phy_length=%d", expected_length)) expected_length = 1250000;
+  end
+
+  integer eth_cycle = 0;
+  integer eth_released_at = 0;
+  integer request_end_at = 0;
+  integer phy_fell_at = 0;
+  integer phy_rose_at = 0;
+  integer phy_falls = 0;
+  bit     eth_reset_level = 1'b1;
+  bit     phy_level = 1'b0;
+
+  always @(posedge clk_eth) begin
+    eth_cycle = eth_cycle + 1;
+    if (eth_reset_level && rst_eth === 1'b0) eth_released_at = eth_cycle;
+    eth_reset_level = rst_eth !== 1'b0;
+    if (reg_done === 1'b1 && reg_last) request_end_at = eth_cycle;
+    if (phy_level && phy_reset_n !== 1'b1) begin
+      phy_falls = phy_falls + 1;
+      phy_fell_at = eth_cycle;
+    end
+    if (!phy_level && phy_reset_n === 1'b1) phy_rose_at = eth_cycle;
+    phy_level = phy_reset_n === 1'b1;
+  end
+
+  function automatic bit near(input integer measured, input integer expected);
+    near = measured >= expected - PHY_SLACK && measured <= expected + PHY_SLACK;
+  endfunction
+
+  task automatic next_cycle();
+    @(posedge clk_eth);
+    #1;
+  endtask
+
+  task automatic wait_until_cycle(input integer target);
+    while (eth_cycle < target) next_cycle();
+  endtask
+
+  task automatic expect_eth_hold(input string what);
+    integer waited;
+    waited = 0;
+    while (!(phy_level && phy_rose_at > eth_released_at) && waited < expected_length + 10000) begin
+      next_cycle();
+      waited = waited + 1;
+    end
+    if (phy_level) begin
+      $display("%s: phy_reset_n rose %0d eth cycles after the release", what, phy_rose_at - eth_released_at);
+      check(near(phy_rose_at - eth_released_at, expected_length),
+            $sformatf("%s: phy_reset_n rose %0d eth cycles after the release, expected %0d", what,
+                      phy_rose_at - eth_released_at, expected_length));
+    end else begin
+      error($sformatf("%s: phy_reset_n still low %0d eth cycles after the release", what, waited));
+    end
+  endtask
+
+  // Waits for the first fall after the given count of falls and checks it against the end of
+  // the request that asked for it.
+  task automatic expect_fall(input integer reference, input integer falls, input string what);
+    while (phy_falls == falls && eth_cycle < reference + expected_wait + 10000) next_cycle();
+    if (phy_falls > falls)
+      $display("%s: phy_reset_n fell %0d eth cycles after the end of the request", what, phy_fell_at - reference);
+    check(phy_falls == falls + 1 && near(phy_fell_at - reference, expected_wait),
+          $sformatf("%s: phy_reset_n fell %0d times, last %0d eth cycles after the request, expected once after %0d",
+                    what, phy_falls - falls, phy_fell_at - reference, expected_wait));
+  endtask
+
+  // Reads of PHY_CONTROL run back to back across the rise. A read presented after the rise
+  // must give 0 and one completed before it must give 1, while a read across it may give
+  // either.
+  task automatic expect_rise(input string what);
+    logic [7:0] status;
+    logic [31:0] value;
+    integer fell, reads, early_reads, late_reads;
+    bit risen;
+    fell = phy_fell_at;
+    reads = 0;
+    early_reads = 0;
+    late_reads = 0;
+    wait_until_cycle(fell + expected_length - 40);
+    while (eth_cycle < fell + expected_length + 40 && reads < 100) begin
+      risen = phy_rose_at > fell;
+      read(12'h038, status, value);
+      reads = reads + 1;
+      if (risen) begin
+        late_reads = late_reads + 1;
+        check(status == 0 && value == 0, $sformatf("%s: PHY_CONTROL reads %0d %08h after the rise", what, status, value));
+      end else if (phy_rose_at <= fell) begin
+        early_reads = early_reads + 1;
+        check(status == 0 && value == 1, $sformatf("%s: PHY_CONTROL reads %0d %08h before the rise", what, status, value));
+      end
+    end
+    while (phy_rose_at <= fell && eth_cycle < fell + expected_length + 10000) next_cycle();
+    if (phy_rose_at > fell) begin
+      $display("%s: phy_reset_n low for %0d eth cycles", what, phy_rose_at - fell);
+      check(near(phy_rose_at - fell, expected_length),
+            $sformatf("%s: phy_reset_n rose %0d eth cycles after it fell, expected %0d", what,
+                      phy_rose_at - fell, expected_length));
+    end else begin
+      error($sformatf("%s: phy_reset_n still low %0d eth cycles after it fell", what, eth_cycle - fell));
+    end
+    check(early_reads > 0 && late_reads > 0,
+          $sformatf("%s: %0d reads before the rise and %0d after", what, early_reads, late_reads));
+  endtask
+
+  // PHY RESET
+  task automatic test_phy_reset();
+    integer falls, ended;
+    expect_eth_hold("eth reset at the start");
+    falls = phy_falls;
+    expect_write(12'h038, 1, 0, 1, "PHY_CONTROL");
+    ended = request_end_at;
+    settle(2);
+    #1;
+    check(phy_level && phy_falls == falls, "phy_reset_n fell with the write of PHY_CONTROL, before the wait");
+    expect_read(12'h038, 0, 1, "PHY_CONTROL in the wait");
+
+    // An eth reset in the wait drops the PHY reset, so only the hold after it remains.
+    wait_until_cycle(ended + expected_wait / 2);
+    eth_reset_request = 1'b1;
+    settle(30);
+    eth_reset_request = 1'b0;
+    @(negedge rst_eth);
+    expect_read(12'h038, 0, 0, "PHY_CONTROL in the first cycle after the eth reset");
+    expect_eth_hold("eth reset in the wait");
+    falls = phy_falls;
+    wait_until_cycle(phy_rose_at + expected_wait + 25000);
+    check(phy_level && phy_falls == falls, "phy_reset_n fell after the eth hold, the reset in the wait was kept");
+    expect_read(12'h038, 0, 0, "PHY_CONTROL after the eth hold");
+  endtask
+
+  // A write of 0 in the wait and in the pulse is answered and changes nothing.
+  task automatic test_phy_reset_single();
+    integer falls, ended;
+    expect_eth_hold("eth reset");
+    falls = phy_falls;
+    expect_write(12'h038, 1, 0, 1, "PHY_CONTROL 1 alone");
+    ended = request_end_at;
+
+    // wait
+    expect_read(12'h038, 0, 1, "PHY_CONTROL at the start of the wait");
+    wait_until_cycle(ended + expected_wait / 2);
+    expect_write(12'h038, 0, 0, 1, "PHY_CONTROL 0 in the wait");
+    expect_read(12'h038, 0, 1, "PHY_CONTROL after a write of 0 in the wait");
+    expect_fall(ended, falls, "PHY_CONTROL 1 alone");
+
+    // pulse
+    expect_read(12'h038, 0, 1, "PHY_CONTROL at the start of the pulse");
+    wait_until_cycle(phy_fell_at + expected_length / 2);
+    expect_write(12'h038, 0, 0, 1, "PHY_CONTROL 0 in the pulse");
+    expect_read(12'h038, 0, 1, "PHY_CONTROL after a write of 0 in the pulse");
+    expect_rise("PHY_CONTROL 1 alone");
+
+    // after
+    expect_read(12'h038, 0, 0, "PHY_CONTROL after the rise");
+    wait_until_cycle(phy_rose_at + expected_wait + 25000);
+    check(phy_level && phy_falls == falls + 1, "phy_reset_n fell again after the PHY reset");
+  endtask
+
+  // +no_cancel writes 1 again in place of the 0.
+  task automatic test_phy_reset_cancel();
+    logic [7:0] status;
+    logic [31:0] value;
+    integer falls, ended;
+    expect_eth_hold("eth reset");
+    falls = phy_falls;
+    bus(8'h02, 12'h038, 0, 1, 1'b0, status, value);
+    check(status == 0 && value == 1, $sformatf("PHY_CONTROL 1 as the first command: status %0d value %08h", status, value));
+    bus(8'h02, 12'h038, 0, $test$plusargs("no_cancel") ? 1 : 0, 1'b1, status, value);
+    check(status == 0 && value == 0, $sformatf("PHY_CONTROL 0 as the last command: status %0d value %08h", status, value));
+    ended = request_end_at;
+    expect_read(12'h038, 0, 0, "PHY_CONTROL after the cancelled reset");
+    wait_until_cycle(ended + expected_wait + expected_length + 125000);
+    check(phy_level && phy_falls == falls,
+          $sformatf("phy_reset_n fell %0d times in the 12 ms after a cancelled reset", phy_falls - falls));
+    expect_read(12'h038, 0, 0, "PHY_CONTROL 12 ms after the cancelled reset");
+  endtask
+
+  // The request goes on for 2000 eth cycles after the write. +count_from_write expects the
+  // wait from the write's own completion.
+  task automatic test_phy_reset_after_commands();
+    logic [7:0] status;
+    logic [31:0] value;
+    integer falls, ended, written;
+    expect_eth_hold("eth reset");
+    falls = phy_falls;
+    bus(8'h02, 12'h038, 0, 1, 1'b0, status, value);
+    written = eth_cycle;
+    check(status == 0 && value == 1, $sformatf("PHY_CONTROL 1 as the first command: status %0d value %08h", status, value));
+    bus(8'h01, 12'h000, 0, 0, 1'b0, status, value);
+    check(status == 0 && value == 32'h4A460001, "BOARD_ID read after PHY_CONTROL 1");
+    settle(2000);
+    bus(8'h02, 12'h100, 0, 12'h2A5, 1'b0, status, value);
+    check(status == 0 && value == 12'h2A5, "SEED_THRESHOLD write after PHY_CONTROL 1");
+    bus(8'h01, 12'h038, 0, 0, 1'b1, status, value);
+    ended = request_end_at;
+    check(status == 0 && value == 1, $sformatf("PHY_CONTROL read as the last command: status %0d value %08h", status, value));
+    check(phy_level && phy_falls == falls, "phy_reset_n fell before the request ended");
+    expect_fall($test$plusargs("count_from_write") ? written : ended, falls, "PHY_CONTROL 1 with commands after it");
+    expect_rise("PHY_CONTROL 1 with commands after it");
+    expect_read(12'h038, 0, 0, "PHY_CONTROL after the rise");
+  endtask
+
+  // A write of 1 in the first pulse must not start a reset of its own.
+  task automatic test_phy_reset_again();
+    integer falls, ended;
+    expect_eth_hold("eth reset");
+
+    // first reset
+    falls = phy_falls;
+    expect_write(12'h038, 1, 0, 1, "first PHY_CONTROL 1");
+    ended = request_end_at;
+    expect_fall(ended, falls, "first PHY reset");
+    wait_until_cycle(phy_fell_at + expected_length / 2);
+    expect_write(12'h038, 1, 0, 1, "PHY_CONTROL 1 in the first pulse");
+    expect_rise("first PHY reset");
+    expect_read(12'h038, 0, 0, "PHY_CONTROL after the first PHY reset");
+    wait_until_cycle(phy_rose_at + expected_wait + 25000);
+    check(phy_level && phy_falls == falls + 1,
+          "phy_reset_n not high in the 1.2 ms after a PHY reset with a write of 1 in its pulse");
+
+    // second reset
+    falls = phy_falls;
+    expect_write(12'h038, 1, 0, 1, "second PHY_CONTROL 1");
+    ended = request_end_at;
+    expect_read(12'h038, 0, 1, "PHY_CONTROL in the second wait");
+    expect_fall(ended, falls, "second PHY reset");
+    expect_rise("second PHY reset");
+    expect_read(12'h038, 0, 0, "PHY_CONTROL after the second PHY reset");
+  endtask
+
+  // REBOOT
   task automatic test_reboot();
     logic [7:0] status;
     logic [31:0] value;
@@ -1065,7 +1392,12 @@
     else if (name == "addresses") test_addresses();
     else if (name == "flash") test_flash();
     else if (name == "mdio") test_mdio();
+    else if (name == "mdio_link_check") test_mdio_link_check();
     else if (name == "phy_reset") test_phy_reset();
+    else if (name == "phy_reset_single") test_phy_reset_single();
+    else if (name == "phy_reset_cancel") test_phy_reset_cancel();
+    else if (name == "phy_reset_after_commands") test_phy_reset_after_commands();
+    else if (name == "phy_reset_again") test_phy_reset_again();
     else if (name == "reboot") test_reboot();
     else error($sformatf("unknown test %s", name));
   endtask

@@ -89,8 +89,13 @@ runs=(
   "tb_reg_file addresses PASS"
   "tb_reg_file flash PASS"
   "tb_reg_file mdio PASS"
+  "tb_reg_file mdio_link_check PASS"
   "tb_reg_file reboot PASS"
   "tb_reg_file phy_reset PASS"
+  "tb_reg_file phy_reset_single PASS"
+  "tb_reg_file phy_reset_cancel PASS"
+  "tb_reg_file phy_reset_after_commands PASS"
+  "tb_reg_file phy_reset_again PASS"
   "tb_timing_restart timing_restart PASS"
   "tb_reg_file reset_values FAIL +wrong_reset_value"
   "tb_reg_file flash FAIL +wrong_identification"
@@ -99,6 +104,13 @@ runs=(
   "tb_reg_file counter_clear FAIL +ignore_clear"
   "tb_reg_file clear_snapshot FAIL +ignore_clear"
   "tb_reg_file mdio FAIL +phy_address=4"
+  "tb_reg_file mdio_link_check FAIL +phy_address=4"
+  "tb_reg_file mdio_link_check FAIL +refuse_register_16"
+  "tb_reg_file phy_reset FAIL +phy_length=1249998"
+  "tb_reg_file phy_reset_single FAIL +phy_wait=125005"
+  "tb_reg_file phy_reset_single FAIL +phy_length=1250003"
+  "tb_reg_file phy_reset_cancel FAIL +no_cancel"
+  "tb_reg_file phy_reset_after_commands FAIL +count_from_write"
 )
 
 build_bench() {   # simulator, bench, work folder
@@ -162,8 +174,8 @@ for simulator in $simulators; do
       continue
     fi
     [ $self_checks -eq 1 ] || [ $expected = PASS ] || continue
-    # the 10 ms PHY reset takes too long in Icarus
-    [ "$simulator:$test" != icarus:phy_reset ] || continue
+    # Icarus needs about 15 s per simulated ms, and every PHY reset test runs 22 ms or more.
+    [[ "$simulator:$test" != icarus:phy_reset* ]] || continue
     work=$build/$simulator/$bench
     log=$build/$simulator/$test${1:+_${1#+}}.log
     verdict=$(run_bench $simulator "$work" $bench "$log" +test=$test "$@")

@@ -10,6 +10,7 @@ module tb_reg_file;
   localparam integer BUNCH_COUNTERS = 5;
   localparam integer HISTORY = 512;
   localparam [5:0] GEO = 6'd45;
+  localparam [4:0] PHY_ADDRESS = 5'd3;
 
   string  test_name;
   integer errors = 0;
@@ -160,8 +161,8 @@ module tb_reg_file;
 
   spi_flash flash (.sck(flash_clock), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
 
-  mdio_phy #(.ADDRESS(5'd3)) phy (.mdc(phy_mdc), .mdio_out(phy_mdio_out), .mdio_oe(phy_mdio_oe),
-                                  .mdio_in(phy_mdio_in));
+  mdio_phy #(.ADDRESS(PHY_ADDRESS)) phy (.mdc(phy_mdc), .mdio_out(phy_mdio_out),
+                                         .mdio_oe(phy_mdio_oe), .mdio_in(phy_mdio_in));
 
   // EVENT PHASE
   always @(posedge clk_proc or posedge rst_proc)
@@ -398,7 +399,8 @@ module tb_reg_file;
   initial begin
     real limit;
     if (!$value$plusargs("test=%s", test_name)) test_name = "reset_values";
-    if (!$value$plusargs("limit_us=%f", limit)) limit = 30000.0;
+    // Two PHY resets after the eth hold take 34 ms.
+    if (!$value$plusargs("limit_us=%f", limit)) limit = test_name == "phy_reset_again" ? 40000.0 : 30000.0;
     if ($test$plusargs("wrong_tick")) applying_tick = 7'd1;
     ignore_clear = $test$plusargs("ignore_clear");
     fork
