@@ -1207,10 +1207,10 @@ lost (sticky status bit 9), and the builder writes the fragment that was in prog
 from its buffer slot once the write side has left reset.
 
 A proc reset resets the write side at once. The fragment in progress is lost with the event
-buffer, and so are the committed fragments whose datagram has not been granted the
-transmitter, also one that waits for a ``READOUT_PORT`` that is not 0. A datagram that has been
-granted, or requested with a port that is not 0, is sent to its end, and the read side enters
-reset only when it ends. The
+buffer, and so are the committed fragments whose datagram has not been requested from the
+transmitter, and a requested one while its request waits on a ``READOUT_PORT`` of 0. A
+datagram that has been granted, or whose request waits with a port that is not 0, is sent to
+its end, and the read side enters reset only when it ends. The
 write side stays in reset until then and is released first as usual. While the read side
 waits, it takes no new value of the write pointer and starts no datagram. If the read side
 entered reset at once while the datagram went on, the datagram's read pointer would lie

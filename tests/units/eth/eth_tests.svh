@@ -472,6 +472,376 @@
     check(!frag_sending, "frag_sending high with the FIFO empty");
   endtask
 
+  // READOUT PORT AT THE GRANT
+  // The testbench writes readout_port 1 ps after an edge, as the register's own output would
+  // change, so a write in cycle c is first seen by the edge that ends cycle c. Cycle R is the
+  // first with the sender's request up and cycle G the first with tx_grant high. The
+  // transmitter grants in cycle G - 1 and tests the port in cycle G - 2, so a write of 0 up to
+  // cycle G - 2 holds the datagram for the next port, and a later one leaves it to the old
+  // port. A first trial without a write measures G - R, and each later trial writes 0 in one
+  // cycle from R to G + 2.
+  integer port_latency = 0;
+
+  task automatic next_cycle();
+    @(posedge clk_eth);
+    #1;
+  endtask
+
+  task automatic port_trial(input integer trial, input integer offset);
+    integer words, sent_before, count_before, frames_before, starts_before, waited, n;
+    real    request_before, grant_before, request_time, write_time;
+    bit     held;
+    logic [15:0] first_port, second_port, expected_port;
+    string  what;
+
+    first_port = 16'd50200 + trial[15:0];
+    second_port = 16'd50300 + trial[15:0];
+    held = offset >= 0 && offset <= port_latency - 2;
+    expected_port = held ? second_port : first_port;
+    if (offset < 0) what = "no write";
+    else what = $sformatf("port 0 in cycle R + %0d", offset);
+    $display("%s trial %0d, %s, expected port %0d", test_name, trial, what, expected_port);
+
+    // fresh fragment behind the first port
+    next_cycle();
+    readout_port = first_port;
+    host.readout_port = expected_port + (wrong_readout_port ? 1 : 0);
+    host.datagram_number = trial;
+    settle(20);
+    fragments_checked = fragments_put;
+    readout_frames_seen = host.frame_count;
+    sent_before = datagrams_sent;
+    count_before = host.datagram_count;
+    frames_before = host.frame_count;
+    request_before = readout_request_time;
+    grant_before = readout_grant_time;
+    words = 24 + 61 * trial;
+    put_fragment(words, 700 + trial);
+
+    waited = 0;
+    while (readout_request_time == request_before && waited < 5000) begin
+      next_cycle();
+      waited = waited + 1;
+    end
+    if (readout_request_time == request_before) begin
+      error($sformatf("%s: no readout request within 5000 cycles", what));
+      return;
+    end
+    request_time = readout_request_time;
+
+    // write of 0
+    write_time = -1.0;
+    if (offset >= 0) begin
+      repeat (offset) next_cycle();
+      readout_port = 16'd0;
+      write_time = $realtime;
+    end
+
+    // Held for 6 us, longer than the datagram itself, so one sent to port 0 would also have
+    // reached the host's log.
+    if (held) begin
+      starts_before = transmit_starts;
+      settle(750);
+      check(transmit_starts == starts_before && host.frame_count == frames_before,
+            $sformatf("%s: a frame started at the pins while READOUT_PORT was 0", what));
+      check(host.datagram_count == count_before && datagrams_sent == sent_before,
+            $sformatf("%s: %0d datagrams at the host, %0d counted while READOUT_PORT was 0", what,
+                      host.datagram_count - count_before, datagrams_sent - sent_before));
+      next_cycle();
+      readout_port = second_port;
+    end
+
+    drain_readout(200.0e6);
+    settle(500);
+    check(host.frame_count == frames_before + 1
+          && host.frame_kind[frames_before % host.MAX_FRAMES] == host.KIND_READOUT,
+          $sformatf("%s: %0d frames at the host, expected one readout datagram to port %0d", what,
+                    host.frame_count - frames_before, expected_port));
+    for (n = frames_before; n < host.frame_count; n = n + 1)
+      if (host.frame_kind[n % host.MAX_FRAMES] == host.KIND_READOUT)
+        check(host.frame_tag[n % host.MAX_FRAMES] == trial,
+              $sformatf("%s: datagram number %0d, expected %0d", what, host.frame_tag[n % host.MAX_FRAMES],
+                        trial));
+    check(host.datagram_count == count_before + 1 && datagrams_sent == sent_before + 1,
+          $sformatf("%s: %0d datagrams at the host, %0d counted, expected one", what,
+                    host.datagram_count - count_before, datagrams_sent - sent_before));
+
+    if (offset < 0) begin
+      port_latency = readout_grant_time == grant_before ? 0
+                   : eth_cycle(readout_grant_time) - eth_cycle(request_time);
+      check(port_latency >= 2 && port_latency < 10,
+            $sformatf("request to grant measured as %0d cycles, the writes cannot be timed", port_latency));
+    end
+    $display("%s trial %0d: request in cycle %0d, port 0 from cycle %0d, grant in cycle %0d", test_name,
+             trial, eth_cycle(request_time), write_time < 0.0 ? -1 : eth_cycle(write_time),
+             readout_grant_time == grant_before ? -1 : eth_cycle(readout_grant_time));
+  endtask
+
+  task automatic test_readout_port();
+    integer offset;
+    port_trial(0, -1);
+    if (port_latency >= 2 && port_latency < 10)
+      for (offset = 0; offset <= port_latency + 2; offset = offset + 1) port_trial(offset + 1, offset);
+  endtask
+
+  // PROC RESET DURING A DATAGRAM
+  // Each trial raises proc_reset in the stub at a chosen cycle and holds it for at least
+  // 1 us. A fragment whose datagram has not been requested, or whose request waits on a port
+  // of 0, must be given up: frag_sending falls within two cycles of frag_flush, and no
+  // datagram leaves or is counted. A datagram requested with a port that is not 0 must be sent
+  // whole. The fragments behind it are lost with the read side reset, and a fragment put after
+  // the release must be the next datagram.
+  integer trial_sent, trial_count, trial_starts, trial_frames, trial_echoes, flush_trials = 0;
+  integer request_latency = 0;
+
+  task automatic trial_begin(input string what);
+    $display("%s: %s", test_name, what);
+    next_cycle();
+    readout_port = 16'd50100;
+    settle(20);
+    check_readout();
+    fragments_checked = fragments_put;
+    readout_frames_seen = host.frame_count;
+    trial_sent = datagrams_sent;
+    trial_count = host.datagram_count;
+    trial_starts = transmit_starts;
+    trial_frames = host.frame_count;
+    trial_echoes = host.echo_replies;
+  endtask
+
+  // The stub raises frag_flush at the edge that ends this cycle.
+  task automatic raise_flush();
+    proc_reset = 1'b1;
+    flush_trials = flush_trials + 1;
+  endtask
+
+  // A trial that keeps no datagram calls this in the cycle of its last step, the flush or the
+  // port write, so that frag_sending is timed from the cycle in which that step is first seen.
+  task automatic trial_end(input string what, input integer kept);
+    integer sending_cycles, waited;
+    if (kept == 0) begin
+      next_cycle();
+      sending_cycles = 0;
+      while (frag_sending && sending_cycles < 100) begin
+        next_cycle();
+        sending_cycles = sending_cycles + 1;
+      end
+      check(sending_cycles <= 2, $sformatf("%s: frag_sending high for %0d cycles with frag_flush", what,
+                                           sending_cycles));
+      $display("%s: %s, frag_sending high for %0d cycles with frag_flush", test_name, what, sending_cycles);
+    end
+
+    // read side reset, then the release
+    waited = 0;
+    while (read_state != READ_RESET && waited < 20000) begin
+      next_cycle();
+      waited = waited + 1;
+    end
+    check(read_state == READ_RESET, $sformatf("%s: frag_sending still high 20000 cycles after frag_flush", what));
+    settle(125);
+    next_cycle();
+    proc_reset = 1'b0;
+    publish_stop = 1 << 30;
+    publish_steady = 1'b0;
+    wait (read_state == READ_RUNNING);
+    settle(50);
+
+    // A fragment that was given up must not leave when the port is written again.
+    next_cycle();
+    readout_port = 16'd50100;
+    settle(1000);
+    waited = 0;
+    while (host.frame_count - trial_frames < transmit_starts - trial_starts && waited < 5000) begin
+      next_cycle();
+      waited = waited + 1;
+    end
+    check(host.datagram_count - trial_count == kept && datagrams_sent - trial_sent == kept
+          && transmit_starts - trial_starts == kept + host.echo_replies - trial_echoes,
+          $sformatf("%s: %0d frames started, %0d datagrams at the host, %0d counted, expected %0d datagrams",
+                    what, transmit_starts - trial_starts, host.datagram_count - trial_count,
+                    datagrams_sent - trial_sent, kept));
+    check_readout();
+    fragments_checked = fragments_put;
+    readout_frames_seen = host.frame_count;
+
+    // fragment after the release
+    put_fragment(33 + 7 * flush_trials, 900 + flush_trials);
+    drain_readout(200.0e6);
+    settle(200);
+    check(host.datagram_count - trial_count == kept + 1 && datagrams_sent - trial_sent == kept + 1,
+          $sformatf("%s: %0d datagrams at the host, %0d counted, expected %0d", what,
+                    host.datagram_count - trial_count, datagrams_sent - trial_sent, kept + 1));
+    check(!frag_sending, $sformatf("%s: frag_sending high with the FIFO empty", what));
+    $display("%s: %s, %0d datagrams before the release and 1 after", test_name, what,
+             host.datagram_count - trial_count - 1);
+  endtask
+
+  // returns in the cycle in which the sender's next request is first up
+  task automatic wait_request(input string what, output bit seen);
+    real previous;
+    integer waited;
+    previous = readout_request_time;
+    waited = 0;
+    while (readout_request_time == previous && waited < 5000) begin
+      next_cycle();
+      waited = waited + 1;
+    end
+    seen = readout_request_time != previous;
+    check(seen, $sformatf("%s: no readout request within 5000 cycles", what));
+  endtask
+
+  // The last word of the fragment is held back, so the sender waits in PUBLISH for as long as
+  // the trial needs. The port is written in cycle c, frag_sending rises in c + 1 and the flush
+  // in c + 1 + k.
+  task automatic flush_in_publish(input integer k);
+    integer n;
+    string what;
+    what = $sformatf("flush %0d cycles after frag_sending rose", k);
+    trial_begin(what);
+    readout_port = 16'd0;
+    publish_stop = fifo_written + 40;
+    put_fragment(40, 800 + k);
+    put_fragment(17, 850 + k);
+    wait (fifo_published == publish_stop);
+    settle(10);
+
+    next_cycle();
+    readout_port = 16'd50100;
+    for (n = 0; n < k; n = n + 1) begin
+      next_cycle();
+      if (n == 0) check(frag_sending, $sformatf("%s: frag_sending low a cycle after the port write", what));
+    end
+    raise_flush();
+    trial_end(what, 0);
+  endtask
+
+  // The held-back word is released in cycle c, and the request is first up request_latency
+  // cycles later, in cycle R.
+  task automatic measure_request();
+    integer release_cycle;
+    bit seen;
+    trial_begin("request timing");
+    publish_steady = 1'b1;
+    publish_stop = fifo_written + 60;
+    put_fragment(60, 860);
+    wait (fifo_published == publish_stop && frag_sending);
+    settle(20);
+    next_cycle();
+    publish_stop = 1 << 30;
+    release_cycle = eth_cycle($realtime);
+    wait_request("request timing", seen);
+    if (seen) request_latency = eth_cycle(readout_request_time) - release_cycle;
+    check(request_latency >= 2 && request_latency < 10,
+          $sformatf("release to request measured as %0d cycles, the flushes cannot be timed", request_latency));
+    $display("%s: request %0d cycles after the release of the last word", test_name, request_latency);
+    drain_readout(200.0e6);
+    publish_steady = 1'b0;
+  endtask
+
+  // The flush is high from cycle R + j. Up to R - 1 the fragment is given up, and from R on
+  // the request stands and the datagram is sent.
+  task automatic flush_at_request(input integer j);
+    string what;
+    what = $sformatf("flush from cycle R %s %0d", j < 0 ? "-" : "+", j < 0 ? -j : j);
+    trial_begin(what);
+    publish_steady = 1'b1;
+    publish_stop = fifo_written + 60;
+    put_fragment(60, 861 + j);
+    put_fragment(17, 871 + j);
+    wait (fifo_published == publish_stop && frag_sending);
+    settle(20);
+
+    next_cycle();
+    publish_stop = 1 << 30;
+    repeat (request_latency + j - 1) next_cycle();
+    raise_flush();
+    trial_end(what, j >= 0);
+  endtask
+
+  // The port is written 0 in cycle R + offset and the flush raised in cycle R + raise_at. The
+  // transmitter is idle, so it grants the request unless the write comes in cycle R.
+  task automatic flush_with_port(input integer offset, input integer raise_at);
+    integer n;
+    bit seen;
+    string what;
+    what = $sformatf("port 0 in cycle R + %0d, flush raised in cycle R + %0d", offset, raise_at);
+    trial_begin(what);
+    put_fragment(30, 880 + offset);
+    put_fragment(17, 890 + offset);
+    wait_request(what, seen);
+    if (!seen) return;
+
+    for (n = 0; n <= offset || n <= raise_at; n = n + 1) begin
+      if (n > 0) next_cycle();
+      if (n == offset) readout_port = 16'd0;
+      if (n == raise_at) raise_flush();
+    end
+    trial_end(what, offset > 0);
+  endtask
+
+  // An echo reply of 1514 bytes holds the transmitter while the request waits with its port.
+  // With port_zero the port is written 0 later in the wait, which holds the datagram, so the
+  // flush gives it up.
+  task automatic flush_behind_frame(input bit port_zero);
+    integer frame;
+    real grant_before;
+    bit seen;
+    string what;
+    what = port_zero ? "flush while the request waits behind an echo reply, then port 0"
+                     : "flush while the request waits behind an echo reply";
+    trial_begin(what);
+    grant_before = readout_grant_time;
+    host.send_ping(16'h77, 16'd1, 1472, frame);
+    wait (transmit_starts > trial_starts);
+    put_fragment(30, 910 + port_zero);
+    put_fragment(17, 920 + port_zero);
+    wait_request(what, seen);
+    if (!seen) return;
+    settle(20);
+    next_cycle();
+    raise_flush();
+    if (port_zero) begin
+      settle(50);
+      next_cycle();
+      readout_port = 16'd0;
+    end
+    check(host.echo_replies == trial_echoes && readout_grant_time == grant_before,
+          $sformatf("%s: the echo reply ended before the flush", what));
+    trial_end(what, !port_zero);
+    check(host.echo_replies == trial_echoes + 1, $sformatf("%s: no echo reply", what));
+  endtask
+
+  task automatic flush_on_wire();
+    string what;
+    what = "flush during a datagram on the wire";
+    trial_begin(what);
+    put_fragment(350, 930);
+    put_fragment(17, 931);
+    wait (transmit_starts > trial_starts);
+    settle(300);
+    next_cycle();
+    raise_flush();
+    trial_end(what, 1);
+  endtask
+
+  task automatic test_frag_flush();
+    integer k;
+    for (k = 0; k <= 7; k = k + 1) flush_in_publish(k);
+    flush_in_publish(40);
+    measure_request();
+    for (k = -1; k <= 1; k = k + 1) flush_at_request(k);
+    flush_with_port(0, 0);
+    flush_with_port(0, 50);
+    flush_with_port(1, 0);
+    flush_with_port(1, 1);
+    flush_with_port(2, 0);
+    flush_with_port(3, 0);
+    flush_behind_frame(0);
+    flush_behind_frame(1);
+    flush_on_wire();
+    check(read_resets == flush_trials, $sformatf("%0d read side resets for %0d flushes", read_resets, flush_trials));
+  endtask
+
   // TRANSMIT ARBITRATION
   // While a long datagram is on the wire an ARP request and a register request arrive, so both
   // replies wait when it ends and must leave before the next datagram.
@@ -709,6 +1079,8 @@
     else if (name == "retry") test_retry();
     else if (name == "order") test_order();
     else if (name == "readout") test_readout();
+    else if (name == "readout_port") test_readout_port();
+    else if (name == "frag_flush") test_frag_flush();
     else if (name == "arbitration") test_arbitration();
     else if (name == "rx_reset") test_rx_reset();
     else if (name == "eth_reset") test_eth_reset();

@@ -24,11 +24,13 @@ fail() { echo "FAIL $*"; failed=$((failed + 1)); }
 # Each fault is the one that the test table of the specification names for the test, planted
 # in a copy of rtl/: name, file, text, replacement, test that must fail.
 faults=(
-  "readout_ahead_of_response@@winner  <= arp_request ? ARP : response_request ? RESPONSE@@winner  <= arp_request ? ARP : readout_request ? READOUT : response_request ? RESPONSE@@arbitration"
+  "readout_ahead_of_response@@winner             <= arp_request ? ARP : response_request ? RESPONSE@@winner             <= arp_request ? ARP : readout_ready ? READOUT : response_request ? RESPONSE@@arbitration"
   "receive_buffer_read_side_alone@@.read_rst    (buffer_reset),@@.read_rst    (rst_eth),@@rx_reset"
 
-  # further fault, not from the table: a request exactly 32768 ahead is dropped
+  # further faults, not from the table: a request exactly 32768 ahead is dropped, and a flush
+  # withdraws a readout request that the transmitter has already chosen
   "sequence_window_short@@distance <= 16'd32768@@distance < 16'd32768@@sequence"
+  "flush_after_choice@@frag_flush && readout_port == 16'd0 && port_was_zero && !tx_grant@@frag_flush && readout_port == 16'd0@@frag_flush"
 )
 
 rm -rf "$build"

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Usage: tests/units/eth/run.sh [-s "verilator icarus"] [-b build_dir] [-r rtl_dir] [-t "tests"] [-n]
+#        [-D macro]...
+# -D WITHOUT_FRAG_FLUSH builds the testbenches for an rtl/ from before the frag_flush port.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -9,15 +11,17 @@ build=$root/build/eth_tests/eth
 rtl=$root/rtl
 only=
 self_checks=1
+defines=()
 
-while getopts "s:b:r:t:n" option; do
+while getopts "s:b:r:t:nD:" option; do
   case $option in
     s) simulators=$OPTARG ;;
     b) build=$OPTARG ;;
     r) rtl=$(realpath "$OPTARG") ;;
     t) only=$OPTARG ;;
     n) self_checks=0 ;;
-    *) echo "usage: $0 [-s simulators] [-b build_dir] [-r rtl_dir] [-t tests] [-n]" >&2; exit 2 ;;
+    D) defines+=("-D$OPTARG") ;;
+    *) echo "usage: $0 [-s simulators] [-b build_dir] [-r rtl_dir] [-t tests] [-n] [-D macro]" >&2; exit 2 ;;
   esac
 done
 cd "$root" || exit 1
@@ -48,8 +52,9 @@ done < sim/ecp5/models.f
 [ ${#models[@]} -gt 0 ] || fail "empty model list sim/ecp5/models.f"
 
 eth_rtl="$rtl/reset_sync.v $rtl/clock_watchdog.v $(ls "$rtl"/eth_*.v 2> /dev/null | tr '\n' ' ')"
-benches="$root/sim/tb/rgmii_host.sv $here/tb_eth_port.sv $here/eth_tests.svh"
-for file in $eth_rtl $rtl/eth_port.v $benches flow/lint_waivers.vlt scripts/ecp5_stubs.py; do
+fifo_rtl="$rtl/fragment_fifo.v $rtl/event_ring_ram.v"
+benches="$root/sim/tb/rgmii_host.sv $here/tb_eth_port.sv $here/eth_tests.svh $here/tb_readout_hold.sv"
+for file in $eth_rtl $fifo_rtl $rtl/eth_port.v $benches flow/lint_waivers.vlt scripts/ecp5_stubs.py; do
   [ -f "$file" ] || fail "missing $file"
 done
 [ $failed -eq 0 ] || finish
@@ -89,37 +94,48 @@ runs=(
   "order PASS +slow_host"
   "order PASS +gap_bytes=200"
   "readout PASS +fast_host"
+  "readout_port PASS"
+  "frag_flush PASS"
+  "readout_hold PASS"
   "arbitration PASS"
   "rx_reset PASS"
   "eth_reset PASS"
   "address PASS"
   "flood PASS"
   "readout FAIL +corrupt_fragment"
+  "readout_port FAIL +wrong_readout_port"
+  "frag_flush FAIL +stale_after_flush"
+  "readout_hold FAIL +wrong_fragment"
   "arp FAIL +wrong_board_ip"
   "sequence FAIL +wrong_rule"
   "udp_port FAIL +lose_frame_counts"
 )
 
-build_bench() {   # simulator, work folder
+# readout_hold runs on its own testbench with the real fragment FIFO
+bench_of() {      # test
+  if [ "$1" = readout_hold ]; then echo tb_readout_hold; else echo tb_eth_port; fi
+}
+
+build_bench() {   # simulator, work folder, top module
+  local sources=("${models[@]}" $eth_rtl "$root/sim/tb/rgmii_host.sv" "$here/$3.sv")
+  [ "$3" = tb_eth_port ] || sources+=($fifo_rtl)
   mkdir -p "$2"
   if [ "$1" = verilator ]; then
     verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-      --top-module tb_eth_port -I"$here" -I"$rtl" -Mdir "$2" -o tb_eth_port "${models[@]}" $eth_rtl \
-      "$root/sim/tb/rgmii_host.sv" "$here/tb_eth_port.sv" > "$2/build.log" 2>&1
+      "${defines[@]}" --top-module $3 -I"$here" -I"$rtl" -Mdir "$2" -o $3 "${sources[@]}" > "$2/build.log" 2>&1
   else
-    iverilog -g2012 -I "$here" -I "$rtl" -s tb_eth_port -o "$2/tb_eth_port.vvp" "${models[@]}" $eth_rtl \
-      "$root/sim/tb/rgmii_host.sv" "$here/tb_eth_port.sv" > "$2/build.log" 2>&1
+    iverilog -g2012 "${defines[@]}" -I "$here" -I "$rtl" -s $3 -o "$2/$3.vvp" "${sources[@]}" > "$2/build.log" 2>&1
   fi
 }
 
 # prints PASSED, FAILED or BROKEN
-run_bench() {     # simulator, work folder, log, plusargs
-  local command simulator=$1 work=$2 log=$3
-  shift 3
+run_bench() {     # simulator, work folder, top module, log, plusargs
+  local command simulator=$1 work=$2 top=$3 log=$4
+  shift 4
   if [ "$simulator" = verilator ]; then
-    command=("$work/tb_eth_port")
+    command=("$work/$top")
   else
-    command=(vvp -n "$work/tb_eth_port.vvp")
+    command=(vvp -n "$work/$top.vvp")
   fi
   if [ ! -e "${command[-1]}" ]; then
     echo BROKEN
@@ -139,9 +155,10 @@ run_bench() {     # simulator, work folder, log, plusargs
   fi
 }
 
+declare -A built
 for simulator in $simulators; do
   work=$build/$simulator
-  build_bench $simulator "$work" || fail "$simulator build, see $work/build.log"
+  built=()
 
   for entry in "${runs[@]}"; do
     set -- $entry
@@ -152,8 +169,14 @@ for simulator in $simulators; do
       continue
     fi
     [ $self_checks -eq 1 ] || [ $expected = PASS ] || continue
+    top=$(bench_of $test)
+    bench_work=$work/$top
+    if [ -z "${built[$top]:-}" ]; then
+      built[$top]=1
+      build_bench $simulator "$bench_work" $top || fail "$simulator build of $top, see $bench_work/build.log"
+    fi
     log=$work/$test${1:+_${1#+}}.log
-    verdict=$(run_bench $simulator "$work" "$log" +test=$test "$@")
+    verdict=$(run_bench $simulator "$bench_work" $top "$log" +test=$test "$@")
     summary=$(grep -m 1 "^checks:" "$log" 2> /dev/null)
     [ $expected = PASS ] && echo "$simulator $test $verdict" >> "$results"
     if [ "$verdict" = BROKEN ]; then

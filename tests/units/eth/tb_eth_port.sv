@@ -70,7 +70,7 @@ module tb_eth_port;
   reg  [7:0]  reg_status = 8'd0;
   reg  [31:0] reg_read_data = 32'd0;
 
-  reg  [11:0] frag_level = 12'd0;
+  wire [11:0] frag_level;
   wire        frag_read, frag_sending;
   reg         frag_flush = 1'b0;
   reg  [31:0] frag_data = 32'd0;
@@ -106,7 +106,9 @@ module tb_eth_port;
     .frag_read          (frag_read),
     .frag_data          (frag_data),
     .frag_sending       (frag_sending),
+`ifndef WITHOUT_FRAG_FLUSH
     .frag_flush         (frag_flush),
+`endif
     .count_rx_frame     (count_rx_frame),
     .count_rx_error     (count_rx_error),
     .count_rx_drop      (count_rx_drop),
@@ -234,9 +236,30 @@ module tb_eth_port;
   logic [31:0] data_pipe;             // word read at the last edge, out at the next
   bit          read_pipe;
   integer      publish_seed = 5;
+  integer      publish_stop = 1 << 30;   // words from this index on wait
+  bit          publish_steady = 1'b0;    // no gaps
   bit          corrupt_fragment = 1'b0;   // flips a bit of word 5 of the first fragment
   integer      fifo_discard_to = 0;   // words lost in an eth reset, as both FIFO sides reset
   bit          fifo_in_reset = 1'b1;
+
+  // PROC RESET OF THE STUB
+  // The test raises proc_reset as a proc reset would reach the FIFO's write side, and the stub
+  // answers at the next edge with frag_flush. From then frag_level shows only the published
+  // words left in the fragment being sent, and 0 while frag_sending is low, as in the FIFO.
+  // The first edge that sees frag_sending low resets the read side, which drops every word
+  // put so far and leaves reset 6 cycles after proc_reset falls.
+  localparam integer READ_RUNNING = 0, READ_WAITING = 1, READ_RESET = 2;
+
+  bit          proc_reset = 1'b0;
+  bit          stale_after_flush = 1'b0;   // the read reset keeps the fragment under way and those behind
+  integer      read_state = READ_RUNNING;
+  integer      read_resets = 0;
+  integer      release_count = 0;
+  integer      fragment_end = 0;      // fifo index after the fragment whose length word was read
+  reg  [11:0]  fifo_level = 12'd0;
+  reg  [11:0]  fragment_left = 12'd0;
+
+  assign frag_level = frag_flush ? (frag_sending ? fragment_left : 12'd0) : fifo_level;
 
   always @(posedge clk_eth) begin
     if (rst_eth) begin
@@ -244,8 +267,15 @@ module tb_eth_port;
       fifo_in_reset = 1'b1;
       fifo_published = fifo_discard_to;
       fifo_read = fifo_discard_to;
-      frag_level <= 12'd0;
+      fifo_level <= 12'd0;
+      frag_flush <= 1'b0;
+      read_state = READ_RUNNING;
       read_pipe = 1'b0;
+    end else if (read_state == READ_RESET) begin
+      if (frag_read) error("frag_read while the read side is in reset");
+      frag_data <= 32'hDEAD_0000 + fifo_read[15:0];
+      release_count = proc_reset ? 0 : release_count + 1;
+      if (release_count == 6) read_state = READ_RUNNING;
     end else begin
       fifo_in_reset = 1'b0;
       if (frag_read) begin
@@ -253,6 +283,11 @@ module tb_eth_port;
           error($sformatf("frag_read of word %0d, only %0d published", fifo_read, fifo_published));
         if (!frag_sending && fifo_read != fragment_start_at(fifo_read))
           error("fragment word read while frag_sending is low");
+        if (fifo_read == fragment_start_at(fifo_read))
+          fragment_end = fifo_read + 1 + fifo_word[fifo_read % FIFO_WORDS][11:0];
+        else if (read_state == READ_WAITING && fifo_read >= fragment_end)
+          error($sformatf("frag_read of word %0d beyond the fragment under way, with frag_flush high",
+                          fifo_read));
       end
       frag_data <= read_pipe ? data_pipe : 32'hDEAD_0000 + fifo_read[15:0];
       read_pipe = frag_read;
@@ -260,10 +295,28 @@ module tb_eth_port;
       if (corrupt_fragment && fragments_put > 0 && fifo_read == fragment_start[0] + 5)
         data_pipe = data_pipe ^ 32'h0000_0100;
       if (frag_read) fifo_read = fifo_read + 1;
-      if (fifo_published < fifo_written && fifo_published - fifo_read < 2048
-          && ($random(publish_seed) & 31) != 0)
-        fifo_published = fifo_published + 1;
-      frag_level <= fifo_published - fifo_read;
+
+      if (read_state == READ_WAITING && !frag_sending) begin
+        read_state = READ_RESET;
+        read_resets = read_resets + 1;
+        release_count = 0;
+        fifo_published = fifo_written;
+        fifo_read = stale_after_flush ? fragment_start_before(fifo_read) : fifo_written;
+        read_pipe = 1'b0;
+        frag_flush <= 1'b0;
+        fifo_level <= 12'd0;
+      end else begin
+        if (read_state == READ_RUNNING && proc_reset) begin
+          read_state = READ_WAITING;
+          frag_flush <= 1'b1;
+        end
+        if (fifo_published < fifo_written && fifo_published < publish_stop
+            && fifo_published - fifo_read < 2048 && (publish_steady || ($random(publish_seed) & 31) != 0))
+          fifo_published = fifo_published + 1;
+        fifo_level <= fifo_published - fifo_read;
+        fragment_left <= fragment_end <= fifo_read ? 0
+                       : (fragment_end < fifo_published ? fragment_end : fifo_published) - fifo_read;
+      end
     end
   end
 
@@ -272,6 +325,13 @@ module tb_eth_port;
     fragment_start_at = -1;
     for (k = 0; k < fragments_put; k = k + 1)
       if (fragment_start[k] == index) fragment_start_at = index;
+  endfunction
+
+  function automatic integer fragment_start_before(input integer index);
+    integer k;
+    fragment_start_before = index;
+    for (k = 0; k < fragments_put; k = k + 1)
+      if (fragment_start[k] <= index) fragment_start_before = fragment_start[k];
   endfunction
 
   // expected fragments, in the order put
@@ -349,8 +409,27 @@ module tb_eth_port;
     sending_history = frag_sending ? sending_rose <= at : sending_fell > at && sending_rose <= at;
   endfunction
 
+  // frames started at the pins
+  integer transmit_starts = 0;
+
+  always @(posedge rgmii_tx_ctl) transmit_starts = transmit_starts + 1;
+
+  // READOUT REQUEST AND GRANT
+  // Taken from inside the design only to time writes of readout_port and flushes, and to see
+  // that a trial reached the state it aims at, never to judge a result.
+  real readout_request_time = -1.0;
+  real readout_grant_time = -1.0;
+
+  always @(posedge dut.core.readout.tx_request) readout_request_time = $realtime;
+  always @(posedge dut.core.readout.tx_grant) readout_grant_time = $realtime;
+
+  function automatic integer eth_cycle(input real at);
+    eth_cycle = $rtoi((at - ETH_PERIOD / 2.0) / ETH_PERIOD);
+  endfunction
+
   // REQUEST TASKS
   bit wrong_rule = 1'b0;   // expects a late request to run, to see the sequence checks fail
+  bit wrong_readout_port = 1'b0;   // the port test expects each datagram one port higher
 
   task automatic command(input integer i, input [7:0] opcode, input [31:0] address,
                          input [31:0] mask, input [31:0] data);
@@ -419,6 +498,8 @@ module tb_eth_port;
     corrupt_fragment = $test$plusargs("corrupt_fragment");
     lose_frame_counts = $test$plusargs("lose_frame_counts");
     wrong_rule = $test$plusargs("wrong_rule");
+    wrong_readout_port = $test$plusargs("wrong_readout_port");
+    stale_after_flush = $test$plusargs("stale_after_flush");
     if ($value$plusargs("skew_ps=%f", skew)) host.receive_skew = skew;
     if ($value$plusargs("gap_bytes=%d", gap)) host.extra_gap = gap;
     if ($test$plusargs("slow_host")) host.receive_period = 8000.8;
