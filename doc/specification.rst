@@ -2639,3 +2639,20 @@ RTL and fails unless each is caught.
      - A command while busy, a buffer access while busy, a program and an erase in the
        protected region.
      - a protected erase that runs
+   * - readout port at the grant
+     - ``READOUT_PORT`` written 0 in each cycle from the readout request to two cycles after
+       its grant, one fragment per trial. A write that lands by the port test holds the
+       datagram until the next port, and a later one leaves it to the old port. No datagram
+       leaves to port 0, and the host checks port, number, count and words of each.
+     - a transmitter that takes the request without testing the port
+   * - fragment flush
+     - The flush of the fragment FIFO raised in the length and publish wait, at the request,
+       while the request waits on port 0, with the port written 0 just after the request,
+       behind a long echo reply and during a datagram on the wire. Each fragment is given up
+       or sent whole as the Fragment FIFO section says, and the next one arrives.
+     - a withdrawal of a request that the transmitter may have chosen
+   * - held datagram at a proc reset
+     - The real fragment FIFO and Ethernet port. A datagram held by a port of 0, a proc reset
+       of 1 us, then the write side must leave reset within 10 us, and no fragment from before
+       the reset may leave when the port is set again.
+     - a sender that keeps a request held on port 0

@@ -26,6 +26,8 @@ fail() { echo "FAIL $*"; failed=$((failed + 1)); }
 faults=(
   "readout_ahead_of_response@@winner             <= arp_request ? ARP : response_request ? RESPONSE@@winner             <= arp_request ? ARP : readout_ready ? READOUT : response_request ? RESPONSE@@arbitration"
   "receive_buffer_read_side_alone@@.read_rst    (buffer_reset),@@.read_rst    (rst_eth),@@rx_reset"
+  "port_tested_before_request@@wire readout_ready = readout_request && readout_port != 16'd0;@@wire readout_ready = readout_request;@@readout_port"
+  "held_request_kept@@if (frag_flush && readout_port == 16'd0 && port_was_zero && !tx_grant) begin@@if (1'b0) begin@@readout_hold"
 
   # further faults, not from the table: a request exactly 32768 ahead is dropped, and a flush
   # withdraws a readout request that the transmitter has already chosen
