@@ -1435,8 +1435,8 @@ answer with status 1. Counters are 32 bits unless stated, wrap, and are cleared 
      - 0
      - RW
      - eth
-     - MAC override bits 31 to 0. The override takes effect when this half is written, and all
-       zeros means no override.
+     - MAC override bits 31 to 0. The override takes effect when this half is written, and an
+       override whose 48 bits are all 0 means none.
    * - 0x010
      - ``IP_ADDRESS``
      - 32
@@ -2656,3 +2656,19 @@ RTL and fails unless each is caught.
        of 1 us, then the write side must leave reset within 10 us, and no fragment from before
        the reset may leave when the port is set again.
      - a sender that keeps a request held on port 0
+   * - PHY reset request
+     - ``PHY_CONTROL`` written 1 alone, with commands after it in the same request, 1 then 0
+       in one request, again during the pulse and after it, and an eth reset in the wait. The
+       fall of ``phy_reset_n`` 1 ms after the end of the request and its 10 ms low time are
+       checked to the eth cycle, and the bit's value in each phase.
+     - a bit that holds ``phy_reset_n`` low while it is set
+   * - MDIO link check
+     - Every refused management write of the register map to a present and an absent PHY
+       address, as a write and as a read-modify-write, and allowed writes to registers 0, 4,
+       9 and 16. A refused write answers status 4 and leaves MDC still.
+     - a register 4 write with another selector passed
+   * - address refusal
+     - ``MAC_HIGH`` with the group bit and ``IP_ADDRESS`` values on both sides of each refused
+       range, as writes and read-modify-writes. The resolved addresses change only with a
+       value taken.
+     - a ``MAC_HIGH`` group address taken

@@ -889,6 +889,122 @@
     check(reset_hold == 8'h00, "reset_hold after the release");
   endtask
 
+  // OVERRIDE REFUSALS
+  // The bench keeps its own image of the override registers and of the addresses that they
+  // resolve to, and compares every register and output after each access.
+  logic [15:0] mac_high_image = 16'd0;
+  logic [31:0] mac_low_image = 32'd0;
+  logic [47:0] mac_override_image = 48'd0;   // loaded by MAC_LOW writes only
+  logic [31:0] ip_image = 32'd0;
+
+  task automatic expect_overrides(input string what);
+    logic [47:0] mac;
+    logic [31:0] ip;
+    mac = mac_override_image != 0 ? mac_override_image : {40'h024A460000, 2'b00, GEO};
+    ip = ip_image != 0 ? ip_image : {24'hC0A801, 8'd100 + GEO};
+    check(mac_address == mac && ip_address == ip && readout_mac == 0 && readout_ip == 0,
+          $sformatf("%s: MAC %012h IP %08h readout %012h %08h, expected MAC %012h IP %08h", what,
+                    mac_address, ip_address, readout_mac, readout_ip, mac, ip));
+  endtask
+
+  task automatic override_access(input [7:0] opcode, input [31:0] address, input [31:0] mask,
+                                 input [31:0] data, input bit refused);
+    logic [7:0] status;
+    logic [31:0] value, previous, result;
+    string name, what;
+    previous = address == 12'h008 ? {16'd0, mac_high_image} : address == 12'h00C ? mac_low_image : ip_image;
+    result = opcode == 8'h03 ? (previous & ~mask) | (data & mask) : data;
+    if (address == 12'h008) result = result & 32'hFFFF;
+
+    // Icarus loses a string chosen by the conditional operator, hence the if statements.
+    if (address == 12'h008) name = "MAC_HIGH";
+    else if (address == 12'h00C) name = "MAC_LOW";
+    else name = "IP_ADDRESS";
+    if (opcode == 8'h03) what = $sformatf("%s read-modify-write of %08h under %08h, giving %08h", name, data, mask, result);
+    else what = $sformatf("%s write of %08h", name, data);
+    bus(opcode, address, mask, data, 1'b1, status, value);
+    if (refused)
+      check(status == 4 && value == 0, $sformatf("%s gave status %0d value %08h, expected a refusal", what, status, value));
+    else
+      check(status == 0 && value == (opcode == 8'h03 ? previous : result),
+            $sformatf("%s gave status %0d value %08h, expected it taken", what, status, value));
+
+    if (!refused) begin
+      case (address)
+        12'h008: mac_high_image = result[15:0];
+        12'h00C: begin
+          mac_low_image = result;
+          mac_override_image = {mac_high_image, result};
+        end
+        default: ip_image = result;
+      endcase
+    end
+    expect_overrides($sformatf("%s, at its reg_done", what));
+    expect_read(12'h008, 0, mac_high_image, $sformatf("MAC_HIGH after the %s", what));
+    expect_read(12'h00C, 0, mac_low_image, $sformatf("MAC_LOW after the %s", what));
+    expect_read(12'h010, 0, ip_image, $sformatf("IP_ADDRESS after the %s", what));
+    expect_overrides($sformatf("%s, after the reads", what));
+  endtask
+
+  // +take_group_mac expects MAC_HIGH 0x0100 to be taken, and +refuse_ip_126 expects
+  // 126.255.255.255 to be refused.
+  task automatic test_address_refusal();
+    bit group_taken, refuse_126;
+    group_taken = $test$plusargs("take_group_mac");
+    refuse_126 = $test$plusargs("refuse_ip_126");
+    expect_overrides("after the eth reset");
+
+    // group bit of MAC_HIGH
+    override_access(8'h02, 12'h008, 0, 32'h0200, 1'b0);
+    override_access(8'h02, 12'h00C, 0, 32'h1122_3344, 1'b0);
+    override_access(8'h02, 12'h008, 0, 32'h0100, !group_taken);
+    override_access(8'h02, 12'h008, 0, 32'h0302, 1'b1);
+    override_access(8'h02, 12'h008, 0, 32'hFFFF, 1'b1);
+    override_access(8'h02, 12'h00C, 0, 32'h5566_7788, 1'b0);
+    override_access(8'h02, 12'h008, 0, 32'hFEFF, 1'b0);
+    override_access(8'h02, 12'h008, 0, 32'h0100, 1'b1);
+    override_access(8'h02, 12'h00C, 0, 32'h99AA_BBCC, 1'b0);
+
+    // MAC_HIGH read-modify-write, the last with bit 8 set only outside the mask
+    override_access(8'h03, 12'h008, 32'h0100, 32'h0100, 1'b1);
+    override_access(8'h03, 12'h008, 32'hFFFF, 32'h0302, 1'b1);
+    override_access(8'h03, 12'h008, 32'h00FF, 32'h0112, 1'b0);
+    override_access(8'h02, 12'h00C, 0, 32'h0000_0001, 1'b0);
+
+    // IP_ADDRESS refused against an override
+    override_access(8'h02, 12'h010, 0, 32'hC0A8_0114, 1'b0);
+    override_access(8'h02, 12'h010, 0, 32'h0000_0001, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'h00FF_FFFF, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'h7F00_0001, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'h7FFF_FFFF, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'hE000_0000, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'hEFFF_FFFF, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'hF000_0000, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'hFFFF_FFFF, 1'b1);
+
+    // IP_ADDRESS next to each refused range, each followed by a refusal
+    override_access(8'h02, 12'h010, 0, 32'h0100_0000, 1'b0);
+    override_access(8'h02, 12'h010, 0, 32'h0000_0001, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'h7EFF_FFFF, refuse_126);
+    override_access(8'h02, 12'h010, 0, 32'h7F00_0001, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'h8000_0000, 1'b0);
+    override_access(8'h02, 12'h010, 0, 32'h7FFF_FFFF, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'hDFFF_FFFF, 1'b0);
+    override_access(8'h02, 12'h010, 0, 32'hE000_0000, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'h0000_0000, 1'b0);
+    override_access(8'h02, 12'h010, 0, 32'h00FF_FFFF, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'hFFFF_FFFF, 1'b1);
+    override_access(8'h02, 12'h010, 0, 32'hC0A8_0114, 1'b0);
+
+    // IP_ADDRESS read-modify-write, the second with 127 only outside the mask
+    override_access(8'h03, 12'h010, 32'hFF00_0000, 32'h7F00_0000, 1'b1);
+    override_access(8'h03, 12'h010, 32'h00FF_FFFF, 32'h7F00_0000, 1'b0);
+    override_access(8'h03, 12'h010, 32'hFFFF_FFFF, 32'h0000_0000, 1'b0);
+    override_access(8'h03, 12'h010, 32'hFF00_0000, 32'h7F00_0000, 1'b1);
+    override_access(8'h03, 12'h010, 32'hFFFF_0000, 32'hE000_0000, 1'b1);
+    override_access(8'h03, 12'h010, 32'hFF00_0000, 32'h0A00_0000, 1'b0);
+  endtask
+
   // FLASH
   task automatic wait_flash(input real timeout);
     logic [7:0] status;
@@ -1390,6 +1506,7 @@
     else if (name == "first_access") test_first_access();
     else if (name == "status_word") test_status_word();
     else if (name == "addresses") test_addresses();
+    else if (name == "address_refusal") test_address_refusal();
     else if (name == "flash") test_flash();
     else if (name == "mdio") test_mdio();
     else if (name == "mdio_link_check") test_mdio_link_check();

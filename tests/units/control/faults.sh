@@ -4,7 +4,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/units/control
-simulator=icarus
+# Verilator, because Icarus skips the PHY reset tests, which simulate up to 33 ms
+simulator=verilator
 build=$root/build/eth_tests/control_faults
 
 while getopts "s:b:" option; do
@@ -27,6 +28,9 @@ faults=(
   "setting_before_tick_zero@@if (event_tick == LAST_TICK || (tick_zero && event_tick == 7'd0))@@if (1'b1)@@settings_event"
   "decoder_waits_two_crossings@@idle_run <= broadcast_bit ? idle_run + 4'd1 : 4'd0;@@idle_run <= idle_run + 4'd1;@@timing_restart"
   "protected_erase_runs@@if ((command == COMMAND_PROGRAM || command == COMMAND_ERASE) && protected_region) begin@@if (command == COMMAND_PROGRAM && protected_region) begin@@flash"
+  "phy_control_holds_pin@@phy_reset_n <= phy_timer == 21'd0 && !phy_reset_pulse;@@phy_reset_n <= phy_timer == 21'd0 && !phy_reset_pulse && !phy_control;@@phy_reset_single"
+  "selector_passed@@(new_value[20:16] == 5'd4 && new_value[4:0] != 5'b00001) ||@@1'b0 ||@@mdio_link_check"
+  "group_mac_taken@@(index == MAC_HIGH && new_value[8]) ||@@1'b0 ||@@address_refusal"
 )
 # the decoder fault needs its second half, the arming count of two
 second_half="decoder_waits_two_crossings@@wire      armed = idle_run == 4'd12;@@wire      armed = idle_run == 4'd2;"
