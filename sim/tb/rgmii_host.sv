@@ -41,6 +41,7 @@ module rgmii_host #(
   real    hold_time = 800.0;             // ps, checked after every sample
   bit     receive_clock_stopped = 0;
   bit     obey_phy_reset = 1;            // no receive clock and no frames while phy_reset_n is low
+  real    link_up_delay = 0.0;           // ps from the rise of phy_reset_n to link up
   bit     hold_sending = 0;              // frames wait in the queue while set
   integer extra_gap = 0;                 // idle bytes added to the 12 between frames
   bit     cut_allowed = 0;               // a cut or broken frame is logged, not an error
@@ -59,6 +60,20 @@ module rgmii_host #(
   // RESULTS
   integer error_count = 0;
   integer next_sequence = 1;
+
+  // PHY RESET AND LINK
+  // A PHY in reset gives no receive clock and passes no frame either way. Once phy_reset_n
+  // rises the receive clock runs, but frames pass only when the link is up, link_up_delay
+  // later. The PHY drops the frames that reach it meanwhile.
+  real    phy_release = 0.0;             // last rise of phy_reset_n
+  integer lost_sent = 0;                 // frames to the board lost in the PHY
+  integer lost_received = 0;             // frames from the board lost in the PHY
+
+  always @(posedge phy_reset_n) phy_release = $realtime;
+
+  function automatic bit link_up();
+    return !obey_phy_reset || phy_reset_n === 1'b1 && $realtime >= phy_release + link_up_delay;
+  endfunction
 
   task automatic error(input string text);
     error_count = error_count + 1;
@@ -265,6 +280,7 @@ module rgmii_host #(
   real        sent_sfd [0:MAX_FRAMES-1];
   real        sent_first [0:MAX_FRAMES-1];          // first preamble byte at the pins
   real        sent_end [0:MAX_FRAMES-1];
+  bit         sent_lost [0:MAX_FRAMES-1];           // dropped or cut by the PHY
   integer     sent_count = 0;
 
   // Queues the build buffer as one frame with its FCS. Padding to 60 bytes can be left out to
@@ -294,6 +310,23 @@ module rgmii_host #(
     wait (sent_count > number);
   endtask
 
+  // The frame at the head of the queue is taken off it without reaching the pins, or with
+  // only its first bytes there.
+  task automatic lose_frame();
+    integer slot;
+    slot = queue_read % QUEUE_FRAMES;
+    sent_first[queue_read % MAX_FRAMES] = $realtime;
+    sent_sfd[queue_read % MAX_FRAMES] = $realtime;
+    sent_end[queue_read % MAX_FRAMES] = $realtime;
+    sent_lost[queue_read % MAX_FRAMES] = 1'b1;
+    if (!quiet) $display("PHY lost frame %0d to the board at %0.3f ns", queue_read,
+                         $realtime / 1000.0);
+    queue_fill = queue_fill - queue_length[slot];
+    queue_read = queue_read + 1;
+    sent_count = sent_count + 1;
+    lost_sent = lost_sent + 1;
+  endtask
+
   // TRANSMITTER TO THE BOARD
   // One byte per receive clock period: the low nibble before the rising edge, the high
   // nibble and RX_DV xor RX_ER before the falling edge.
@@ -316,12 +349,26 @@ module rgmii_host #(
     // byte grid has the same phase in all of them.
     #1;
     forever begin
-      if (receive_clock_stopped || obey_phy_reset && phy_reset_n !== 1'b1) begin
+      if (obey_phy_reset && phy_reset_n !== 1'b1) begin
+        // the frame under way is cut, and the pins rest low
+        if (state == 1) begin
+          state = 0;
+          lose_frame();
+        end
+        while (!hold_sending && queue_read < queue_written) lose_frame();
+        idle_bytes = 12;
+        rgmii_rxc = 1'b0;
+        rgmii_rxd = 4'd0;
+        rgmii_rx_ctl = 1'b0;
+        #(receive_period / 2.0);
+      end else if (receive_clock_stopped) begin
         #(receive_period / 2.0);
       end else begin
         valid = 1'b0;
         bad = 1'b0;
         value = 8'd0;
+        while (state == 0 && !hold_sending && queue_read < queue_written && !link_up())
+          lose_frame();
         if (state == 0 && !hold_sending && queue_read < queue_written
             && idle_bytes >= 12 + extra_gap + queue_gap[queue_read % QUEUE_FRAMES]) begin
           state = 1;
@@ -332,7 +379,10 @@ module rgmii_host #(
         end
         if (state == 1) begin
           valid = 1'b1;
-          if (position == 0) sent_first[queue_read % MAX_FRAMES] = $realtime;
+          if (position == 0) begin
+            sent_first[queue_read % MAX_FRAMES] = $realtime;
+            sent_lost[queue_read % MAX_FRAMES] = 1'b0;
+          end
           if (position < 7) begin
             value = 8'h55;
           end else if (position == 7) begin
@@ -403,6 +453,7 @@ module rgmii_host #(
   bit         frame_error = 1'b0;
   integer     idle_slots = 100;
   real        sfd_time = 0.0;
+  real        begin_time = 0.0;
   logic [3:0] rise_nibble;
   bit         rise_enable;
 
@@ -410,6 +461,7 @@ module rgmii_host #(
   integer     frame_count = 0;
   integer     frame_kind [0:MAX_FRAMES-1];
   real        frame_first [0:MAX_FRAMES-1];    // time of the SFD at the pins
+  real        frame_begin [0:MAX_FRAMES-1];    // time of the first preamble byte
   real        frame_last [0:MAX_FRAMES-1];     // time of the last FCS nibble
   logic [31:0] frame_tag [0:MAX_FRAMES-1];     // word 0 of a response, number of a datagram
   integer     frame_words [0:MAX_FRAMES-1];    // response or fragment words
@@ -443,7 +495,26 @@ module rgmii_host #(
     take_byte(rise_enable, rise_enable ^ rgmii_tx_ctl, {rgmii_txd, rise_nibble});
   end
 
+  // Without link the PHY drops what the board sends, and once the link is up it passes
+  // nothing of a frame that was already under way.
+  bit skip_frame = 1'b0;
+
   task automatic take_byte(input bit enable, input bit transmit_error, input [7:0] value);
+    if (!link_up()) begin
+      if (in_frame || enable && !skip_frame) begin
+        lost_received = lost_received + 1;
+        if (!quiet) $display("PHY lost a frame from the board at %0.3f ns", $realtime / 1000.0);
+      end
+      in_frame = 1'b0;
+      skip_frame = enable;
+      idle_slots = 100;
+      return;
+    end
+    if (skip_frame) begin
+      skip_frame = enable;
+      if (enable) return;
+      idle_slots = 0;
+    end
     if (enable) begin
       if (!in_frame) begin
         if (idle_slots < 12 && !cut_allowed)
@@ -451,6 +522,7 @@ module rgmii_host #(
         in_frame = 1'b1;
         frame_bytes = 0;
         frame_error = 1'b0;
+        begin_time = $realtime;
       end
       if (transmit_error) frame_error = 1'b1;
       if (frame_bytes == 7) sfd_time = $realtime;
@@ -506,6 +578,7 @@ module rgmii_host #(
     n = frame_count % MAX_FRAMES;
     frame_kind[n] = kind;
     frame_first[n] = sfd_time;
+    frame_begin[n] = begin_time;
     frame_last[n] = $realtime;
     frame_tag[n] = tag;
     frame_words[n] = words;

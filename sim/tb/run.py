@@ -79,7 +79,7 @@ MAX_DATAGRAM_COMMANDS = 64
 COMMAND_CROSSINGS = 20
 REBOOT_CROSSINGS = 40000 + 200  # 1 ms to the reboot pulse, then the pulse and a margin
 DROP_KINDS = ["identifier", "length", "empty", "long", "repeat", "behind", "fcs", "checksum",
-              "port", "mac"]
+              "port", "mac", "phy"]
 
 
 MODEL = os.path.join(ROOT, "model")
@@ -144,6 +144,9 @@ class Scenario:
     mdio: list = field(default_factory=list)          # (write, PHY, register, data)
     spi: list = field(default_factory=list)           # (opcode, address, bytes, poll)
     reboots: list = field(default_factory=list)       # (event, crossing)
+    phy_reset: tuple = None                           # (cycles, wait cycles, link-up ns)
+    phy_pulses: list = field(default_factory=list)    # (event, crossing)
+    flips: list = field(default_factory=list)         # (event, crossing, count, step ns)
 
     @property
     def readout(self):
@@ -238,6 +241,16 @@ def parse_scenario_line(scenario, key, args):
                                   number(args[2]) if len(args) > 2 else 0, 0, 0))
     elif key == "accept":
         scenario.accepts.append((number(args[0]), number(args[1]) if len(args) > 1 else 0))
+    elif key == "accepts":
+        # count accepts from crossing C of event E, step crossings apart, each with a trigger
+        # type 12 crossings later when a first type is given
+        reference, first, count, step = (number(arg) for arg in args[:4])
+        if count < 1 or step < 3:
+            raise ValueError(args)
+        scenario.accepts += [(reference, first + k * step) for k in range(count)]
+        if len(args) > 4:
+            scenario.messages += [(COMMANDS["trigger_type"], reference, first + k * step + 12,
+                                   (number(args[4]) + k) % 256, 1) for k in range(count)]
     elif key == "own_accept":
         first = number(args[0])
         last = number(args[1]) if len(args) > 1 else first
@@ -321,13 +334,24 @@ def parse_scenario_line(scenario, key, args):
         scenario.spi.append((int(args[0], 16), values[0], values[1], int(poll)))
     elif key == "reboot":
         scenario.reboots.append((number(args[0]), number(args[1])))
+    elif key == "phy_reset":
+        scenario.phy_reset = (number(args[0]), number(args[1]), float(args[2]))
+        if not 0 < scenario.phy_reset[0] < 1 << 21 or not 0 < scenario.phy_reset[1] < 1 << 17 \
+                or scenario.phy_reset[2] < 0.0:
+            raise ValueError(args)
+    elif key == "phy_pulse":
+        scenario.phy_pulses.append((number(args[0]), number(args[1])))
+    elif key == "port_flips":
+        scenario.flips.append((number(args[0]), number(args[1]), number(args[2]),
+                               float(args[3]) if len(args) > 3 else 0.0))
     elif key == "rise":
         scenario.rises.append(tuple(number(arg) for arg in args[:7]))
         if len(scenario.rises[-1]) != 7:
             raise ValueError(key)
     elif key == "reach":
+        # a bound of "phy" runs to the end of the PHY reset and the link-up
         scenario.reaches.append((number(args[0]), number(args[1]), float(args[2]),
-                                 float(args[3])))
+                                 args[3] if args[3] == "phy" else float(args[3])))
     elif key == "link_disabled":
         scenario.disabled_links.append(number(args[0]))
     elif key == "void":
@@ -980,6 +1004,28 @@ REACH_COMMANDS = [(READ, BOARD_ID, 0, 0, 0xFFFFFFFF, 0x4A460001),
                   (WRITE, RESET_REGISTER, 0, 0, 0xFF, 0),
                   (READ, STATUS_REGISTER, 0, 0, 0x1000, 0)]
 FIRST_ACCESS = 320             # crossings, the host has read BOARD_ID by 8 us
+PHY_CONTROL_REGISTER = 0x038
+ETH_CYCLE_NS = 8.0
+ETH_RELEASE_NS = 2600.0        # the eth PLL model locks after 2.56 us
+FLIP_ANSWER_NS = 720.0         # a two-command answer with preamble and gap
+FLIP_CROSSINGS = 200           # allowance for one port flip behind readout frames
+
+
+def first_access(scenario):
+    """Crossing from which requests can be placed. A host that obeys phy_reset_n waits for the
+    power-up hold of the pin and for its link before it reads BOARD_ID."""
+    if not scenario.phy_reset:
+        return FIRST_ACCESS
+    cycles, _, link_up = scenario.phy_reset
+    ready = ETH_RELEASE_NS + ETH_CYCLE_NS * cycles + link_up + 2000.0
+    return max(FIRST_ACCESS, int(ready / 25.0) + 1)
+
+
+def phy_reset_end(scenario, crossing):
+    """Crossing by which a request sent at crossing has run, its PHY reset is over and the
+    host's link is up again."""
+    cycles, wait, link_up = scenario.phy_reset
+    return crossing + REQUEST_CROSSINGS + (ETH_CYCLE_NS * (wait + cycles) + link_up) / 25.0
 
 
 def register_check_plan(scenario, work, crossing_of, aligned, first_slot, position, case_total):
@@ -994,24 +1040,38 @@ def register_check_plan(scenario, work, crossing_of, aligned, first_slot, positi
         rises.append((address, len(requests), len(requests) + 1, low, high))
         requests += [(crossing_of(first, first_offset), read, None),
                      (crossing_of(second, second_offset), read, None)]
-    reaches = [(crossing_of(event, offset), period, bound)
-               for event, offset, period, bound in scenario.reaches]
+    pulses = sorted((crossing_of(event, offset), (event, offset))
+                    for event, offset in scenario.phy_pulses)
+    reaches = []
+    for event, offset, period, bound in scenario.reaches:
+        crossing = crossing_of(event, offset)
+        if bound == "phy":
+            # to the end of the PHY reset and the link-up, then one period for the copy that
+            # finds the link up and the allowance of one request for its answer
+            earlier = [pulse for pulse, _ in pulses if pulse < crossing]
+            if not earlier:
+                raise SetupError(f"the reach probe at event {event} crossing {offset} has a bound "
+                                 f"of phy and no PHY reset before it")
+            end = phy_reset_end(scenario, earlier[-1]) + REQUEST_CROSSINGS
+            bound = (end - crossing) * BUNCH_PERIOD / 1000.0 + period
+        reaches.append((crossing, period, bound))
     drops = sorted((crossing_of(event, offset), kind) for event, offset, kind in scenario.drops)
 
     lines, checks, last = [], [], 0
     order = sorted(range(len(requests)), key=lambda index: requests[index][0])
     rank = {index: place for place, index in enumerate(order)}
     keyed = {requests[index][2]: rank[index] for index in order if requests[index][2]}
+    ready = first_access(scenario)
     if requests or reaches or drops:
         if scenario.readout or (scenario.realign and scenario.realign[0] == "register"):
             raise SetupError("requests and reach probes run without register lines and "
                              "register resets")
-        if aligned < FIRST_ACCESS:
-            raise SetupError("requests need a warmup of 14 frames, so that the host has read "
-                             "BOARD_ID before the aligning BCR")
+        if aligned < ready:
+            raise SetupError(f"requests need a warmup of {-(-ready // FRAME_CROSSINGS)} frames, "
+                             f"so that the host has read BOARD_ID before the aligning BCR")
     for index in order:
         crossing, commands, _ = requests[index]
-        if crossing < FIRST_ACCESS:
+        if crossing < ready:
             raise SetupError(f"request at crossing {crossing}, before the host is ready")
         if len(commands) > MAX_DATAGRAM_COMMANDS:
             raise SetupError(f"the request at crossing {crossing} holds {len(commands)} "
@@ -1024,8 +1084,10 @@ def register_check_plan(scenario, work, crossing_of, aligned, first_slot, positi
         # a command takes about 33 eth cycles and 16 bytes on the wire each way
         last = max(last, crossing) + REQUEST_CROSSINGS + 80 + COMMAND_CROSSINGS * len(commands)
     for crossing, kind in drops:
-        if crossing < FIRST_ACCESS:
+        if crossing < ready:
             raise SetupError(f"frame at crossing {crossing}, before the host is ready")
+        if DROP_KINDS[kind] == "phy" and not scenario.phy_reset:
+            raise SetupError("a frame for the PHY in reset needs a phy_reset line")
         checks.append(f"D {crossing} {kind}")
         last = max(last, crossing + REQUEST_CROSSINGS)
     for event, offset, mac, ip in scenario.readdresses:
@@ -1044,9 +1106,30 @@ def register_check_plan(scenario, work, crossing_of, aligned, first_slot, positi
                              f"COMMAND bit 1")
         checks.append(f"B {keyed[(event, offset)]}")
         last = max(last, crossing_of(event, offset) + REBOOT_CROSSINGS)
+    for event, offset, count, step in scenario.flips:
+        if not scenario.readout:
+            raise SetupError("port flips are for readout scenarios")
+        crossing = crossing_of(event, offset)
+        port = scenario.registers.get("READOUT_PORT", READOUT_DESTINATION["READOUT_PORT"])
+        checks.append(f"T {crossing} {count} {port} {1000.0 * step:.1f}")
+        # the steps that hold the requests back, and the counters read after the flips
+        last = max(last, crossing + count * FLIP_CROSSINGS + int(step * count * count / 50.0)
+                   + ACCESS_CROSSINGS * (len(COUNTERS) + 2))
+    if scenario.phy_pulses and not scenario.phy_reset:
+        raise SetupError("a phy_pulse line needs a phy_reset line")
+    if scenario.phy_reset:
+        checks.append(f"L {1000.0 * scenario.phy_reset[2]:.1f}")
+    for crossing, key in pulses:
+        commands = scenario.requests.get(key, [])
+        if not any(command[0] in (WRITE, MODIFY) and command[1] == PHY_CONTROL_REGISTER
+                   and command[2] & 1 for command in commands):
+            raise SetupError(f"the request at event {key[0]} crossing {key[1]} does not write "
+                             f"PHY_CONTROL bit 0")
+        checks.append(f"P {keyed[key]} {scenario.phy_reset[1]} {scenario.phy_reset[0]}")
+        last = max(last, int(phy_reset_end(scenario, crossing)) + 80)
     for crossing, period, bound in reaches:
         window = crossing + 1000.0 * bound / BUNCH_PERIOD
-        if crossing < FIRST_ACCESS:
+        if crossing < ready:
             raise SetupError(f"reach probe at crossing {crossing}, before the host is ready")
         if any(crossing - REQUEST_CROSSINGS <= other <= window for other, *_ in requests):
             raise SetupError(f"a request falls inside the reach probe at crossing {crossing}")
@@ -1066,7 +1149,9 @@ def register_check_plan(scenario, work, crossing_of, aligned, first_slot, positi
         json.dump({"rises": [(address, rank[first], rank[second], low, high)
                              for address, first, second, low, high in rises],
                    "reaches": len(reaches), "drops": len(drops), "mdio": len(scenario.mdio),
-                   "spi": len(scenario.spi), "reboots": len(scenario.reboots)}, handle)
+                   "spi": len(scenario.spi), "reboots": len(scenario.reboots),
+                   "phy_pulses": len(scenario.phy_pulses), "flips": len(scenario.flips)},
+                  handle)
     return lines, last
 
 
@@ -1082,7 +1167,8 @@ def register_check_report(scenario, work, text):
         return outcome
     with open(path) as handle:
         plan = json.load(handle)
-    for name, tag in (("drops", "DROP"), ("mdio", "MDIO"), ("spi", "SPI"), ("reboots", "REBOOT")):
+    for name, tag in (("drops", "DROP"), ("mdio", "MDIO"), ("spi", "SPI"), ("reboots", "REBOOT"),
+                      ("phy_pulses", "PHY RESET"), ("flips", "PORT FLIPS")):
         seen = len(re.findall(rf"^{tag} \d+ (?:PASS|FAIL)", text, re.M))
         if seen < plan.get(name, 0):
             outcome.failed += 1
@@ -1293,6 +1379,8 @@ def readout_plan(scenario, work, plan, crossing_of, end_crossing):
     for reference, offset, count, length, gap in scenario.pings:
         begin = crossing_of(reference, offset) * 25.0
         stalls.append((begin, begin + count * (length + 90 + gap) * 8.0 * 2))
+    # the answers to the port flips take the line too
+    flipped = sum(count for _, _, count, _ in scenario.flips) * FLIP_ANSWER_NS
     line_free = 0.0
     taken = [accept for result in results for accept in result.accepts]
     for accept in taken:
@@ -1303,7 +1391,7 @@ def readout_plan(scenario, work, plan, crossing_of, end_crossing):
             if first <= start < last:
                 start = last
         line_free = start + (4 * len(accept.words) + 70) * 8.0
-    due = int(line_free / 25.0) + 400
+    due = int((line_free + flipped) / 25.0) + 400
     due = max(due, end_crossing)
     lines.append(f"D {len(expected_datagrams(plan, results, None)[0])} {due}")
     return lines, due
@@ -1747,15 +1835,38 @@ def build_digest(command, files, simulator):
     return digest.hexdigest()
 
 
+def phy_reset_defines(counts):
+    """Defines that shorten the PHY reset counts of jf_top. A jf_top without the wait parameter
+    keeps its own timing after the request, which the checks then judge."""
+    with open(os.path.join(RTL, "jf_top.v")) as handle:
+        text = handle.read()
+    declared = {name for name in ("PHY_RESET_CYCLES", "PHY_RESET_WAIT")
+                if re.search(rf"\bparameter\b[^;)]*?\b{name}\b", text)}
+    if "PHY_RESET_CYCLES" not in declared:
+        raise SetupError(f"{RTL}/jf_top.v has no parameter PHY_RESET_CYCLES to shorten the hold")
+    defines = [f"-DTB_PHY_RESET_CYCLES={counts[0]}"]
+    if "PHY_RESET_WAIT" in declared:
+        defines.append(f"-DTB_PHY_RESET_WAIT={counts[1]}")
+    else:
+        print(f"{RTL}/jf_top.v has no parameter PHY_RESET_WAIT, so it is built without it",
+              flush=True)
+    return defines
+
+
 BUILD_LOCK = threading.Lock()
+FOLDER_LOCKS = {}
 
 
-def build(simulator, dut, coverage=False):
+def build(simulator, dut, coverage=False, phy_reset=None):
+    # builds into different folders may run at once
     with BUILD_LOCK:
-        return build_once(simulator, dut, coverage)
+        counts = phy_reset[:2] if phy_reset and dut == "rtl" else None
+        lock = FOLDER_LOCKS.setdefault((simulator, dut, coverage, counts), threading.Lock())
+    with lock:
+        return build_once(simulator, dut, coverage, phy_reset)
 
 
-def build_once(simulator, dut, coverage):
+def build_once(simulator, dut, coverage, phy_reset):
     # The primitive models come first, so that Icarus gives their time scale to the RTL files
     # that have none, as Verilator does through --timescale.
     sources = dut_sources() if dut == "rtl" else []
@@ -1765,10 +1876,16 @@ def build_once(simulator, dut, coverage):
     files = [source for source in sources if not source.startswith(("+", "-"))]
     if dut == "rtl":
         files += sorted(glob.glob(os.path.join(RTL, "*.vh")))
-    out = os.path.join(BUILD, f"obj_{simulator}_{dut}" + ("_coverage" if coverage else ""))
+    # A design with its own PHY reset counts gets a build folder of its own, so that it never
+    # replaces the binary that the other runs use.
+    counts = phy_reset[:2] if phy_reset and dut == "rtl" else None
+    out = os.path.join(BUILD, f"obj_{simulator}_{dut}" + ("_coverage" if coverage else "")
+                       + (f"_phy_{counts[0]}_{counts[1]}" if counts else ""))
     os.makedirs(out, exist_ok=True)
     binary = os.path.join(out, "tb_top" if simulator == "verilator" else "tb_top.vvp")
     defines = ["-DLOOPBACK"] if dut == "standin" else []
+    if counts:
+        defines += phy_reset_defines(counts)
     if simulator == "verilator":
         command = (["verilator", "--binary", "--timing", "-j", "2", "--Mdir", out, "-o", "tb_top",
                     "--top-module", "tb_top", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
@@ -1798,7 +1915,8 @@ def build_once(simulator, dut, coverage):
         raise SetupError(f"{simulator} build failed (see {out}/build.log):\n{tail}")
     with open(stamp, "w") as handle:
         handle.write(digest + "\n")
-    kind = f"{simulator} {dut}" + (" with line coverage" if coverage else "")
+    kind = (f"{simulator} {dut}" + (" with line coverage" if coverage else "")
+            + (f" with PHY reset counts {counts[0]} and {counts[1]}" if counts else ""))
     print(f"built {kind} in {time.time() - started:.0f} s", flush=True)
     return binary
 
@@ -1815,14 +1933,14 @@ class Outcome:
 
 EVENT_LINE = re.compile(r"EVENT (\d+) (PASS|FAIL|VOID) bcn (\w+)(.*)")
 CHECK_LINE = re.compile(r"(REQUEST \d+ \d+|PLACEMENT \d+|BUSY WINDOW \d+|DROP \d+|MDIO \d+|SPI \d+"
-                        r"|REBOOT \d+) (PASS|FAIL)")
+                        r"|REBOOT \d+|PHY RESET \d+|PORT FLIPS \d+) (PASS|FAIL)")
 
 
 def simulate(scenario, simulator, dut, extra=(), work_name=None, spoil=None, coverage=False):
     outcome = Outcome()
     work = os.path.join(BUILD, work_name or f"{scenario.name}_{simulator}_{dut}")
     try:
-        binary = build(simulator, dut, coverage)
+        binary = build(simulator, dut, coverage, scenario.phy_reset)
         entries, windows, alternatives = prepare(scenario, work)
         if spoil and "plan" in spoil:
             with open(os.path.join(work, "plan.txt")) as handle:

@@ -95,8 +95,18 @@ module tb_top;
   );
 
   // BOARD
+  // A scenario can shorten the PHY reset counts, which the runner then passes as defines, each
+  // only where jf_top declares it. The synthesized netlist has no parameters, so the default
+  // instance takes none.
 `ifdef LOOPBACK
   jf_standin dut (
+`elsif TB_PHY_RESET_CYCLES
+  jf_top #(
+`ifdef TB_PHY_RESET_WAIT
+    .PHY_RESET_WAIT  (`TB_PHY_RESET_WAIT),
+`endif
+    .PHY_RESET_CYCLES(`TB_PHY_RESET_CYCLES)
+  ) dut (
 `else
   jf_top dut (
 `endif
@@ -202,16 +212,26 @@ module tb_top;
   integer request_queued [0:MAX_REQUESTS-1];      // host queue number
   integer request_sequence [0:MAX_REQUESTS-1];
   real    request_answered [0:MAX_REQUESTS-1];    // last nibble of the answer, -1 for none
+  real    request_answer_begin [0:MAX_REQUESTS-1];  // first preamble byte of the answer
+  bit     request_reported [0:MAX_REQUESTS-1];
   logic [15:0] last_run_sequence = 16'd0;         // of the last request answered
+
+  initial begin : requests_init
+    integer r;
+    for (r = 0; r < MAX_REQUESTS; r = r + 1) begin
+      request_queued[r] = -1;
+      request_reported[r] = 1'b0;
+    end
+  end
 
   // CHECK FILE
   // Items of the register checks that the plan has no entry for: read-modify-write masks,
   // new board addresses, frames that the board must drop, the management frames and flash
-  // commands due at the pins, and reboots.
+  // commands due at the pins, reboots, the host's PHY and the PHY resets due at the pins.
   localparam integer MAX_CHECKS = 256;
   localparam integer DROP_IDENTIFIER = 0, DROP_LENGTH = 1, DROP_EMPTY = 2, DROP_LONG = 3,
                      DROP_REPEAT = 4, DROP_BEHIND = 5, DROP_FCS = 6, DROP_CHECKSUM = 7,
-                     DROP_PORT = 8, DROP_MAC = 9;
+                     DROP_PORT = 8, DROP_MAC = 9, DROP_PHY = 10;
 
   integer      modify_count = 0;
   integer      modify_request [0:MAX_CHECKS-1];
@@ -227,6 +247,7 @@ module tb_top;
   logic [31:0] drop_tag [0:MAX_CHECKS-1];
   integer      drop_answers [0:MAX_CHECKS-1];      // answers with the tag when it was sent
   bit          drop_sent [0:MAX_CHECKS-1];
+  integer      drop_number [0:MAX_CHECKS-1];       // host queue number
   integer      mdio_due_count = 0;
   integer      mdio_due_write [0:MAX_CHECKS-1];
   integer      mdio_due_phy [0:MAX_CHECKS-1];
@@ -239,6 +260,16 @@ module tb_top;
   bit          spi_due_poll [0:MAX_CHECKS-1];      // a run of one or more of the opcode
   integer      reboot_count = 0;
   integer      reboot_request [0:7];
+  real         phy_link_delay = -1.0;              // ps, -1 while the host ignores phy_reset_n
+  integer      phy_pulse_count = 0;
+  integer      phy_pulse_request [0:7];
+  real         phy_pulse_wait [0:7];               // ps
+  real         phy_pulse_length [0:7];             // ps
+  integer      flip_count = 0;
+  integer      flip_crossing [0:7];
+  integer      flip_total [0:7];
+  integer      flip_port [0:7];
+  real         flip_step [0:7];                    // ps
 
   task automatic load_checks();
     string path;
@@ -308,6 +339,26 @@ module tb_top;
           if (code) begin
             reboot_request[reboot_count] = a;
             reboot_count = reboot_count + 1;
+          end
+        end
+        "L": code = $fscanf(fd, "%f", phy_link_delay) == 1 && phy_link_delay >= 0.0;
+        "T": begin
+          code = $fscanf(fd, "%d %d %d %f", a, b, c, x) == 4 && flip_count < 8;
+          if (code) begin
+            flip_crossing[flip_count] = a;
+            flip_total[flip_count] = b;
+            flip_port[flip_count] = c;
+            flip_step[flip_count] = x;
+            flip_count = flip_count + 1;
+          end
+        end
+        "P": begin
+          code = $fscanf(fd, "%d %d %d", a, b, c) == 3 && phy_pulse_count < 8;
+          if (code) begin
+            phy_pulse_request[phy_pulse_count] = a;
+            phy_pulse_wait[phy_pulse_count] = 8000.0 * b;
+            phy_pulse_length[phy_pulse_count] = 8000.0 * c;
+            phy_pulse_count = phy_pulse_count + 1;
           end
         end
         default: code = 0;
@@ -383,20 +434,27 @@ module tb_top;
                    host.board_ip, drop_kind[d] == DROP_PORT ? 50002 : 50000, payload,
                    drop_kind[d] == DROP_CHECKSUM ? 2 : 0);
     host.queue_frame(drop_kind[d] == DROP_FCS, 1'b1, -1, number);
+    drop_number[d] = number;
     drop_sent[d] = 1'b1;
     $display("DROPPED %0d kind %0d, word 0 %08h, queued at %0.3f ns", d, drop_kind[d],
              drop_tag[d], $realtime / 1000.0);
   endtask
 
+  // A frame of kind DROP_PHY is a good request that must meet the PHY in reset or without
+  // link, and every other kind must reach the board.
   task automatic check_drops;
     integer d, answers;
-    bit good;
+    bit good, lost;
+    string where;
     for (d = 0; d < drop_count; d = d + 1) begin
       answers = drop_sent[d] ? answers_with_tag(drop_tag[d]) : -1;
-      good = drop_sent[d] && answers == drop_answers[d];
-      $display("DROP %0d %s kind %0d, word 0 %08h, %0d answers, %0d before it was sent", d,
-               good ? "PASS" : "FAIL", drop_kind[d], drop_tag[d], answers, drop_answers[d]);
-      if (!good) fail($sformatf("frame %0d that the board must drop was answered or not sent", d));
+      lost = drop_sent[d] && host.sent_count > drop_number[d]
+             && host.sent_lost[drop_number[d] % host.MAX_FRAMES];
+      good = drop_sent[d] && answers == drop_answers[d] && lost == (drop_kind[d] == DROP_PHY);
+      where = !drop_sent[d] ? "not sent" : lost ? "lost in the PHY" : "passed the PHY";
+      $display("DROP %0d %s kind %0d, word 0 %08h, %0d answers, %0d before it was sent, %s", d,
+               good ? "PASS" : "FAIL", drop_kind[d], drop_tag[d], answers, drop_answers[d], where);
+      if (!good) fail($sformatf("frame %0d that the board must drop was answered, not sent or not where it was due", d));
     end
   endtask
 
@@ -507,10 +565,72 @@ module tb_top;
     end
   endtask
 
+  // PHY RESET
+  // The power-up hold of phy_reset_n ends with its first rise, and every fall after it must be
+  // a planned pulse. With the default counts the pin never rises within a run, so only the
+  // scenarios that shorten them see a pulse, and only they let the host obey the pin.
+  localparam integer MAX_PHY_EDGES = 8;
+  real    phy_rise [0:MAX_PHY_EDGES-1];
+  real    phy_fall [0:MAX_PHY_EDGES-1];
+  integer phy_rises = 0;
+  integer phy_falls = 0;
+
+  always @(posedge phy_reset_n) begin
+    if (phy_rises < MAX_PHY_EDGES) phy_rise[phy_rises] = $realtime;
+    phy_rises = phy_rises + 1;
+  end
+
+  always @(negedge phy_reset_n) if (phy_rises > 0) begin
+    if (phy_falls < MAX_PHY_EDGES) phy_fall[phy_falls] = $realtime;
+    phy_falls = phy_falls + 1;
+  end
+
+  // The wait starts when the last command of the request completes, which the pins do not
+  // show. On an idle transmitter the answer follows within a few cycles, so the wait is
+  // counted from the first preamble byte of the answer at the transmit pins and must start
+  // from 10 eth cycles before it to 2 after it, and after the end of the request at the
+  // receive pins. The answer must be in before the fall.
+  task automatic check_phy_resets;
+    integer i, r;
+    real arrived, answer_begin, answered, fall, low, start;
+    bit good;
+    if (phy_link_delay >= 0.0 && phy_falls > phy_pulse_count) begin
+      $display("PHY RESET %0d FAIL phy_reset_n fell %0d times after its power-up release for %0d planned pulses",
+               phy_pulse_count, phy_falls, phy_pulse_count);
+      fail("phy_reset_n fell without a planned PHY reset");
+    end
+    for (i = 0; i < phy_pulse_count; i = i + 1) begin
+      r = phy_pulse_request[i];
+      arrived = request_queued[r] < 0 ? -1.0
+                : host.sent_end[request_queued[r] % host.MAX_FRAMES];
+      answer_begin = request_answered[r] > 0.0 ? request_answer_begin[r] : -1.0;
+      answered = request_answered[r];
+      fall = i < phy_falls && i < MAX_PHY_EDGES ? phy_fall[i] : -1.0;
+      low = i + 1 < phy_rises && i + 1 < MAX_PHY_EDGES && fall > 0.0 ? phy_rise[i + 1] - fall
+            : -1.0;
+      start = fall - phy_pulse_wait[i];
+      good = answered > 0.0 && fall > answered && start >= arrived
+             && start >= answer_begin - 80000.0 && start <= answer_begin + 16000.0
+             && low >= phy_pulse_length[i] - 16000.0 && low <= phy_pulse_length[i] + 16000.0;
+      $write("PHY RESET %0d %s request %0d arrived %0.3f ns, ", i, good ? "PASS" : "FAIL", r,
+             arrived / 1000.0);
+      if (answered > 0.0)
+        $write("answer from %0.3f to %0.3f ns, ", answer_begin / 1000.0, answered / 1000.0);
+      else
+        $write("no answer, ");
+      if (fall < 0.0) $display("phy_reset_n never fell after its power-up release");
+      else if (low < 0.0) $display("phy_reset_n low from %0.3f ns and never rose", fall / 1000.0);
+      else $display("phy_reset_n low from %0.3f ns for %0.3f ns, so the wait started %0.1f eth cycles before the answer and %0.1f after the request",
+                    fall / 1000.0, low / 1000.0, (answer_begin - start) / 8000.0,
+                    (start - arrived) / 8000.0);
+      if (!good)
+        fail($sformatf("PHY reset %0d is not a pulse of %0.0f ns, %0.0f ns after request %0d", i,
+                       phy_pulse_length[i] / 1000.0, phy_pulse_wait[i] / 1000.0, r));
+    end
+  endtask
+
   // REGISTER BUS
-  // The PHY reset wait of 10 ms is skipped, so the host talks to the board from the start.
   reg registers_done = 1'b0;
-  initial host.obey_phy_reset = 1'b0;
 
   task automatic register_write(input integer address, input integer data);
     logic [7:0] status;
@@ -538,8 +658,10 @@ module tb_top;
 
     // settings, then read back
     // The eth PLL model locks after 64 oscillator periods (2.56 us), and a request that
-    // arrives before the eth reset ends is lost.
+    // arrives before the eth reset ends is lost. A host that obeys phy_reset_n also waits for
+    // its link.
     #(6000000.0);
+    while (!host.link_up()) #(100000.0);
     register_read(32'h000, value);
     if (value != 32'h4A460001) fail($sformatf("BOARD_ID reads %08h", value));
     write_settings();
@@ -582,6 +704,7 @@ module tb_top;
         end
       end
       for (w = 0; w < ping_count; w = w + 1) ping_burst(w);
+      for (w = 0; w < flip_count; w = w + 1) port_flips(w);
     join
 
     // every datagram, then the counters
@@ -662,6 +785,7 @@ module tb_top;
     for (r = first; r < next; r = r + 1) begin
       host.wait_response({16'h4A46, request_sequence[r][15:0]}, 0, 1.0e6, index);
       request_answered[r] = index < 0 ? -1.0 : host.frame_last[index % host.MAX_FRAMES];
+      request_answer_begin[r] = index < 0 ? -1.0 : host.frame_begin[index % host.MAX_FRAMES];
       if (index >= 0) last_run_sequence = request_sequence[r][15:0];
       for (k = 0; k < request_commands[r]; k = k + 1) begin
         c = request_first[r] + k;
@@ -684,8 +808,77 @@ module tb_top;
           fail($sformatf("request %0d command %0d answered status %0d value %08h", r, k,
                          status, value));
       end
+      request_reported[r] = 1'b1;
       readdress(r);
     end
+  endtask
+
+  // READOUT PORT FLIPS
+  // Each request writes READOUT_PORT with 0 and then with the host's port, so the port is 0
+  // for about one command time. Request k leaves k steps after the answer to the one before,
+  // which moves the writes across the cycles of the readout traffic.
+  task automatic port_flips(input integer w);
+    integer k, number, index, right, first_bad, from;
+    logic [15:0] sequence_number;
+    real first_sent, last_answer;
+    bit good;
+    if (bunch_time(flip_crossing[w]) > $realtime) #(bunch_time(flip_crossing[w]) - $realtime);
+    right = 0;
+    first_bad = -1;
+    first_sent = $realtime;
+    last_answer = -1.0;
+    for (k = 0; k < flip_total[w]; k = k + 1) begin
+      if (k > 0) #(k * flip_step[w]);
+      host.command_opcode[0] = 8'h02;
+      host.command_address[0] = 32'h020;
+      host.command_mask[0] = 32'd0;
+      host.command_data[0] = 32'd0;
+      host.command_opcode[1] = 8'h02;
+      host.command_address[1] = 32'h020;
+      host.command_mask[1] = 32'd0;
+      host.command_data[1] = flip_port[w];
+      sequence_number = host.next_sequence[15:0];
+      host.next_sequence = host.next_sequence + 1;
+      from = host.frame_count;
+      host.send_request(sequence_number, 2, number);
+      host.wait_response({16'h4A46, sequence_number}, from, 1.0e8, index);
+      good = index >= 0 && host.response_status(index, 0) == 8'd0
+             && host.response_status(index, 1) == 8'd0
+             && host.response_value(index, 0) == 32'd0
+             && host.response_value(index, 1) == flip_port[w];
+      if (index >= 0) last_answer = host.frame_last[index % host.MAX_FRAMES];
+      if (good) right = right + 1;
+      else if (first_bad < 0) first_bad = k;
+    end
+    $write("PORT FLIPS %0d %s %0d of %0d requests answered as written, from %0.3f to %0.3f us",
+           w, first_bad < 0 ? "PASS" : "FAIL", right, flip_total[w], first_sent / 1.0e6,
+           last_answer / 1.0e6);
+    if (first_bad < 0) $display("");
+    else $display(", request %0d the first not", first_bad);
+    if (first_bad >= 0)
+      fail($sformatf("readout port flip %0d of burst %0d was not answered as written", first_bad,
+                     w));
+  endtask
+
+  // Requests still waiting at the end of the run are listed, so the log names them.
+  task automatic report_open_requests;
+    integer r, k, c;
+    for (r = 0; r < request_count; r = r + 1)
+      if (!request_reported[r])
+        for (k = 0; k < request_commands[r]; k = k + 1) begin
+          c = request_first[r] + k;
+          if (request_queued[r] < 0 || host.sent_count <= request_queued[r])
+            $write("REQUEST %0d %0d FAIL not sent by the end of the run, ", r, k);
+          else if (host.sent_lost[request_queued[r] % host.MAX_FRAMES])
+            $write("REQUEST %0d %0d FAIL sent %0.3f ns and lost in the PHY, ", r, k,
+                   host.sent_first[request_queued[r] % host.MAX_FRAMES] / 1000.0);
+          else
+            $write("REQUEST %0d %0d FAIL sent %0.3f ns, no answer by the end of the run, ", r, k,
+                   host.sent_first[request_queued[r] % host.MAX_FRAMES] / 1000.0);
+          $display("opcode %0d address %03h, expected status %0d value %08h under %08h",
+                   command_opcode[c], command_address[c], command_status[c], command_value[c],
+                   command_mask[c]);
+        end
   endtask
 
   // Identical echo requests queue up while the host holds them and then leave back to back,
@@ -890,6 +1083,11 @@ module tb_top;
 
     load_plan(plan_path);
     if (error_count == 0) load_checks();
+
+    // The 10 ms hold of phy_reset_n after the eth reset is longer than a run, so the host
+    // ignores the pin unless the scenario has shortened the hold.
+    host.obey_phy_reset = phy_link_delay >= 0.0;
+    host.link_up_delay = phy_link_delay;
     if (error_count == 0) load_vectors(vector_path, 0);
     for (k = 1; k <= alternative_count && error_count == 0; k = k + 1)
       load_vectors($sformatf("%s_%0d.vec", alternative_prefix, k), k);
@@ -916,11 +1114,15 @@ module tb_top;
       if (assert_time[k] >= 0.0)
         $display("PROBE %s reset asserted last at %0.3f ns, released last at %0.3f ns",
                  domain_name(k), assert_time[k] / 1000.0, release_time[k] / 1000.0);
-    if (!registers_done) fail("register accesses were still under way at the end of the run");
+    if (!registers_done) begin
+      fail("register accesses were still under way at the end of the run");
+      report_open_requests();
+    end
     check_drops();
     check_mdio();
     check_spi();
     check_reboots();
+    check_phy_resets();
 `ifdef LOOPBACK
     dut.finish_checks();
 `endif
@@ -928,8 +1130,12 @@ module tb_top;
              bunch_time(xcheck_crossing) / 1.0e6);
     $write("host: %0d frames sent, %0d received, %0d responses, ", host.sent_count,
            host.frame_count, host.response_count);
-    $display("%0d datagrams, %0d echo replies, %0d errors", host.datagram_count,
-             host.echo_replies, host.error_count);
+    $write("%0d datagrams, %0d echo replies, %0d errors", host.datagram_count,
+           host.echo_replies, host.error_count);
+    if (host.obey_phy_reset)
+      $write(", %0d frames to the board and %0d from it lost in the PHY", host.lost_sent,
+             host.lost_received);
+    $display("");
     $display("TB_RESULT %s events %0d passed %0d failed errors %0d",
              events_failed == 0 && error_count == 0 && host.error_count == 0
              && phy.error_count == 0 && flash.error_count == 0 ? "PASS" : "FAIL",
