@@ -33,8 +33,9 @@ The CI test command is
 It runs the model tests, the flow tests, Verilator lint, the unit testbenches, the short
 top-level testbench set and the planted faults of `tests/mutations/table.csv`. `.ci/run` installs
 what it needs and then runs `make test`, synthesis of the whole design and packing for the
-device. On this machine, with nothing else running, `.ci/run` passed in 24.3 minutes on a
-clean clone of commit `1bcadfe`, over the twenty minutes that we aim at. The time
+device. On this machine `.ci/run` passed in 27.5 minutes on a clean clone of commit `dfaa7f4`,
+beside a coverage run, over the twenty minutes that we aim at (24.3 minutes on an idle machine
+for `1bcadfe`). The time
 of each step was not measured. The top-level runner takes up to six simulations at once, and
 each planted fault runs its unit's testbench in Verilator first and the top-level short set
 only when that passes. The protocol
@@ -50,9 +51,7 @@ timing, hold and every clock crossing, packs the bitstream and writes a run reco
 
 Test figures come from the tests of the commits named with them, as `doc/verification.rst`
 records them, and full-size figures from the commit that each run record names. The head's
-design is that of `983e414`, placed and routed in `runs/2026-12-22-full-size-fifo-and-late-fail/`;
-since then only a register without a load has left the fragment FIFO (`a47f2cb`), and a
-late-fail change that did not pay was reverted (`1bcadfe`).
+RTL is that of `793ab4e`, placed and routed in `runs/2026-12-22-register-bus-mends/`.
 
 ### Met
 
@@ -74,12 +73,12 @@ late-fail change that did not pay was reverted (`1bcadfe`).
   and status crossings, Ethernet port (RGMII, MAC, ARP, ICMP echo, IPv4, UDP, register
   protocol, readout datagrams) and flash controller. Lint passes on the whole design.
 - The complete design places and routes on the device at grade 8: all four seeds of the static
-  placer on `983e414`. Every clock except proc meets its constraint on every seed, eth at
-  126.6 to 138.2 MHz against 125, hold slack is positive (worst 0.317 ns), every clock
-  crossing of the design has its row in `constraints/crossings.csv` and meets its bound in the
-  routed delays (largest 5.85 ns of 8.30 on seed 1), the block RAM output registers are in
+  placer on `793ab4e`. Every clock except proc and eth meets its constraint on every seed,
+  eth meets 125 MHz on seeds 1, 2 and 4 (125.8 to 129.1 MHz), hold slack is positive (worst
+  0.304 ns), every clock crossing of the design has its row in `constraints/crossings.csv` and
+  meets its bound in the routed delays on seed 1, the block RAM output registers are in
   place, and the routed configuration packs with `ecppack`
-  (`runs/2026-12-22-full-size-fifo-and-late-fail/`). The crossing rows are also checked on the
+  (`runs/2026-12-22-register-bus-mends/`). The crossing rows are also checked on the
   synthesized netlist in CI (`make crossings`, 28 rows).
 - Board-level testbench at the pins: every record ends exactly 1000 ns after its event's
   bunch-clock edge. A network host on the RGMII pins writes the registers and reads them back,
@@ -90,15 +89,17 @@ late-fail change that did not pay was reverted (`1bcadfe`).
   reset is swept over all 24 crossings of the link frame, by a main PLL unlock and by RESET
   bit 1. Further scenarios walk the whole register map, the register protocol's dropped
   frames, MDIO against a clause 22 PHY model and the flash commands against a SPI flash
-  model, and the review cases T1, T2, T6 and T11 run as events of their own. The short set
-  passes 1,951 of 1,951 results in the CI run of `1bcadfe`, and Verilator `--all` passed 2,305
-  of 2,305 on `e282894` before those scenarios (`doc/verification.rst`).
-- The short set covers 95.8% of the RTL's lines (3,404 of 3,552, `make coverage`, RTL of
-  `54fbd74`), against the 90% asked for; 70 of the 148 missed lines are constant functions
-  that only elaboration runs.
+  model, and the review cases T1, T2, T6 and T11 run as events of their own. A scenario acts
+  as the PHY around a PHY_CONTROL reset, and one flips READOUT_PORT under readout traffic.
+  The short set passes 1,971 of 1,971 results in the CI run of `dfaa7f4`, and Verilator
+  `--all` passed 2,305 of 2,305 on `e282894` before the newer scenarios; it has not been run
+  since (`doc/verification.rst`).
+- The short set covers 96.1% of the RTL's lines (3,445 of 3,586, `make coverage` on
+  `dfaa7f4`), against the 90% asked for; most missed lines are constant functions that only
+  elaboration runs (the per-file table in `doc/verification.rst` is of `54fbd74`).
 - The smoke test passes on the synthesized netlist (`make smoke`, `tb_traffic` in Verilator
-  with the yosys cell models, 8 of 8 records on the RTL of `2f53db3`); it is outside CI because
-  the Verilator build of the netlist takes 22 to 28 minutes.
+  with the yosys cell models, 8 of 8 records on the RTL of `793ab4e`); it is outside CI because
+  the Verilator build of the netlist takes 22 to 30 minutes.
 - A link whose tower data repeat the marker and link number in every frame still locks, after
   power-up and after a group reset, and the tests that came with the receive, register and
   handshake mends fail on the RTL before them (`runs/2026-12-22-fault-mends/`).
@@ -109,10 +110,12 @@ late-fail change that did not pay was reverted (`1bcadfe`).
 - Unit testbenches, each run in Verilator and Icarus and each with checks seen to fail on
   planted faults: receive path (34 checks), seed finder (38 runs, 22 faults), gather (22, with
   an exhaustive test of the masked pair adder and the unused store words), record unit (44),
-  readout (40, with an ECR one cycle before, in and after a commit), Ethernet port (49),
-  register file and control (46, with a proc reset at each step of the settings acknowledge
-  and the counter clear's snapshot wait), and the settings, BCR_VALUE and status links alone
-  (16, all failing on the RTL before their mend).
+  readout (40, with an ECR one cycle before, in and after a commit), Ethernet port (61, with
+  the readout port written 0 in each cycle around the grant, the fragment flush and a held
+  datagram through a proc reset), register file and control (67, with the PHY reset request
+  to the eth cycle, the MDIO link check and the address refusals), and the settings,
+  BCR_VALUE and status links alone (16). The tests of each register-bus mend fail on the RTL
+  before it (`runs/2026-12-22-register-bus-mends/`).
 - Restructures for timing are proved equal to the module before them with
   `scripts/equiv_rtl.sh` (yosys equivalence, register for register).
 - Planted faults of `tests/mutations/table.csv`: rows 1, 3, 7 to 13 are caught, row 3 in
@@ -129,8 +132,11 @@ late-fail change that did not pay was reverted (`1bcadfe`).
 
 ### Open
 
-- Timing closure at full size is not reached: proc reaches 78.3 MHz on the committed seed and
-  71.4 to 92.6 MHz on the other three against 120 (`983e414`). The seed finder holds about
+- Timing closure at full size is not reached: proc reaches 76.9 MHz on the committed seed and
+  74.2 to 81.3 MHz on the other three against 120 (`793ab4e`). Eth meets 125 MHz on three
+  seeds with 0.05 to 0.25 ns to spare and misses on seed 3 (112.5 MHz), where a flash buffer
+  register was placed 75 rows from the flash controller; a register on that once-in-64-cycles
+  path is the fix, not yet made. The seed finder holds about
   four fifths of the failing proc endpoints, and its cycle-81 rank, spread over a third of
   the die, is the worst path on every seed. Eth closed once the fragment FIFO's read side was
   restructured (`983e414`). Router1 stalled on one seed of `e282894` and one of `1a5d46c`.
@@ -142,8 +148,8 @@ late-fail change that did not pay was reverted (`1bcadfe`).
 - `tb_reset_eth` misses its eth placement check in Icarus, because the PLL model releases eth
   8 ns later there than in Verilator (`doc/verification.rst`).
 - Release 2 (grade 7, 100 MHz) is not built; the main path has its stage count.
-- CI took 24.3 minutes on a clean clone of `1bcadfe`, against the twenty minutes that we aim
-  at.
+- CI took 27.5 minutes on a clean clone of `dfaa7f4` beside a coverage run, against the
+  twenty minutes that we aim at.
 
 ### Known issues
 
@@ -151,7 +157,11 @@ late-fail change that did not pay was reverted (`1bcadfe`).
 |---|---|
 | CRC errors found after the seed search | A late CRC error cannot remove the row from the seed search within the latency. Candidates in and next to the row are dropped, and with them the other maxima of their 4x4 blocks; 48% of events with such an error at a pileup mean of 1 still differ from the zeroed event (`runs/2026-12-21-model-blocks/`, specification, Known deviations). |
 | Area in the record | The ten-tick record carries a jet's area as its seed eta, not as a field, because an area field needs an eleventh tick that leaves the second release below its 10 ns margin (specification, Area in the record). |
-| Timing not closed | Proc 71.4 to 92.6 MHz against 120 on the routed design, 78.3 MHz on the committed seed (`runs/2026-12-22-full-size-fifo-and-late-fail/`). See Open above. |
+| Timing not closed | Proc 74.2 to 81.3 MHz against 120 on the routed design, 76.9 MHz on the committed seed, and eth 112.5 MHz on seed 3 (`runs/2026-12-22-register-bus-mends/`). See Open above. |
+| Unchecked PHY registers | `MDIO_ACCESS` refuses only the writes to registers 0, 4 and 9 that stop the link on every PHY. A write to a vendor register (16 to 31) or through the MMD registers can still stop the link, and then only an eth reset or a power cycle brings the bus back. The PHY part is not chosen, so those registers are not known. |
+| Main image without a register bus | A main image that passes the configuration check but cannot answer requests is not replaced by the fallback; a power cycle is needed. No boot watchdog is built. |
+| Readout into a PHY in reset | Readout datagrams sent while the PHY is in reset or without link are lost and counted as sent (doc/interface.rst). |
+| Accepts without trigger types | With no type message and no ECR the accept queue fills after 64 accepts and later own accepts are ignored, which the specification does not list and the model does not do (doc/verification.rst, Open findings). Not investigated. |
 | Seed finder clock | Five structures of the candidate list and its tail have missed 120 MHz out of context, and so has a smaller form of the best of them. It reaches 96.8 to 105.3 MHz at grade 8 and 90.6 to 92.4 MHz at grade 7 (`2d3c83c`), limited by the slot adder and decode into the 26-way seed multiplexer of cycle 82 (doc/microarchitecture/seed_finder.rst). On the routed design its worst path is the late-fail verdict of cycle 81, which crosses the die from the link alignment into the rank, whose own logic is spread over a third of the die (11.0 of 13.3 ns routing). Loading the verdict register from a register, so that the placer could move it, did not move it and was reverted (`runs/2026-12-22-full-size-fifo-and-late-fail/`). |
 | Accept queue guard | A full 64-entry accept queue still refuses an own accept, which the specification's causes for an ignored accept do not include. It needs more than 64 accepts outstanding, so the central trigger would have to ignore BUSY (doc/microarchitecture/readout.rst). |
 | Resource estimates exceeded | In LUT4 plus two per CCU2C: seed finder 17,519 against 6,500, gather with the store 19,184 against 13,800, record unit 5,508 with 13 multipliers against 2,500 and 2, readout 5,892 against 4,500, Ethernet port and register file 5,030 against 3,000 (synthesis of `e282894`). The receive path takes 6,929 LUT4 of its 7,000 (`2999df2`). |
