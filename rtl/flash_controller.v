@@ -118,6 +118,18 @@ module flash_controller (
     reg  [7:0] next_byte;
     wire [1:0] next_lane = next_data[1:0];
 
+    // The data byte is registered from the buffer word, three cycles after its address and
+    // long before it is loaded, so the buffer read does not reach the shift register.
+    reg  [7:0] program_byte;
+
+    always @(posedge clk)
+        case (next_lane)
+            2'd0:    program_byte <= buffer_read_data[31:24];
+            2'd1:    program_byte <= buffer_read_data[23:16];
+            2'd2:    program_byte <= buffer_read_data[15:8];
+            default: program_byte <= buffer_read_data[7:0];
+        endcase
+
     always @(*) begin
         next_byte = 8'h00;
         case (stage)
@@ -128,12 +140,7 @@ module flash_controller (
                     9'd2:    next_byte = 8'h00;
                     default:
                         if (operation == COMMAND_PROGRAM)
-                            case (next_lane)
-                                2'd0:    next_byte = buffer_read_data[31:24];
-                                2'd1:    next_byte = buffer_read_data[23:16];
-                                2'd2:    next_byte = buffer_read_data[15:8];
-                                default: next_byte = buffer_read_data[7:0];
-                            endcase
+                            next_byte = program_byte;
                 endcase
             default:
                 next_byte = 8'h00;
