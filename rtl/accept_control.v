@@ -27,12 +27,12 @@ module accept_control (
     output wire [3:0]   event_slot,            // event number modulo 16
 
     // trigger type matching
-    output reg          push,
+    output reg          accept,                // every accept, one cycle after stage B
+    output reg          push,                  // an own accept taken, with accept
     output reg  [5:0]   push_index,
-    output reg  [23:0]  push_l1id,
+    output reg  [23:0]  push_l1id,             // L1ID of the accept
     output reg          ecr_taken,             // in step with push, after it
     output reg  [23:0]  accepts_since_ecr,     // before the ECR in the cycle of ecr_taken
-    input  wire [6:0]   type_pointer,
     output wire [6:0]   queue_write_pointer,
 
     // copy from the ring to the buffer
@@ -198,8 +198,8 @@ module accept_control (
         end
 
     // QUEUE POINTERS
-    // Seven-bit pointers over 64 entries. An entry stays until its fragment is committed and
-    // its trigger type message has been matched, whichever is later.
+    // Seven-bit pointers over 64 entries. An entry stays until its fragment is committed,
+    // which the builder does only once the entry has its trigger type or has expired.
     reg  [6:0] write_pointer;
     reg  [6:0] copy_pointer;
     reg  [6:0] build_pointer;
@@ -303,7 +303,7 @@ module accept_control (
             buffer_free    <= buffer_write - buffer_read != 5'd16;
 
             // accepts come at least three cycles apart, so this includes the one before
-            queue_full     <= build_depth == 7'd64 || write_pointer - type_pointer == 7'd64;
+            queue_full     <= build_depth == 7'd64;
         end
 
     wire head_waiting = head_present && head_settle == 2'd0 && !copy_read;
@@ -424,6 +424,7 @@ module accept_control (
 
     always @(posedge clk or posedge rst)
         if (rst) begin
+            accept             <= 1'b0;
             push               <= 1'b0;
             push_index         <= 6'd0;
             push_l1id          <= 24'd0;
@@ -439,6 +440,7 @@ module accept_control (
             overflow_pulse     <= 1'b0;
             discard_pulse      <= 1'b0;
         end else begin
+            accept       <= accept_b;
             push         <= take;
             push_index   <= write_pointer[5:0];
             push_l1id    <= l1id_next;

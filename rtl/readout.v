@@ -75,10 +75,10 @@ module readout (
 
     // ACCEPTS
     wire [3:0]  event_slot;
-    wire        push, ecr_taken, ecr_discard;
+    wire        accept, push, ecr_taken, ecr_discard;
     wire [5:0]  push_index;
     wire [23:0] push_l1id, accepts_since_ecr;
-    wire [6:0]  type_pointer, queue_write_pointer, events_pending;
+    wire [6:0]  queue_write_pointer, events_pending;
     wire        copy_read, copy_write;
     wire [3:0]  copy_ring_slot, copy_buffer_slot;
     wire [6:0]  copy_word, copy_write_word;
@@ -109,12 +109,12 @@ module readout (
         .run_number(run_number),
         .counter_clear(counter_clear),
         .event_slot(event_slot),
+        .accept(accept),
         .push(push),
         .push_index(push_index),
         .push_l1id(push_l1id),
         .ecr_taken(ecr_taken),
         .accepts_since_ecr(accepts_since_ecr),
-        .type_pointer(type_pointer),
         .queue_write_pointer(queue_write_pointer),
         .copy_read(copy_read),
         .copy_ring_slot(copy_ring_slot),
@@ -161,13 +161,13 @@ module readout (
         .counter_clear(counter_clear),
         .trigger_type_strobe(trigger_type_strobe),
         .trigger_type_data(trigger_type_data),
+        .accept(accept),
         .push(push),
         .push_index(push_index),
         .push_l1id(push_l1id),
         .ecr_taken(ecr_taken),
         .accepts_since_ecr(accepts_since_ecr),
         .queue_write_pointer(queue_write_pointer),
-        .type_pointer(type_pointer),
         .build_index(build_index),
         .build_type_ready(build_type_ready),
         .build_type(build_type),

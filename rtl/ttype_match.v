@@ -11,13 +11,13 @@ module ttype_match (
     input  wire [7:0]   trigger_type_data,
 
     // accept_control, one cycle after its stage C
-    input  wire         push,
+    input  wire         accept,                // every accept, own or not
+    input  wire         push,                  // an own accept taken, with accept
     input  wire [5:0]   push_index,
-    input  wire [23:0]  push_l1id,
+    input  wire [23:0]  push_l1id,             // L1ID of the accept
     input  wire         ecr_taken,
     input  wire [23:0]  accepts_since_ecr,
     input  wire [6:0]   queue_write_pointer,
-    output reg  [6:0]   type_pointer,
 
     // fragment builder
     input  wire [5:0]   build_index,
@@ -85,42 +85,90 @@ module ttype_match (
     wire [7:0] message_type = type_delay[47:40];
 
     // ENTRIES
-    // Indexed like the accept queue. The head and the expiry walk each read their own copy.
+    // Indexed like the accept queue. The type pointer is the oldest entry whose type is not
+    // settled: entries before it have their type or have expired. The builder takes an
+    // entry only once it is settled, so the type pointer is never behind the build pointer,
+    // and the accept queue, which is full at 64 entries from the build pointer, never
+    // overwrites an entry that is not settled.
     reg [41:0] head_entry [0:63];            // {L1ID, deadline}
-    reg [17:0] walk_deadline [0:63];
     reg [7:0]  type_value [0:63];
     reg [63:0] type_valid;
     reg [63:0] type_expired;
+    reg [6:0]  type_pointer;
+    reg [23:0] type_number;                  // type messages of this period
+    reg [23:0] owed;                         // messages still due to the old period
+    reg [17:0] owed_deadline;
 
     wire [17:0] push_deadline = crossing + {2'd0, ttype_timeout};
 
     always @(posedge clk)
-        if (push) begin
-            head_entry[push_index]    <= {push_l1id, push_deadline};
-            walk_deadline[push_index] <= push_deadline;
+        if (push)
+            head_entry[push_index] <= {push_l1id, push_deadline};
+
+    // OWN FLAGS
+    // One bit per accept at its L1ID modulo 16,384 (one DP16KD in 16384 x 1 mode), set for
+    // an own accept taken. It tells whether the accept of a type message that no entry
+    // waits for was own, after that entry expired. The flag of L1ID i is overwritten by the
+    // accept with L1ID i + 16,384, so it is used only while at most 16,384 accepts of the
+    // period are at or after the message's number. The block is read at the message number
+    // in every cycle and its output is registered once more in the fabric, so a flag is
+    // seen two cycles after its read. Writes of the two cycles since the read are taken
+    // from their own registers.
+    localparam [23:0] OWN_WINDOW = 24'd16384;
+
+    reg        own_flag [0:16383];
+    reg        own_read, own_read_last;
+    reg [13:0] read_address_1, read_address_2;
+    reg        flag_write_1, flag_write_2;
+    reg [13:0] flag_address_1, flag_address_2;
+    reg        flag_value_1, flag_value_2;
+
+    always @(posedge clk) begin
+        if (accept)
+            own_flag[push_l1id[13:0]] <= push;
+        own_read      <= own_flag[type_number[13:0]];
+        own_read_last <= own_read;
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            read_address_1 <= 14'd0;
+            read_address_2 <= 14'd0;
+            flag_write_1   <= 1'b0;
+            flag_write_2   <= 1'b0;
+            flag_address_1 <= 14'd0;
+            flag_address_2 <= 14'd0;
+            flag_value_1   <= 1'b0;
+            flag_value_2   <= 1'b0;
+        end else begin
+            read_address_1 <= type_number[13:0];
+            read_address_2 <= read_address_1;
+            flag_write_1   <= accept;
+            flag_write_2   <= flag_write_1;
+            flag_address_1 <= push_l1id[13:0];
+            flag_address_2 <= flag_address_1;
+            flag_value_1   <= push;
+            flag_value_2   <= flag_value_1;
         end
+
+    wire own_flag_now = flag_write_1 && flag_address_1 == read_address_2 ? flag_value_1 :
+                        flag_write_2 && flag_address_2 == read_address_2 ? flag_value_2 :
+                        own_read_last;
 
     // CHECKS
     // Registered one cycle before they are used. Messages, ECRs and accepts come at one
-    // phase of the crossing, so nothing that a check reads changes between the two
-    // cycles, except the walk pointer, which is compared with the pointer the check was
-    // made for. The walk reads its deadline one cycle before the check. The entry pushed
-    // in a cycle is written at its end and is left out until then.
-    reg  [23:0] type_number;                 // type messages of this period
-    reg  [23:0] owed;                        // messages still due to the old period
-    reg  [17:0] owed_deadline;
-    reg  [6:0]  walk_pointer;
-
+    // phase of the crossing and messages at least 12 crossings apart, so nothing that a
+    // check reads changes between the two cycles: the expiry does not move the type pointer
+    // in the cycle before a message. The entry pushed in a cycle is written at its end and
+    // is left out until then. The own flag is read at least three cycles before the
+    // message, after the accept pushed two cycles before it.
     wire [6:0]  settled_end = queue_write_pointer - {6'd0, push};
     wire [41:0] head        = head_entry[type_pointer[5:0]];
-    reg  [17:0] walk_time;
-    reg  [6:0]  walk_read;
-    reg         walk_live;                   // the entry read was written before the read
-    wire [6:0]  walk_offset = walk_pointer - type_pointer;
-    wire [6:0]  end_offset  = settled_end - type_pointer;
+    wire [23:0] behind      = accepts_since_ecr - type_number;
 
-    reg       head_present, head_match, head_late, spare, walk_ready, owed_expired;
-    reg [6:0] walk_tested;
+    reg       head_present, head_match, head_late, spare, owed_expired;
+    reg       own_before, in_window;
+    reg [6:0] head_checked;                  // the type pointer the head checks were made for
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -128,26 +176,23 @@ module ttype_match (
             head_match   <= 1'b0;
             head_late    <= 1'b0;
             spare        <= 1'b0;
-            walk_ready   <= 1'b0;
-            walk_tested  <= 7'd0;
             owed_expired <= 1'b0;
+            own_before   <= 1'b0;
+            in_window    <= 1'b0;
+            head_checked <= 7'd0;
         end else begin
             head_present <= type_pointer != settled_end;
             head_match   <= head[41:18] == type_number;
-            head_late    <= type_expired[type_pointer[5:0]] || passed(crossing_previous, head[17:0]);
+            head_late    <= passed(crossing_previous, head[17:0]);
             spare        <= type_number >= accepts_since_ecr;
-            walk_ready   <= walk_live && passed(crossing_previous, walk_time);
-            walk_tested  <= walk_read;
             owed_expired <= !ecr_taken && passed(crossing_previous, owed_deadline);
+            own_before   <= own_flag_now;
+            in_window    <= behind <= OWN_WINDOW;
+            head_checked <= type_pointer;
         end
 
-    always @(posedge clk) begin
-        walk_time <= walk_deadline[walk_pointer[5:0]];
-        walk_read <= walk_pointer;
-        walk_live <= walk_offset < end_offset;
-    end
-
-    wire walk_due = walk_ready && walk_tested == walk_pointer;
+    // The head expires when its deadline has passed, except in the cycle before a message.
+    wire expire = head_present && head_late && head_checked == type_pointer && !message_delay[4];
 
     assign build_type_ready   = type_valid[build_index] || type_expired[build_index];
     assign build_type         = type_value[build_index];
@@ -155,14 +200,19 @@ module ttype_match (
 
     // MATCHING
     // The write-off is checked at the crossing of the message, so a message one crossing
-    // after the deadline already belongs to the new period.
+    // after the deadline already belongs to the new period. A numbered message goes to the
+    // head when the head has its number. Otherwise its accept is older than the head: it
+    // was own and expired when its flag says so, and is not known when more than 16,384
+    // accepts of the period lie at or after it, and both count as late.
     wire write_off  = owed != 24'd0 && owed_expired;
     wire owed_live  = owed != 24'd0 && !owed_expired;
     wire take_owed  = message && owed_live;
     wire take_spare = message && !owed_live && spare;
     wire take_count = message && !owed_live && !spare;
-    wire take_own   = take_count && head_present && head_match;
-    wire deliver    = take_own && !head_late;
+    wire take_head  = take_count && head_present && head_match;
+    wire take_old   = take_count && !(head_present && head_match) && (own_before || !in_window);
+    wire deliver    = take_head && !head_late;
+    wire take_late  = take_owed || (take_head && head_late) || take_old;
 
     always @(posedge clk)
         if (deliver)
@@ -171,7 +221,6 @@ module ttype_match (
     always @(posedge clk or posedge rst)
         if (rst) begin
             type_pointer  <= 7'd0;
-            walk_pointer  <= 7'd0;
             type_valid    <= 64'd0;
             type_expired  <= 64'd0;
             type_number   <= 24'd0;
@@ -184,26 +233,20 @@ module ttype_match (
             end
             if (deliver)
                 type_valid[type_pointer[5:0]] <= 1'b1;
-            if (walk_due)
-                type_expired[walk_pointer[5:0]] <= 1'b1;
+            else if (take_head || expire)
+                type_expired[type_pointer[5:0]] <= 1'b1;
 
             // An ECR and a type message are never in one cycle, since both are messages.
             if (ecr_taken) begin
                 type_pointer  <= queue_write_pointer;
-                walk_pointer  <= queue_write_pointer;
                 type_number   <= 24'd0;
-                owed          <= owed + (accepts_since_ecr - type_number);
+                owed          <= owed + behind;
                 owed_deadline <= crossing + {2'd0, ttype_timeout};
             end else begin
                 if (take_count)
                     type_number <= type_number + 24'd1;
-                if (take_own)
+                if (take_head || expire)
                     type_pointer <= type_pointer + 7'd1;
-
-                if (take_own && walk_pointer == type_pointer)
-                    walk_pointer <= walk_pointer + 7'd1;
-                else if (walk_due)
-                    walk_pointer <= walk_pointer + 7'd1;
 
                 if (take_owed)
                     owed <= owed - 24'd1;
@@ -211,6 +254,15 @@ module ttype_match (
                     owed <= 24'd0;
             end
         end
+
+`ifndef SYNTHESIS
+    // A push lands on a settled entry.
+    always @(posedge clk)
+        if (!rst && push && queue_write_pointer - type_pointer > 7'd64) begin
+            $display("ERROR: ttype_match: accept pushed over an entry whose type is not settled");
+            $finish;
+        end
+`endif
 
     // COUNTERS
     always @(posedge clk or posedge rst)
@@ -220,13 +272,13 @@ module ttype_match (
             ttype_lost_count    <= 32'd0;
             late_or_spare_pulse <= 1'b0;
         end else begin
-            late_or_spare_pulse <= take_owed || take_spare || (take_own && head_late);
+            late_or_spare_pulse <= take_late || take_spare;
             if (counter_clear) begin
                 ttype_late_count  <= 32'd0;
                 ttype_spare_count <= 32'd0;
                 ttype_lost_count  <= 32'd0;
             end else begin
-                if (take_owed || (take_own && head_late))
+                if (take_late)
                     ttype_late_count <= ttype_late_count + 32'd1;
                 if (take_spare)
                     ttype_spare_count <= ttype_spare_count + 32'd1;

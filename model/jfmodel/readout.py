@@ -14,6 +14,7 @@ FIFO_WORDS = 2048
 RECORD_COMPLETE = 118          # first cycle of an event with its record whole in the ring
 COPY_LIMIT = 1152              # last cycle of an event in which its copy may start
 COPY_CYCLES = 72
+OWN_WINDOW = 16384             # accepts of a period whose own flag is kept for late types
 
 # FRAGMENT CONSTANTS
 ROD_MARKER = 0xEE1234EE
@@ -383,14 +384,16 @@ def timing_pass(run):
                 sticky.add(STICKY_TTYPE_LATE)
                 continue
             accept = period_accepts[number]
-            if not accept.taken:
+            if accept.taken and not accept.timed_out:
+                accept.trigger_type = message.data
+                accept.resolved = message.crossing
                 continue
-            if accept.timed_out:
-                counters["ttype_late_count"] += 1
-                sticky.add(STICKY_TTYPE_LATE)
+            # The accept is known to be foreign only while at most OWN_WINDOW accepts of the
+            # period are at or after it.
+            if not accept.taken and len(period_accepts) - number <= OWN_WINDOW:
                 continue
-            accept.trigger_type = message.data
-            accept.resolved = message.crossing
+            counters["ttype_late_count"] += 1
+            sticky.add(STICKY_TTYPE_LATE)
 
     expire(float("inf"))
     return accepts, counters, sticky, (ecrid << 24) | l1id
