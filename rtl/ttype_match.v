@@ -166,7 +166,8 @@ module ttype_match (
     wire [41:0] head        = head_entry[type_pointer[5:0]];
     wire [23:0] behind      = accepts_since_ecr - type_number;
 
-    reg       head_present, head_match, head_late, spare, owed_expired;
+    reg       head_present, head_match, head_late, spare, owed_expired, owed_live;
+    wire      owed_due = !ecr_taken && passed(crossing_previous, owed_deadline);
     reg       own_before, in_window;
     reg [6:0] head_checked;                  // the type pointer the head checks were made for
 
@@ -177,6 +178,7 @@ module ttype_match (
             head_late    <= 1'b0;
             spare        <= 1'b0;
             owed_expired <= 1'b0;
+            owed_live    <= 1'b0;
             own_before   <= 1'b0;
             in_window    <= 1'b0;
             head_checked <= 7'd0;
@@ -185,7 +187,8 @@ module ttype_match (
             head_match   <= head[41:18] == type_number;
             head_late    <= passed(crossing_previous, head[17:0]);
             spare        <= type_number >= accepts_since_ecr;
-            owed_expired <= !ecr_taken && passed(crossing_previous, owed_deadline);
+            owed_expired <= owed_due;
+            owed_live    <= owed != 24'd0 && !owed_due;
             own_before   <= own_flag_now;
             in_window    <= behind <= OWN_WINDOW;
             head_checked <= type_pointer;
@@ -200,12 +203,13 @@ module ttype_match (
 
     // MATCHING
     // The write-off is checked at the crossing of the message, so a message one crossing
-    // after the deadline already belongs to the new period. A numbered message goes to the
-    // head when the head has its number. Otherwise its accept is older than the head: it
-    // was own and expired when its flag says so, and is not known when more than 16,384
-    // accepts of the period lie at or after it, and both count as late.
+    // after the deadline already belongs to the new period. The owed count changes in the
+    // cycle before a message only by a write-off, after which owed_live is low as well.
+    // A numbered message goes to the head when the head has its number. Otherwise its
+    // accept is older than the head: it was own and expired when its flag says so, and is
+    // not known when more than 16,384 accepts of the period lie at or after it, and both
+    // count as late.
     wire write_off  = owed != 24'd0 && owed_expired;
-    wire owed_live  = owed != 24'd0 && !owed_expired;
     wire take_owed  = message && owed_live;
     wire take_spare = message && !owed_live && spare;
     wire take_count = message && !owed_live && !spare;
