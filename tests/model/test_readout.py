@@ -373,6 +373,132 @@ def test_foreign_accept_consumes_its_type():
     assert result.counters["ttype_spare_count"] == 0
 
 
+# LOST TRIGGER TYPES
+
+LATE_DEFAULT = Settings(readout_mode=1, ttype_default=0x77)
+
+
+def counters_of(result, expected):
+    return {name: result.counters[name] for name in expected}
+
+
+def test_own_accepts_after_66_lost_types_are_all_taken():
+    # Own accepts on events 1 to 136, the types of the first 66 lost and the others sent 12
+    # crossings after their accept. Message i then carries the type of L1ID 66 + i and reaches
+    # accept i 66 * 24 + 12 = 1596 crossings after it, far past the timeout.
+    events = [event_at(count) for count in range(1, 137)]
+    messages = [accept_of(count) for count in range(1, 137)]
+    messages += [Message(accept_of(l1id + 1).crossing + 12, "ttype", l1id)
+                 for l1id in range(66, 136)]
+    result = run_of(events, messages, LATE_DEFAULT)
+
+    assert [words[5] for words in result.fragments] == list(range(136))
+    assert {(words[7], words[-5], words[-6]) for words in result.fragments} == {
+        (0x77, 1 << 1, 0xD0100000)}
+    expected = {"own_accept_count": 136, "own_accept_ignored": 0, "fragment_count": 136,
+                "overflow_count": 0, "ttype_timeout_count": 136, "ttype_late_count": 70,
+                "ttype_spare_count": 0}
+    assert counters_of(result, expected) == expected
+
+
+def test_own_accepts_without_any_type_are_all_taken():
+    events = [event_at(count) for count in range(1, 101)]
+    result = run_of(events, [accept_of(count) for count in range(1, 101)], LATE_DEFAULT)
+
+    assert [words[5] for words in result.fragments] == list(range(100))
+    assert {(words[7], words[-5]) for words in result.fragments} == {(0x77, 1 << 1)}
+    expected = {"own_accept_count": 100, "own_accept_ignored": 0, "fragment_count": 100,
+                "overflow_count": 0, "ttype_timeout_count": 100, "ttype_late_count": 0,
+                "ttype_spare_count": 0}
+    assert counters_of(result, expected) == expected
+
+
+def test_late_type_counts_only_for_an_own_accept():
+    # L1ID 0 is foreign (BCN 3474), its type 78 crossings late. L1ID 1 (crossing 124) gets its
+    # type 4 crossings late, L1ID 2 (crossing 148) in time.
+    events = [event_at(1), event_at(2)]
+    messages = [Message(10, "accept"), accept_of(1), accept_of(2), Message(600, "ttype", 0x20),
+                Message(640, "ttype", 0x21), Message(652, "ttype", 0x22)]
+    result = run_of(events, messages, LATE_DEFAULT)
+
+    assert [(words[5], words[7], words[-5]) for words in result.fragments] == [
+        (1, 0x77, 1 << 1), (2, 0x22, 0)]
+    expected = {"ttype_late_count": 1, "ttype_spare_count": 0, "ttype_timeout_count": 1}
+    assert counters_of(result, expected) == expected
+
+
+def test_lost_type_shifts_late_messages_onto_own_and_foreign_accepts():
+    # L1ID 1 is foreign (BCN 30), the others own. The type of L1ID 0 is lost, so the types of
+    # L1ID 1 to 4 go to L1ID 0 to 3. Message 0 comes after the timeout of L1ID 0 (crossing 636)
+    # and message 1 after that of L1ID 1 (642). Messages 2 and 3 are in time, and L1ID 4 gets
+    # none.
+    events = [event_at(count) for count in (1, 3, 4, 5)]
+    messages = [accept_of(1), Message(130, "accept"), accept_of(3), accept_of(4), accept_of(5)]
+    messages += [Message(640 + 12 * index, "ttype", 0x31 + index) for index in range(4)]
+    result = run_of(events, messages, LATE_DEFAULT)
+
+    assert [(words[5], words[7], words[-5]) for words in result.fragments] == [
+        (0, 0x77, 1 << 1), (2, 0x33, 0), (3, 0x34, 0), (4, 0x77, 1 << 1)]
+    expected = {"own_accept_count": 4, "ttype_late_count": 1, "ttype_spare_count": 0,
+                "ttype_timeout_count": 2}
+    assert counters_of(result, expected) == expected
+
+
+def test_ecr_ends_the_shift():
+    # The type of L1ID 0 is lost, so before the ECR every type goes one accept early. The type
+    # owed at the ECR is written off 512 crossings after it, and from then on message 0 of the
+    # new period goes to L1ID 0.
+    events = [event_at(count) for count in (1, 2, 3, 40, 41)]
+    ecr = 800
+    messages = [accept_of(1), accept_of(2), Message(160, "ttype", 0x41), accept_of(3),
+                Message(184, "ttype", 0x42), Message(ecr, "ecr"), accept_of(40), accept_of(41),
+                Message(ecr + 520, "ttype", 0x50), Message(ecr + 532, "ttype", 0x51)]
+    result = run_of(events, messages, LATE_DEFAULT)
+
+    assert [(words[5], words[7]) for words in result.fragments] == [
+        (0x00000000, 0x41), (0x00000001, 0x42), (0x00000002, 0x77),
+        (0x01000000, 0x50), (0x01000001, 0x51)]
+    expected = {"ecr_discard_count": 0, "ttype_timeout_count": 1, "ttype_late_count": 0,
+                "ttype_lost_count": 1, "ttype_spare_count": 0}
+    assert counters_of(result, expected) == expected
+
+
+# OWN FLAGS
+
+@pytest.fixture(scope="module")
+def past_the_window():
+    # L1ID 0 and 1 are foreign, 2 (crossing 124) and 3 (crossing 3940) own. A burst of foreign
+    # accepts with lost types follows, one per crossing, and messages 0 to 3 come with 16,384,
+    # then 16,385 accepts of the period at or above their number. The timeout of 20,000
+    # crossings has passed for L1ID 2 by message 2 but not for L1ID 3 by message 3.
+    burst = accept_of(160).crossing + 1
+    first_type = burst + 16380
+    messages = [Message(10, "accept"), Message(11, "accept"), accept_of(1), accept_of(160)]
+    messages += [Message(crossing, "accept") for crossing in range(burst, first_type)]
+    messages += [Message(first_type, "ttype", 0x60),
+                 Message(first_type + 1, "accept"), Message(first_type + 2, "accept"),
+                 Message(first_type + 12, "ttype", 0x61),
+                 Message(first_type + 13, "accept"),
+                 Message(first_type + 24, "ttype", 0x62),
+                 Message(first_type + 25, "accept"),
+                 Message(first_type + 36, "ttype", 0x63)]
+    settings = Settings(readout_mode=1, ttype_timeout=20000, ttype_default=0x77)
+    return run_of([event_at(1), event_at(160)], messages, settings)
+
+
+def test_own_flag_kept_for_16384_accepts(past_the_window):
+    # Message 0 finds the flag of a foreign accept and is consumed. Messages 1 and 2 find no
+    # flag and count late, foreign and own alike.
+    expected = {"accept_count": 16388, "own_accept_count": 2, "ttype_late_count": 2,
+                "ttype_spare_count": 0, "ttype_timeout_count": 1}
+    assert counters_of(past_the_window, expected) == expected
+
+
+def test_waiting_own_accept_takes_its_type_past_the_window(past_the_window):
+    assert [(words[5], words[7], words[-5]) for words in past_the_window.fragments] == [
+        (2, 0x77, 1 << 1), (3, 0x63, 0)]
+
+
 # TIMING
 
 def full_event(count, generator):
