@@ -711,9 +711,12 @@ last word of its fragment is committed to the fragment FIFO.
    * - Fragment FIFO
      - 2048 words of 36 bits, 512 x 36 mode
      - 4
+   * - Own flags of the accepts (see Trigger type)
+     - 16,384 accepts of one bit, 16384 x 1 mode
+     - 1
    * - Total
      -
-     - 26
+     - 27
 
 Sizes and the worst case
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -783,6 +786,19 @@ A type message lost on the line (a parity error, or a bunch domain reset) shifts
 by one until the next ECR, and every later own fragment carries the type of the accept after
 its own. The board cannot see this, because the message carries no event number. The next ECR
 ends it.
+
+The type of an own accept is settled when its message arrives or its timeout passes, whichever
+comes first, and a settled type holds nothing that a later accept needs. However many messages
+are lost or never sent, every own accept is taken under the rules of Accepts and event
+numbers. To tell the late message of an own accept from the message of a foreign one, the
+board keeps one flag per accept, set when the accept was own and taken, for the last 16,384
+accepts of the period (one block RAM in 16384 x 1 mode). A message numbered ``i`` finds no flag
+when more than 16,384 accepts of the period have L1ID ``i`` or above. Unless it goes to an own
+accept still waiting for its type, such a message is counted in ``TTYPE_LATE_COUNT``, whether
+its accept was own or foreign, as the messages owed at an ECR are. It happens only after some
+16,000 messages have been lost in one ECR period. A flag for every L1ID of a period would take 2^24 bits
+(16.8 Mbit), four and a half times the 3.74 Mbit of block RAM in the device (208 blocks of
+18 kbit).
 
 Event-counter reset
 ~~~~~~~~~~~~~~~~~~~
@@ -1719,7 +1735,8 @@ answer with status 1. Counters are 32 bits unless stated, wrap, and are cleared 
      - 0
      - RO
      - proc
-     - type messages dropped after their accept's timeout or an ECR
+     - type messages dropped after their accept's timeout or an ECR, or beyond the own flags
+       (see Trigger type)
    * - 0x248
      - ``TTYPE_SPARE_COUNT``
      - 32

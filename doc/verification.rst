@@ -1449,9 +1449,3 @@ which starts at the pins 3 ns after the release, runs only after the answer to t
 write has left at 111.274 us, about 4 us after the release. Its expected answer does not
 change, because any run later than 32 eth cycles after the release gives status 0.
 
-A first form of ``tb_readout_port_flips`` sent own accepts without any trigger type message
-and without an ECR. The accept queue then filled, and from the 65th accept on the board
-ignored every own accept and counted it in ``OWN_ACCEPT_IGNORED`` (105 where the model has
-0), so fragment 64 and those after it never came. The specification's causes for an ignored
-accept do not include this, and the readout model takes those accepts. We have not looked
-into it further. The scenario now sends a type 12 crossings after each accept.

@@ -163,9 +163,10 @@ Each own accept taken gets one entry of a 64-entry queue in distributed RAM, wit
 number, BCN, L1ID, orbit count, raw flag, ``JET_CAP``, ``SOURCE_ID`` and ``RUN_NUMBER``. The
 ECRID is not stored, because an ECR empties the queue and every entry belongs to the current
 period. Four pointers run over it in accept order: write, copy, build and, in
-``ttype_match``, type. An entry is free when both its fragment is committed and its type
-message has been matched. ``E`` for BUSY is the distance from the build pointer to the write
-pointer.
+``ttype_match``, type. The type pointer passes an entry when its type message arrives or its
+deadline passes, and the builder commits an entry only after that. An entry is therefore free
+once its fragment is committed, whether or not its message ever comes, and the queue is full
+when 64 entries lie between the build and write pointers. ``E`` for BUSY is the same distance.
 
 The depth is chosen so that only the event buffer refuses an accept. We count the entries
 that a burst of own accepts on consecutive events can hold at once:
@@ -179,11 +180,8 @@ that a burst of own accepts on consecutive events can hold at once:
   fragment FIFO. ``E`` counts all of these, so BUSY is asserted once ``E`` reaches
   ``BUSY_EVENTS``, at most 31. The central trigger sends at most eight more own accepts after
   BUSY (Jet finder specification, BUSY), so ``E`` stays at or below 39.
-- An entry that is committed before its type message stays until the message arrives. With
-  the default ``TTYPE_TIMEOUT`` the messages of a burst are due within 512 crossings (Jet
-  finder specification, Trigger type), which span at most 22 own events.
 
-Sixty-four entries cover both counts with a margin of 25, and a power of two keeps the
+Sixty-four entries cover this count with a margin of 25, and a power of two keeps the
 pointers simple. The full-length rate run, in which the bench ignores BUSY and sends 44 own
 accepts at the longest latency, reaches ``E = 37`` in the model and takes every accept. The
 full flag is kept as a guard for the cases outside this count. It is registered, which is
@@ -254,14 +252,25 @@ is taken in this order:
   one of them and counts in ``TTYPE_LATE_COUNT``
 - when its number is at or above the accepts since the ECR, it counts in
   ``TTYPE_SPARE_COUNT`` and does not advance the number
-- otherwise it advances the number, and when the oldest own accept without a type has that
-  L1ID, it goes to that entry or, past the deadline, counts in ``TTYPE_LATE_COUNT``
+- otherwise it advances the number. When the head, the entry at the type pointer, has that
+  L1ID, the message goes to it or, past the deadline, counts in ``TTYPE_LATE_COUNT``.
+- otherwise its accept is older than the head. It counts in ``TTYPE_LATE_COUNT`` when the own
+  flag of its L1ID is set, or when more than 16,384 accepts of the period lie at or after its
+  number, so that the flag has been overwritten. The message of a foreign accept is consumed.
 
-A walker moves through the waiting entries in order and marks each whose deadline has passed as
-expired. The builder takes an entry once it has a type or is expired, and uses
+The head is marked expired, and the type pointer moves past it, once its deadline has passed.
+This waits in the cycle before a message, so the checks of a message are always made for the
+pointer it is taken with. The builder takes an entry once it has a type or is expired, and uses
 ``TTYPE_DEFAULT`` for an expired entry without a type. When ``TTYPE_TIMEOUT`` is changed
 while accepts wait, deadlines are no longer in order and a later entry expires only after the
-one before it. An ECR adds the accepts of the old period less its type messages to the owed
+one before it.
+
+The own flags are one DP16KD in 16384 x 1 mode. Every accept writes the taken bit at its L1ID
+modulo 16,384, one cycle after stage B, and the flag is read at the message number in every
+cycle. Its output is registered once more in the fabric, and a write in either of the two
+cycles after the read is taken from its own register instead. The flag of a message is thus
+read three cycles before the message and includes the accept of the message's own crossing,
+written two cycles before it. An ECR adds the accepts of the old period less its type messages to the owed
 count. When the owed deadline (ECR count plus ``TTYPE_TIMEOUT``) has passed, the rest is
 written off into ``TTYPE_LOST_COUNT``, and a second ECR moves that deadline.
 
@@ -450,7 +459,8 @@ Resources and timing
 We measured the unit out of context at grade 8 with proc at 160 MHz and eth at 167 MHz, a
 third above their clocks, placer heap (``make ooc UNIT=readout SCALE=1.3333 SEED=n``). The
 cell counts are from yosys ``synth_ecp5``. The first column is the unit with the 32-entry
-queue and the shifting hold register, measured again with the same command.
+queue and the shifting hold register, measured again with the same command, and the last is
+the unit of ``b27c878`` with the own flags and one type pointer.
 
 .. list-table:: ``readout`` out of context
    :header-rows: 1
@@ -458,38 +468,49 @@ queue and the shifting hold register, measured again with the same command.
    * - Figure
      - 32 entries
      - 64 entries, row select
+     - own flags
    * - LUT4
      - 3,724
      - 4,719
+     - 4,374
    * - TRELLIS_DPR16X4 (accept queue and type entries)
      - 110
      - 216
+     - 196
    * - CCU2C
      - 538
      - 592
+     - 583
    * - TRELLIS_FF
      - 3,664
      - 3,925
+     - 3,974
    * - DP16KD
      - 26
      - 26
+     - 27
    * - TRELLIS_COMB after packing (nextpnr)
      - 5,778
      - 7,537
+     - 7,042
    * - eth, seeds 1 to 3
      - 199.6, 197.6, 180.6 MHz
      - 200.9, 191.3, 200.5 MHz
+     - 147.3, 149.1, 152.5 MHz
    * - proc, seeds 1 to 3
      - 147.6, 147.8, 143.6 MHz
      - 131.0, 130.6, 131.9 MHz
+     - 135.0, 132.2, 133.2 MHz
 
-The unit uses 26 blocks, as the specification's memory table gives, against 28 estimated.
-It uses 4,719 LUT4 against the 4,500 estimated for the accept pipeline, zero suppression and
-builder, so the estimate is exceeded by 219 (5 percent). The deeper queue costs most of the
-growth, in the read multiplexers of its distributed RAM. Proc meets its 120 MHz clock on
-every seed but falls further short of the 160 MHz margin. The worst paths run from the type
-pointer through the type entries into the head checks, and from the build pointer through
-the type flags into the builder's start.
+The unit uses 27 blocks, as the specification's memory table gives, against 28 estimated.
+It uses 4,374 LUT4 against the 4,500 estimated for the accept pipeline, zero suppression and
+builder, 5,540 with two per CCU2C. The 64-entry queue costs most of the growth over 32
+entries, in the read multiplexers of its distributed RAM. Proc meets its 120 MHz clock on
+every seed but falls short of the 160 MHz margin. The worst paths run from the type pointer
+through the type entries into the head checks, and from the build pointer through the type
+flags into the builder's start. In the last column eth is limited by the fragment FIFO's read
+pointer into its Gray code; the earlier columns predate the later changes to the FIFO's read
+side and were not measured again.
 
 Open points
 -----------
@@ -499,11 +520,12 @@ Open points
   and in the builder from the load register's row flags through the row count and the lowest
   set row into the hold, and from the group pick into the read address. A registered head
   entry was tried and gave no gain, because synthesis moved the register to the read address.
-- The unit uses more LUT4 than the 4,500 estimated for it, mostly for the read multiplexers of
-  the 64-entry queue and type tables and the row select of the builder.
+- The unit uses more than the 4,500 LUT4 estimated for it when each CCU2C counts as two,
+  mostly for the read multiplexers of the 64-entry queue and type tables and the row select
+  of the builder.
 - A full queue still refuses an own accept, which the specification's causes for an ignored
-  accept do not include. It takes more than 64 entries outstanding, which needs the central
-  trigger to ignore BUSY for long or the type messages to stop.
+  accept do not include. It takes 64 own events taken and not committed, which needs the
+  central trigger to ignore BUSY for long.
 - A sparse zero-suppressed fragment takes about four cycles per pair index with a word, where
   the model writes one word per cycle. Reading a pair index needs four buffer words, so only
   a mask of the non-zero towers per row, kept by the copy, would remove this.

@@ -161,9 +161,9 @@ RTL is that of `793ab4e`, placed and routed in `runs/2026-12-22-register-bus-men
 | Unchecked PHY registers | `MDIO_ACCESS` refuses only the writes to registers 0, 4 and 9 that stop the link on every PHY. A write to a vendor register (16 to 31) or through the MMD registers can still stop the link, and then only an eth reset or a power cycle brings the bus back. The PHY part is not chosen, so those registers are not known. |
 | Main image without a register bus | A main image that passes the configuration check but cannot answer requests is not replaced by the fallback; a power cycle is needed. No boot watchdog is built. |
 | Readout into a PHY in reset | Readout datagrams sent while the PHY is in reset or without link are lost and counted as sent (doc/interface.rst). |
-| Accepts without trigger types | With no type message and no ECR the accept queue fills after 64 accepts and later own accepts are ignored, which the specification does not list and the model does not do (doc/verification.rst, Open findings). Not investigated. |
 | Seed finder clock | Five structures of the candidate list and its tail have missed 120 MHz out of context, and so has a smaller form of the best of them. It reaches 96.8 to 105.3 MHz at grade 8 and 90.6 to 92.4 MHz at grade 7 (`2d3c83c`), limited by the slot adder and decode into the 26-way seed multiplexer of cycle 82 (doc/microarchitecture/seed_finder.rst). On the routed design its worst path is the late-fail verdict of cycle 81, which crosses the die from the link alignment into the rank, whose own logic is spread over a third of the die (11.0 of 13.3 ns routing). Loading the verdict register from a register, so that the placer could move it, did not move it and was reverted (`runs/2026-12-22-full-size-fifo-and-late-fail/`). |
-| Accept queue guard | A full 64-entry accept queue still refuses an own accept, which the specification's causes for an ignored accept do not include. It needs more than 64 accepts outstanding, so the central trigger would have to ignore BUSY (doc/microarchitecture/readout.rst). |
+| Accept queue guard | A full 64-entry accept queue still refuses an own accept, which the specification's causes for an ignored accept do not include. It needs 64 own events taken and not yet committed, so the central trigger would have to ignore BUSY; lost or missing trigger type messages do not fill it (doc/microarchitecture/readout.rst). |
+| Type messages beyond the own flags | The board keeps whether an accept was own for the last 16,384 accepts of an ECR period. When more than 16,384 accepts lie at or after a type message's number, which takes some 16,000 lost messages in one period, the message of a foreign accept counts in `TTYPE_LATE_COUNT` instead of being consumed silently. A flag for every L1ID of a period would need 16.8 Mbit against the device's 3.74 Mbit of block RAM (specification, Trigger type). |
 | Resource estimates exceeded | In LUT4 plus two per CCU2C: seed finder 17,519 against 6,500, gather with the store 19,184 against 13,800, record unit 5,508 with 13 multipliers against 2,500 and 2, readout 5,892 against 4,500, Ethernet port and register file 5,030 against 3,000 (synthesis of `e282894`). The receive path takes 6,929 LUT4 of its 7,000 (`2999df2`). |
 | Lock time of dense marker patterns | A link locks within twelve frames when the tower data give at most four false marker finds after a clock return or group reset, and three on a running clock (specification, Lock and loss). Each further find costs a frame, so tower data that match at many places take longer: 0xB0 in every tower of one link locked after 35 frames. |
 | Tower link sampling margin | The links' fixed input delay must match the insertion delay of the receive edge clock to within 0.32 ns, and no figure of ours gives that delay, so the margin of the tower links is unknown (doc/microarchitecture/pin_timing.rst). |
