@@ -164,6 +164,10 @@ must answer a request that was sent. Any error of the host fails the run.
        each gap
    * - ``check_busy``
      - judge the timing of ``busy_p`` against the model
+   * - ``busy_low``
+     - ``busy_p`` must not rise after the ECR that releases it (not with ``check_busy``)
+   * - ``check_timing_counters``
+     - read and compare the timing-line counters as well (not with domain resets)
    * - ``first_bcn N``
      - the BCN of the first case event, for a case that sets none
    * - ``reset D E C H G``
@@ -465,7 +469,12 @@ Checks
      - datagram ``k`` holds exactly the words of the model's fragment ``k``
    * - Counters
      - ``L1ID``, ``ACCEPT_COUNT`` to ``TTYPE_SPARE_COUNT`` equal the model's, and
-       ``DATAGRAM_COUNT`` the number of fragments
+       ``DATAGRAM_COUNT`` the number of fragments. With ``check_timing_counters``, also
+       ``TTYPE_LOST_COUNT`` equal to the model's, ``BCR_COUNT``, ``ECR_COUNT``, ``TTYPE_COUNT``
+       and ``RESERVED_COUNT`` equal to the messages sent with good parity, and
+       ``PARITY_ERROR_COUNT`` to those sent with bad parity
+   * - BUSY low (``busy_low``)
+     - ``busy_p`` does not rise after the ECR that releases it
    * - BUSY released
      - ``busy_p`` is low at the end of a readout run
    * - BUSY timing (``check_busy``)
@@ -736,6 +745,22 @@ that did not finish or a time-out.
      - V 8/8, requests 6/6, drop 1/1, PHY reset 1/1 (20.000 us low, from 58.2 eth cycles
        after the end of the request), reach 1/1 (answered 18.4 us after the first send). I
        the same
+   * - ``tb_readout_lost_types``
+     - seven small cases, 21 rounds
+     - own accepts on 160 of 399 events and no foreign ones, each with its type message 1 to
+       5 crossings later, the first 66 messages with a wrong parity bit, ``TTYPE_TIMEOUT``
+       33 and no further ECR; every own accept must be read out with ``TTYPE_DEFAULT``
+     - Accepts and event numbers, Trigger type, BUSY
+     - V 561/561: fragments 160/160, counters with the timing-line counters
+       (``TTYPE_LATE_COUNT`` 94, ``PARITY_ERROR_COUNT`` 66, ``OWN_ACCEPT_IGNORED`` 0), BUSY
+       low. On the RTL of ``df195e1`` the accepts with L1ID 64 to 66 and 131 to 133 were
+       ignored and fragments 64 on differ
+   * - ``tb_readout_no_types``
+     - seven small cases, 12 rounds
+     - own accepts on 91 of 228 events with no type message at all and no further ECR
+     - Accepts and event numbers, Trigger type
+     - V 321/321: fragments 91/91, counters, BUSY low. On the RTL of ``df195e1`` datagrams 64
+       to 90 never came and ``OWN_ACCEPT_IGNORED`` was 27
    * - ``tb_readout_port_flips``
      - ``tb_readout_mix``
      - 120 datagrams that each write ``READOUT_PORT`` 0 and then the host's port, stepped by

@@ -270,7 +270,9 @@ modulo 16,384, one cycle after stage B, and the flag is read at the message numb
 cycle. Its output is registered once more in the fabric, and a write in either of the two
 cycles after the read is taken from its own register instead. The flag of a message is thus
 read three cycles before the message and includes the accept of the message's own crossing,
-written two cycles before it. An ECR adds the accepts of the old period less its type messages to the owed
+written two cycles before it. Accepts and messages come at fixed phases of the crossing, so no
+flag is written in the cycle of its read, and the bypass of that cycle is a guard that no test
+can reach (a listed miss of the unit's planted faults). An ECR adds the accepts of the old period less its type messages to the owed
 count. When the owed deadline (ECR count plus ``TTYPE_TIMEOUT``) has passed, the rest is
 written off into ``TTYPE_LOST_COUNT``, and a second ECR moves that deadline.
 

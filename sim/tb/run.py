@@ -57,6 +57,11 @@ COUNTERS = {
     0x238: "overflow_count", 0x23C: "ecr_discard_count", 0x240: "ttype_timeout_count",
     0x244: "ttype_late_count", 0x248: "ttype_spare_count",
 }
+# read and compared as well in a scenario with a check_timing_counters line
+TIMING_COUNTERS = {
+    0x24C: "ttype_lost_count", 0x260: "bcr_count", 0x264: "ecr_count", 0x268: "ttype_count",
+    0x26C: "reserved_count", 0x270: "parity_error_count",
+}
 ACCESS_CROSSINGS = 200         # allowance for one register access at the end of a run
 
 # RESET REGISTERS
@@ -125,6 +130,8 @@ class Scenario:
     pings: list = field(default_factory=list)         # (event, crossing, count, bytes, gap)
     own_accepts: list = field(default_factory=list)   # event
     check_busy: bool = False
+    busy_low: bool = False
+    timing_counters: bool = False
     resets: list = field(default_factory=list)        # (domain, event, crossing, hold, gap)
     oscillator: tuple = None                          # (event, crossing, ns, access ps)
     first_bcn: int = None
@@ -265,6 +272,10 @@ def parse_scenario_line(scenario, key, args):
         scenario.writes.append((number(args[0]), number(args[1]), args[2], number(args[3])))
     elif key == "check_busy":
         scenario.check_busy = True
+    elif key == "busy_low":
+        scenario.busy_low = True
+    elif key == "check_timing_counters":
+        scenario.timing_counters = True
     elif key == "pings":
         scenario.pings.append(tuple(number(arg) for arg in args[:5]))
     elif key == "first_bcn":
@@ -820,11 +831,12 @@ def prepare(scenario, work):
             json.dump(plan, handle)
         readout_lines, drain = readout_plan(scenario, work, plan, crossing_of, end_crossing)
         readout_lines += reset_lines
-        end_crossing = drain + ACCESS_CROSSINGS * (len(COUNTERS) + 2)
+        end_crossing = drain + ACCESS_CROSSINGS * (len(compared_counters(scenario)) + 2)
         total_frames = end_crossing // FRAME_CROSSINGS + 2
     elif scenario.own_accepts or scenario.writes or scenario.pings or scenario.resets \
-            or scenario.oscillator:
-        raise SetupError("own accepts, writes, pings and resets need register lines")
+            or scenario.oscillator or scenario.timing_counters or scenario.busy_low:
+        raise SetupError("own accepts, writes, pings, resets and the readout checks need "
+                         "register lines")
     check_lines, last_access = register_check_plan(scenario, work, crossing_of, aligned,
                                                    first_slot, position, case_total)
     if last_access > end_crossing:
@@ -1362,7 +1374,11 @@ def readout_plan(scenario, work, plan, crossing_of, end_crossing):
     for reference, offset, count, length, gap in scenario.pings:
         crossing = crossing_of(reference, offset)
         lines.append(f"B {crossing} {count} {length} {gap}")
-    lines += [f"N {address}" for address in COUNTERS]
+    if scenario.timing_counters and (scenario.resets or scenario.oscillator):
+        raise SetupError("the timing counters are compared only in runs without domain resets")
+    if scenario.busy_low and scenario.check_busy:
+        raise SetupError("busy_low and check_busy cannot both hold")
+    lines += [f"N {address}" for address in compared_counters(scenario)]
 
     # Datagrams in accept order, each as soon as its fragment can be built and the line is
     # free, pushed past the READOUT_PORT holds and the echo replies.
@@ -1395,6 +1411,20 @@ def readout_plan(scenario, work, plan, crossing_of, end_crossing):
     due = max(due, end_crossing)
     lines.append(f"D {len(expected_datagrams(plan, results, None)[0])} {due}")
     return lines, due
+
+
+def compared_counters(scenario):
+    return {**COUNTERS, **(TIMING_COUNTERS if scenario.timing_counters else {})}
+
+
+def timing_counts(plan):
+    """The bunch counters of the timing line as the plan sends it, in 16 bits."""
+    counts = dict.fromkeys(("bcr_count", "ecr_count", "ttype_count", "reserved_count",
+                            "parity_error_count"), 0)
+    names = ["bcr_count", "ecr_count", "ttype_count", "reserved_count"]
+    for _, command, _, parity in plan["messages"]:
+        counts[names[command] if parity else "parity_error_count"] += 1
+    return {name: count & 0xFFFF for name, count in counts.items()}
 
 
 def read_readout_events(path, plan, busy_events):
@@ -1549,17 +1579,19 @@ def check_readout(scenario, work, text, spoil=None):
                              + (f", {4 * total / span:.1f} MB/s" if span > 0 else ""))
 
     # counters
+    counters = compared_counters(scenario)
     read = {}
     for line in text.splitlines():
         if line.startswith("COUNTER "):
             address, value = (int(word, 16) for word in line.split()[1:3])
-            read[COUNTERS.get(address, hex(address))] = value
-    wanted = dict(best.counters, l1id=best.l1id, datagram_count=since_eth_reset)
+            read[counters.get(address, hex(address))] = value
+    wanted = dict(best.counters, l1id=best.l1id, datagram_count=since_eth_reset,
+                  **timing_counts(plan))
     if "counter" in spoil:
         wanted[spoil["counter"]] += 1
     if "bunch_counter" in spoil:
         wanted["l1id"] += 1
-    wrong = [f"{name} {read.get(name)} expected {wanted[name]}" for name in COUNTERS.values()
+    wrong = [f"{name} {read.get(name)} expected {wanted[name]}" for name in counters.values()
              if read.get(name) != wanted.get(name)]
     if wrong:
         outcome.failed += 1
@@ -1567,7 +1599,7 @@ def check_readout(scenario, work, text, spoil=None):
     else:
         outcome.passed += 1
         outcome.lines.append(f"{scenario.name} counters PASS " + " ".join(
-            f"{name}={read[name]}" for name in COUNTERS.values()))
+            f"{name}={read[name]}" for name in counters.values()))
 
     outcome.lines += busy_report(scenario, plan, best, busy, outcome)
     return outcome
@@ -1636,6 +1668,16 @@ def busy_report(scenario, plan, result, busy, outcome):
     if final:
         outcome.failed += 1
         lines.append(f"{scenario.name} busy FAIL still asserted at the end of the run")
+        return lines
+    if scenario.busy_low:
+        first = next((time for time, value in changes
+                      if value and (time - 10000.0) / PROC_PS > release), None)
+        outcome.passed += first is None
+        outcome.failed += first is not None
+        lines.append(f"{scenario.name} busy PASS never asserted after the release by the ECR"
+                     if first is None else
+                     f"{scenario.name} busy FAIL {rises} rises after the release by the ECR, "
+                     f"the first at {first / 1.0e6:.3f} us")
         return lines
     if not scenario.check_busy:
         outcome.passed += 1

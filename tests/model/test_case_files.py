@@ -233,3 +233,10 @@ def test_review_cases_match_their_generator():
                                                     "gen_review_cases.py"), "--check"],
                                capture_output=True, text=True, timeout=120)
     assert completed.returncode == 0, completed.stdout + completed.stderr
+
+
+def test_type_scenarios_match_their_generator():
+    completed = subprocess.run([sys.executable, str(PACKAGE_ROOT.parent / "scripts" /
+                                                    "gen_type_scenarios.py"), "--check"],
+                               capture_output=True, text=True, timeout=120)
+    assert completed.returncode == 0, completed.stdout + completed.stderr

@@ -18,6 +18,7 @@ cd "$root" || exit 1
 
 passed=0
 failed=0
+missed=0
 pass() { echo "PASS $*"; passed=$((passed + 1)); }
 fail() { echo "FAIL $*"; failed=$((failed + 1)); }
 
@@ -31,15 +32,30 @@ faults=(
   "ecr_resets_published@@event_counter_reset@@fragment_fifo.v@@        end else if (published != base) begin@@        end else if (abort) begin\\n            published           <= 12'd0;\\n            fragment_write_gray <= 12'd0;\\n        end else if (published != base) begin"
   "word_flag_without_clear_level@@busy@@busy_control.v@@    wire word_off = fifo_words < busy_words_on && fifo_words < busy_words_off;@@    wire word_off = fifo_words < busy_words_on;"
   "write_side_left_out_of_eth_reset@@reset_eth@@fragment_fifo.v@@    wire write_reset_cause = rst | eth_reset_seen;@@    wire write_reset_cause = rst;"
-  "queue_of_32_entries@@queue_depth@@accept_control.v@@            queue_full     <= build_depth == 7'd64 || write_pointer - type_pointer == 7'd64;@@            queue_full     <= build_depth == 7'd32 || write_pointer - type_pointer == 7'd32;"
+  "queue_of_32_entries@@queue_depth@@accept_control.v@@            queue_full     <= build_depth == 7'd64;@@            queue_full     <= build_depth == 7'd32;"
   "room_for_the_whole_fragment@@slot_timing@@fragment_builder.v@@            TOWERS:  fits = raw ? above(space_raw, 4'd9) : above(space_next, 4'd1);@@            TOWERS:  fits = raw ? above(space_raw, 4'd9) : !space_next[12] && space_next > 13'd351;"
   "chain_with_a_busy_hold@@fifo_pointer@@fragment_builder.v@@    wire chain = !raw && state == TOWERS && !load_full && hold_words <= 5'd4 && room_far;@@    wire chain = !raw && state == TOWERS && !load_full && room_far;"
   "every_pair_index_read@@busy_words_zs@@fragment_builder.v@@                    group_pending <= raw ? 16'h01FF : frame_groups;@@                    group_pending <= raw ? 16'h01FF : 16'hFFFF;"
+  "own_flag_without_bypass@@lost_types_foreign@@ttype_match.v@@    wire own_flag_now = flag_write_1 && flag_address_1 == read_address_2 ? flag_value_1 :\\n                        flag_write_2 && flag_address_2 == read_address_2 ? flag_value_2 :\\n                        own_read_last;@@    wire own_flag_now = own_read_last;"
+  "own_flag_written_for_own_accepts_only@@lost_types_foreign@@ttype_match.v@@        if (accept)\\n            own_flag[push_l1id[13:0]] <= push;@@        if (push)\\n            own_flag[push_l1id[13:0]] <= push;"
+  "flag_window_one_short@@own_window@@ttype_match.v@@            in_window    <= behind <= OWN_WINDOW;@@            in_window    <= behind < OWN_WINDOW;"
+  "expiry_in_the_cycle_before_a_message@@lost_types_foreign trigger_type@@ttype_match.v@@    wire expire = head_present && head_late && head_checked == type_pointer && !message_delay[4];@@    wire expire = head_present && head_late && head_checked == type_pointer;"
+  "head_never_expires@@no_types@@ttype_match.v@@    wire expire = head_present && head_late && head_checked == type_pointer && !message_delay[4];@@    wire expire = 1'b0;"
+  "old_message_late_only_outside_the_window@@lost_types@@ttype_match.v@@&& (own_before || !in_window);@@&& !in_window;"
+  "old_message_late_only_by_its_flag@@own_window@@ttype_match.v@@&& (own_before || !in_window);@@&& own_before;"
+)
+
+# Faults that no scenario can catch, with the same fields. Each is run all the same and
+# reported as a miss when it passes. Accepts and messages reach ttype_match at one phase of
+# the crossing, so an own flag is written two cycles plus a whole number of crossings before
+# a message, never three cycles, and the older bypass never decides a message.
+misses=(
+  "own_flag_without_older_bypass@@lost_types_foreign own_window@@ttype_match.v@@                        flag_write_2 && flag_address_2 == read_address_2 ? flag_value_2 :@@                        1'b0 ? flag_value_2 :"
 )
 
 # CLEAN DESIGN
 # A test judges its fault only when the unchanged design passes it.
-scenarios=$(for entry in "${faults[@]}"; do rest=${entry#*@@}; echo "${rest%%@@*}"; done | tr ' ' '\n' | sort -u | tr '\n' ' ')
+scenarios=$(for entry in "${faults[@]}" "${misses[@]}"; do rest=${entry#*@@}; echo "${rest%%@@*}"; done | tr ' ' '\n' | sort -u | tr '\n' ' ')
 rm -rf "$build"
 mkdir -p "$build"
 cp -r rtl "$build/rtl"
@@ -53,7 +69,12 @@ for scenario in $scenarios; do
   fi
 done
 
-for entry in "${faults[@]}"; do
+for entry in "${faults[@]}" "${misses[@]/#/miss@@}"; do
+  listed_miss=0
+  if [[ $entry == miss@@* ]]; then
+    listed_miss=1
+    entry=${entry#miss@@}
+  fi
   name=${entry%%@@*}; rest=${entry#*@@}
   tests=${rest%%@@*}; rest=${rest#*@@}
   file=${rest%%@@*}; rest=${rest#*@@}
@@ -93,10 +114,13 @@ EOF
     fail "$name does not build, see $work/run.log"
   elif [ -n "$caught" ]; then
     pass "$name caught by ${caught% }: $(grep -m 1 "ERROR" "$work/run.log" | sed 's/^ *ERROR //' | cut -c1-90)"
+  elif [ $listed_miss = 1 ]; then
+    echo "MISS $name passed${judged}, listed as a miss"
+    missed=$((missed + 1))
   else
     fail "$name passed${judged}"
   fi
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses not caught"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]

@@ -83,6 +83,7 @@ class Scenario:
     notes: list = field(default_factory=list)
     own_timing: bool = False   # judged against the model's own builder, not the run's commits
     target: dict = None        # the commit that an ECR is aimed at, from a probe run
+    grid: dict = None          # narrower latency grid where the model run is long
 
     def add_event(self, count, towers, faults=(), busy=False, epoch=0):
         align = self.epochs[epoch].align
@@ -367,6 +368,212 @@ def busy_words_zs():
     return scenario
 
 
+LOST_TYPES = 66                # type messages lost before the first one that arrives
+
+
+def own_crossing(scenario, count):
+    return start_of(count) + scenario.settings.accept_latency
+
+
+def foreign_accept(scenario, crossing):
+    if (crossing - ALIGN - scenario.settings.accept_latency) % 24 == 0:
+        raise ValueError(f"{scenario.name}: an accept in crossing {crossing} selects a frame start")
+    scenario.messages.append(Message(crossing, "accept"))
+    return crossing
+
+
+def send_types(scenario, crossings, generator, lost=0):
+    """One type message per accept, in accept order, the first ones lost on the line."""
+    line = [message.crossing for message in scenario.messages if message.kind != "accept"]
+    previous = max(line)
+    for index, crossing in enumerate(crossings):
+        due = crossing + int(generator.integers(1, 6))
+        if index < lost:
+            continue
+        previous = max(due, previous + 12)
+        scenario.broadcast(previous, "ttype", 1 + index % 255)
+    return previous
+
+
+def type_outcomes(scenario):
+    """Model counts of the type messages: delivered in time, late, spare and consumed."""
+    result = readout.run_readout(model_run(scenario))
+    sent = sum(1 for message in scenario.messages if message.kind == "ttype")
+    delivered = [accept for accept in result.accepts
+                 if accept.taken and not accept.timed_out and accept.trigger_type is not None]
+    late = result.counters["ttype_late_count"]
+    spare = result.counters["ttype_spare_count"]
+    return result, {"delivered": len(delivered), "late": late, "spare": spare,
+                    "consumed": sent - len(delivered) - late - spare}
+
+
+def lost_types():
+    # Every type after the loss is numbered for the accept 66 places before its own, which
+    # timed out long before, so every fragment carries the default.
+    settings = Settings(readout_mode=1, ttype_timeout=33)
+    scenario = base_scenario("lost_types", settings)
+    generator = np.random.default_rng(43)
+    counts = range(2, 452)
+    for count in counts:
+        scenario.add_event(count, towers_of(f"pairs{int(generator.integers(2, 11))}", generator))
+    crossings = [scenario.accept(count) for count in counts[:-4] if generator.random() < 0.4]
+    last = send_types(scenario, crossings, generator, lost=LOST_TYPES)
+    after = len(crossings) - LOST_TYPES
+    if after < 80:
+        raise ValueError(f"lost_types: only {after} own accepts after the loss")
+    scenario.notes.append(f"{len(crossings)} own accepts, types of the first {LOST_TYPES} lost")
+    scenario.end_ns = int((last + 200) * CROSSING_NS + 20000)
+    return scenario
+
+
+def no_types():
+    settings = Settings(readout_mode=1, ttype_timeout=300, ttype_default=0xA7)
+    scenario = base_scenario("no_types", settings)
+    generator = np.random.default_rng(45)
+    counts = range(2, 262)
+    for count in counts:
+        scenario.add_event(count, towers_of(f"pairs{int(generator.integers(2, 11))}", generator))
+    crossings = [scenario.accept(count) for count in counts[:-4] if generator.random() < 0.4]
+    if len(crossings) < 90:
+        raise ValueError(f"no_types: only {len(crossings)} own accepts")
+    scenario.notes.append(f"{len(crossings)} own accepts, no type message")
+    scenario.end_ns = int((crossings[-1] + 300 + 200) * CROSSING_NS + 20000)
+    return scenario
+
+
+def lost_types_foreign():
+    settings = Settings(readout_mode=1, ttype_timeout=33, ttype_default=0x3E)
+    scenario = base_scenario("lost_types_foreign", settings)
+    generator = np.random.default_rng(47)
+    for count in range(2, 300):
+        scenario.add_event(count, towers_of(f"pairs{int(generator.integers(2, 11))}", generator))
+
+    # loss: own accepts on 66 events and a foreign one after every fifth, no type sent
+    accepts = []
+    for count in range(2, 2 + LOST_TYPES):
+        accepts.append(scenario.accept(count))
+        if count % 5 == 1:
+            accepts.append(foreign_accept(scenario, own_crossing(scenario, count) + 9))
+    lost = len(accepts)
+
+    # own accepts on half of the events, foreign ones on most, each type a little later
+    for count in range(2 + LOST_TYPES, 140):
+        if generator.random() < 0.5:
+            accepts.append(scenario.accept(count))
+        if generator.random() < 0.7:
+            offset = int(generator.integers(3, 20))
+            accepts.append(foreign_accept(scenario, own_crossing(scenario, count) + offset))
+    send_types(scenario, accepts, generator, lost=lost)
+
+    # A burst of accepts on consecutive crossings, longer than the shift. The type numbered
+    # for its first accept, an own one, is the message of a later accept of the burst, and
+    # the timeout is raised for the burst so that it comes in time.
+    first = own_crossing(scenario, 143)
+    burst = list(range(first, first + lost + 3))
+    wide = replace(settings, ttype_timeout=12 * (lost + 1) + 40)
+    scenario.changes.append((0, 142, wide))
+    for crossing in burst:
+        if (crossing - own_crossing(scenario, 0)) % 24:
+            foreign_accept(scenario, crossing)
+        else:
+            scenario.messages.append(Message(crossing, "accept"))
+    back = next(count for count in range(143, 300) if start_of(count) > burst[-1])
+    scenario.changes.append((0, back, settings))
+    last = send_types(scenario, burst, generator)
+
+    # types with no accept of their own, until the numbering is back in step and two more
+    for index in range(lost + 2):
+        last = scenario.broadcast(last + 12, "ttype", 0xC0 + index % 64)
+
+    # After an ECR the numbering starts in step. L1ID 0 is foreign with its type in its own
+    # crossing, over the flag of the own L1ID 0 of the last period. L1ID 2 gets its type one
+    # crossing after its timeout while L1ID 3 waits, and L1ID 4 is foreign over an own flag.
+    ecr = scenario.broadcast(last + 200, "ecr")
+    count = next(count for count in range(back, 300) if own_crossing(scenario, count) > ecr + 20)
+    zero = foreign_accept(scenario, own_crossing(scenario, count) + 7)
+    scenario.broadcast(zero, "ttype", 0x70)
+    one = scenario.accept(count + 1)
+    scenario.broadcast(one, "ttype", 0x71)
+    two = scenario.accept(count + 2)
+    scenario.broadcast(two + settings.ttype_timeout + 1, "ttype", 0x72)
+    three = scenario.accept(count + 3)
+    scenario.broadcast(two + settings.ttype_timeout + 13, "ttype", 0x73)
+    foreign_accept(scenario, three + 6)
+    scenario.broadcast(two + settings.ttype_timeout + 25, "ttype", 0x74)
+    five = scenario.accept(count + 6)
+    last = scenario.broadcast(five + 12, "ttype", 0x75)
+    scenario.end_ns = int((last + 200) * CROSSING_NS + 20000)
+
+    # the run must show every kind of message
+    result, outcomes = type_outcomes(scenario)
+    earlier = [accept for accept in result.accepts if accept.period == 1]
+    if not all(earlier[l1id].taken for l1id in range(5)):
+        raise ValueError("lost_types_foreign: L1IDs 0 to 4 of the first period are not own")
+    shifted = sum(1 for accept in earlier if accept.taken and not accept.timed_out)
+    later = {accept.l1id: accept for accept in result.accepts if accept.period == 2}
+    if later[0].event or later[4].event:
+        raise ValueError("lost_types_foreign: L1IDs 0 and 4 after the ECR are not foreign")
+    expected = {1: 0x71, 2: None, 3: 0x73, 5: 0x75}
+    for l1id, data in expected.items():
+        accept = later[l1id]
+        if accept.timed_out != (data is None) or (data and accept.trigger_type != data):
+            raise ValueError(f"lost_types_foreign: L1ID {l1id} after the ECR is not as planned")
+    if not shifted or min(outcomes.values()) < 1 or outcomes["spare"] != 2:
+        raise ValueError(f"lost_types_foreign: message outcomes {outcomes}, {shifted} in time "
+                         "before the ECR")
+    scenario.notes.append(f"{lost} types lost, {shifted} shifted types in time, "
+                          f"outcomes {outcomes}")
+    return scenario
+
+
+def own_window():
+    # More accepts than the window without a type, then the first types of the period. The
+    # first three find no flag, the next ones find the flags of their accepts.
+    settings = Settings(readout_mode=1)
+    scenario = base_scenario("own_window", settings)
+    scenario.grid = {"accept": (11,), "ecr": (11,), "copy_start": (0,)}
+    beyond = 3
+    roles = "OFFFOFOFFOFFO"    # own or foreign, L1IDs 0 to 12
+    count, crossing = 2, own_crossing(scenario, 2) - 1
+    for role in roles:
+        if role == "O":
+            while own_crossing(scenario, count) <= crossing:
+                count += 1
+            scenario.add_event(count, towers_of("pairs6", np.random.default_rng(count)))
+            crossing = scenario.accept(count)
+        else:
+            crossing += 2
+            if (crossing - own_crossing(scenario, 0)) % 24 == 0:
+                crossing += 1
+            foreign_accept(scenario, crossing)
+    total = readout.OWN_WINDOW + beyond
+    for _ in range(total - len(roles)):
+        crossing += 1
+        if (crossing - own_crossing(scenario, 0)) % 24 == 0:
+            crossing += 1
+        foreign_accept(scenario, crossing)
+    last = crossing + 20
+    for index in range(len(roles)):
+        last = scenario.broadcast(last + 12, "ttype", 0x90 + index)
+    scenario.end_ns = int((last + 600) * CROSSING_NS + 20000)
+
+    # the flag window seen one accept wider or narrower must change the late count
+    counts = {}
+    for window in (readout.OWN_WINDOW - 1, readout.OWN_WINDOW, readout.OWN_WINDOW + 1):
+        saved, readout.OWN_WINDOW = readout.OWN_WINDOW, window
+        try:
+            counts[window] = readout.timing_pass(model_run(scenario))[1]["ttype_late_count"]
+        finally:
+            readout.OWN_WINDOW = saved
+    narrow, nominal, wide = (counts[window] for window in sorted(counts))
+    if not narrow > nominal > wide:
+        raise ValueError(f"own_window: late counts {narrow}, {nominal}, {wide} for a window one "
+                         "narrower, exact and one wider")
+    scenario.notes.append(f"{total} accepts, late types {nominal}, {narrow} and {wide} with the "
+                          "window one narrower and one wider")
+    return scenario
+
+
 def ecr_commit_probe():
     # Fragments of different lengths, so that their commits fall at every phase of the
     # crossing. Reads are held until the last one is committed, so the FIFO still holds the
@@ -481,6 +688,10 @@ SCENARIOS = {
     "queue_depth": queue_depth,
     "slot_timing": slot_timing,
     "busy_words_zs": busy_words_zs,
+    "lost_types": lost_types,
+    "no_types": no_types,
+    "lost_types_foreign": lost_types_foreign,
+    "own_window": own_window,
     "ecr_commit_probe": ecr_commit_probe,
 }
 
@@ -508,8 +719,21 @@ def model_run(scenario, epoch=0, messages=None, valid=False):
 
 # STIMULUS
 
+def bench_limits():
+    text = (Path(__file__).parent / "tb_readout.v").read_text()
+    return {name: int(value) for name, value in re.findall(r"(MAX_\w+)\s*=\s*(\d+)", text)}
+
+
 def write_stimulus(scenario, path):
     scenario.check_line()
+    # The bench drops lines beyond its memories without a word, so a scenario that needs
+    # more is refused here.
+    limits = bench_limits()
+    events = sum(1 + max(epoch.events, default=0) for epoch in scenario.epochs)
+    if len(scenario.messages) > limits["MAX_MESSAGES"] or events > limits["MAX_EVENTS"]:
+        raise SystemExit(f"{scenario.name}: {len(scenario.messages)} timing line messages and "
+                         f"{events} event numbers, the bench holds {limits['MAX_MESSAGES']} and "
+                         f"{limits['MAX_EVENTS']}")
     lines = [f"# {note}" for note in scenario.notes]
     for name, value in sorted(vars(scenario.settings).items()):
         lines.append(f"P {name} {value:x}")
@@ -770,7 +994,8 @@ def check_scenario(scenario, dump, report):
         candidates = readout.run_all(run, grid, observed_of(dump))
         check_target(scenario.target, dump, report)
     else:
-        candidates = readout.run_all(run, OBSERVED_GRID, observed_of(dump))
+        grid = dict(OBSERVED_GRID, **(scenario.grid or {}))
+        candidates = readout.run_all(run, grid, observed_of(dump))
     index = match_fragments(received, candidates, report)
     if dump.partial:
         report.append(f"{len(dump.partial)} datagrams cut short")

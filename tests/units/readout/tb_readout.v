@@ -3,7 +3,7 @@
 module tb_readout;
 
     localparam MAX_EVENTS   = 512;
-    localparam MAX_MESSAGES = 1024;
+    localparam MAX_MESSAGES = 20480;
     localparam MAX_CHANGES  = 64;
     localparam MAX_WINDOWS  = 8;
     localparam MAX_EPOCHS   = 4;
