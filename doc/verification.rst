@@ -862,6 +862,8 @@ Verilator (V). Every test except the ``tb_realign`` and ``tb_regs`` runs passes 
 stand-in in both simulators, and no check outside the records failed against the RTL apart
 from the eth placement of ``tb_reset_eth`` in Icarus. ``tb_marker_relock`` and the
 ``tb_realign`` and ``tb_regs`` tests have run in Verilator only.
+On commit ``59e1573`` the short set passed 2,853 of 2,853 in Verilator in the CI run, and
+Verilator ``--all`` passed 5,020 of 5,020 (4.7 minutes with eight simulations at once).
 The short set passed 1,951 of 1,951 in Verilator in the CI runs of commits ``20a2b19`` and ``1bcadfe``. The eight register map tests from ``tb_regs_walk`` on ran on
 the RTL of ``54fbd74`` in Verilator, and ``tb_regs_drop`` also in Icarus. With the seven of them
 that are in it, the short set passed 1,936 of 1,936 on that RTL. Every record passes in both simulators (Verilator
@@ -1340,6 +1342,11 @@ The smoke test does not cover the following:
 - The clock and I/O primitives run on the same models as in the RTL run, so an error in them
   is common to both runs.
 - ``make smoke`` is not part of CI, because of its build time.
+
+On ``b27c878`` the smoke test fails: synthesis maps the readout's own flags into a DP16KD in
+16384 x 1 mode, and the block RAM model of ``sim/ecp5`` models data widths 9, 18 and 36 only,
+so the simulation stops at time zero and no record is compared (0 passed, 11 failed, 27 min
+with the build).
 
 Not covered
 -----------

@@ -33,9 +33,9 @@ The CI test command is
 It runs the model tests, the flow tests, Verilator lint, the unit testbenches, the short
 top-level testbench set and the planted faults of `tests/mutations/table.csv`. `.ci/run` installs
 what it needs and then runs `make test`, synthesis of the whole design and packing for the
-device. On this machine `.ci/run` passed in 27.5 minutes on a clean clone of commit `dfaa7f4`,
-beside a coverage run, over the twenty minutes that we aim at (24.3 minutes on an idle machine
-for `1bcadfe`). The time
+device. On this machine `.ci/run` passed in 30.1 minutes on a clean clone of commit `59e1573`,
+beside a full-size layout run, over the twenty minutes that we aim at (24.3 minutes on an idle
+machine for `1bcadfe`). The time
 of each step was not measured. The top-level runner takes up to six simulations at once, and
 each planted fault runs its unit's testbench in Verilator first and the top-level short set
 only when that passes. The protocol
@@ -51,11 +51,11 @@ timing, hold and every clock crossing, packs the bitstream and writes a run reco
 
 Test figures come from the tests of the commits named with them, as `doc/verification.rst`
 records them, and full-size figures from the commit that each run record names. The head's
-RTL is that of `793ab4e`, placed and routed in `runs/2026-12-22-register-bus-mends/`.
+RTL is that of `b27c878`, placed and routed in `runs/2026-12-22-lost-type-messages/`.
 
 ### Met
 
-- Bit-exact model of every rounding step and of the readout fragments, with 361 tests written
+- Bit-exact model of every rounding step and of the readout fragments, with 369 tests written
   from the specification (`tests/model/`), including the ten-tick record, the block rule of
   the candidate list and the review cases S2 and S4.
 - Efficiency, resolution and the late-CRC measure from the model
@@ -72,13 +72,13 @@ RTL is that of `793ab4e`, placed and routed in `runs/2026-12-22-register-bus-men
   buffer, fragment builder, fragment FIFO, BUSY), register file with the settings, BCR_VALUE
   and status crossings, Ethernet port (RGMII, MAC, ARP, ICMP echo, IPv4, UDP, register
   protocol, readout datagrams) and flash controller. Lint passes on the whole design.
-- The complete design places and routes on the device at grade 8: all four seeds of the static
-  placer on `793ab4e`. Every clock except proc and eth meets its constraint on every seed,
-  eth meets 125 MHz on seeds 1, 2 and 4 (125.8 to 129.1 MHz), hold slack is positive (worst
-  0.304 ns), every clock crossing of the design has its row in `constraints/crossings.csv` and
-  meets its bound in the routed delays on seed 1, the block RAM output registers are in
-  place, and the routed configuration packs with `ecppack`
-  (`runs/2026-12-22-register-bus-mends/`). The crossing rows are also checked on the
+- The complete design places and routes on the device at grade 8: seeds 1, 2 and 3 of the
+  static placer on `b27c878` (seed 4 stopped in router1). On the committed seed 1 and on
+  seed 2 every clock except proc meets its constraint, eth with 0.225 and 0.539 ns to spare;
+  hold slack is positive on all three (worst 0.304 ns), every clock crossing of the design
+  has its row in `constraints/crossings.csv` and meets its bound in the routed delays on
+  seed 1, the block RAM output registers are in place, and the routed configuration packs
+  with `ecppack` (`runs/2026-12-22-lost-type-messages/`). The crossing rows are also checked on the
   synthesized netlist in CI (`make crossings`, 28 rows).
 - Board-level testbench at the pins: every record ends exactly 1000 ns after its event's
   bunch-clock edge. A network host on the RGMII pins writes the registers and reads them back,
@@ -91,15 +91,16 @@ RTL is that of `793ab4e`, placed and routed in `runs/2026-12-22-register-bus-men
   frames, MDIO against a clause 22 PHY model and the flash commands against a SPI flash
   model, and the review cases T1, T2, T6 and T11 run as events of their own. A scenario acts
   as the PHY around a PHY_CONTROL reset, and one flips READOUT_PORT under readout traffic.
-  The short set passes 1,971 of 1,971 results in the CI run of `dfaa7f4`, and Verilator
-  `--all` passed 2,305 of 2,305 on `e282894` before the newer scenarios; it has not been run
-  since (`doc/verification.rst`).
+  Two scenarios lose the first 66 trigger type messages to parity errors or send none, and
+  every own accept must still be read out. The short set passes 2,853 of 2,853 results in the
+  CI run of `59e1573`, and Verilator `--all` passed 5,020 of 5,020 on `59e1573`
+  (`doc/verification.rst`).
 - The short set covers 96.1% of the RTL's lines (3,445 of 3,586, `make coverage` on
   `dfaa7f4`), against the 90% asked for; most missed lines are constant functions that only
   elaboration runs (the per-file table in `doc/verification.rst` is of `54fbd74`).
-- The smoke test passes on the synthesized netlist (`make smoke`, `tb_traffic` in Verilator
-  with the yosys cell models, 8 of 8 records on the RTL of `793ab4e`); it is outside CI because
-  the Verilator build of the netlist takes 22 to 30 minutes.
+- The smoke test passed on the synthesized netlist of `793ab4e` (`make smoke`, `tb_traffic`
+  in Verilator with the yosys cell models, 8 of 8 records); it is outside CI because the
+  Verilator build of the netlist takes 22 to 30 minutes. On `b27c878` it fails, see Open.
 - A link whose tower data repeat the marker and link number in every frame still locks, after
   power-up and after a group reset, and the tests that came with the receive, register and
   handshake mends fail on the RTL before them (`runs/2026-12-22-fault-mends/`).
@@ -110,12 +111,14 @@ RTL is that of `793ab4e`, placed and routed in `runs/2026-12-22-register-bus-men
 - Unit testbenches, each run in Verilator and Icarus and each with checks seen to fail on
   planted faults: receive path (34 checks), seed finder (38 runs, 22 faults), gather (22, with
   an exhaustive test of the masked pair adder and the unused store words), record unit (44),
-  readout (40, with an ECR one cycle before, in and after a commit), Ethernet port (61, with
+  readout (48, with an ECR one cycle before, in and after a commit, lost and missing trigger
+  type messages and the edge of the own-flag window), Ethernet port (61, with
   the readout port written 0 in each cycle around the grant, the fragment flush and a held
   datagram through a proc reset), register file and control (67, with the PHY reset request
   to the eth cycle, the MDIO link check and the address refusals), and the settings,
   BCR_VALUE and status links alone (16). The tests of each register-bus mend fail on the RTL
-  before it (`runs/2026-12-22-register-bus-mends/`).
+  before it (`runs/2026-12-22-register-bus-mends/`), and so do those of the trigger type
+  mend (`runs/2026-12-22-lost-type-messages/`).
 - Restructures for timing are proved equal to the module before them with
   `scripts/equiv_rtl.sh` (yosys equivalence, register for register).
 - Planted faults of `tests/mutations/table.csv`: rows 1, 3, 7 to 13 are caught, row 3 in
@@ -132,24 +135,28 @@ RTL is that of `793ab4e`, placed and routed in `runs/2026-12-22-register-bus-men
 
 ### Open
 
-- Timing closure at full size is not reached: proc reaches 76.9 MHz on the committed seed and
-  74.2 to 81.3 MHz on the other three against 120 (`793ab4e`). Eth meets 125 MHz on three
-  seeds with 0.05 to 0.25 ns to spare and misses on seed 3 (112.5 MHz), where a flash buffer
-  register was placed 75 rows from the flash controller; a register on that once-in-64-cycles
-  path is the fix, not yet made. The seed finder holds about
-  four fifths of the failing proc endpoints, and its cycle-81 rank, spread over a third of
-  the die, is the worst path on every seed. Eth closed once the fragment FIFO's read side was
-  restructured (`983e414`). Router1 stalled on one seed of `e282894` and one of `1a5d46c`.
+- Timing closure at full size is not reached: proc reaches 79.7 MHz on the committed seed and
+  83.1 and 76.6 MHz on seeds 2 and 3 against 120 (`b27c878`). Eth meets 125 MHz on seeds 1
+  and 2 and misses on seed 3 by 0.017 ns (124.7 MHz), on the register bus's path from the
+  request address through the register file's decode into the settings transfer; a register
+  stage in that decode is not yet made. The flash buffer path that missed on seed 3 of
+  `793ab4e` is registered (`6bb13c1`). The seed finder holds most of the failing proc
+  endpoints, and its cycle-81 rank, spread over a third of the die, is the worst path on
+  every seed. Router1 stalled on seed 4 of `b27c878`, one seed of `e282894` and one of
+  `1a5d46c`.
+- The netlist smoke test fails on `b27c878`, because the DP16KD model of `sim/ecp5` does not
+  model the 16384 x 1 mode of the own-flag block and stops at time zero.
 - Out of context at grade 8 the seed finder reaches 96.8 to 105.3 MHz (`2d3c83c`), the gather
-  127.8 MHz (`e282894`), the record unit 150.6 MHz and the readout 131.0 MHz (`b928625`)
+  127.8 MHz (`e282894`), the record unit 150.6 MHz (`b928625`) and the readout 132.2 to
+  135.0 MHz (`b27c878`)
   against the 160 MHz aim; the Ethernet port and register file meet 167 MHz. At grade 7 the
   seed finder reaches 90.6 to 92.4, the gather 111.3 and the record unit 123.0 MHz against
   133 MHz.
 - `tb_reset_eth` misses its eth placement check in Icarus, because the PLL model releases eth
   8 ns later there than in Verilator (`doc/verification.rst`).
 - Release 2 (grade 7, 100 MHz) is not built; the main path has its stage count.
-- CI took 27.5 minutes on a clean clone of `dfaa7f4` beside a coverage run, against the
-  twenty minutes that we aim at.
+- CI took 30.1 minutes on a clean clone of `59e1573` beside a full-size layout run, against
+  the twenty minutes that we aim at.
 
 ### Known issues
 
@@ -157,7 +164,7 @@ RTL is that of `793ab4e`, placed and routed in `runs/2026-12-22-register-bus-men
 |---|---|
 | CRC errors found after the seed search | A late CRC error cannot remove the row from the seed search within the latency. Candidates in and next to the row are dropped, and with them the other maxima of their 4x4 blocks; 48% of events with such an error at a pileup mean of 1 still differ from the zeroed event (`runs/2026-12-21-model-blocks/`, specification, Known deviations). |
 | Area in the record | The ten-tick record carries a jet's area as its seed eta, not as a field, because an area field needs an eleventh tick that leaves the second release below its 10 ns margin (specification, Area in the record). |
-| Timing not closed | Proc 74.2 to 81.3 MHz against 120 on the routed design, 76.9 MHz on the committed seed, and eth 112.5 MHz on seed 3 (`runs/2026-12-22-register-bus-mends/`). See Open above. |
+| Timing not closed | Proc 76.6 to 83.1 MHz against 120 on the routed design, 79.7 MHz on the committed seed, and eth 124.7 MHz on seed 3 (`runs/2026-12-22-lost-type-messages/`). See Open above. |
 | Unchecked PHY registers | `MDIO_ACCESS` refuses only the writes to registers 0, 4 and 9 that stop the link on every PHY. A write to a vendor register (16 to 31) or through the MMD registers can still stop the link, and then only an eth reset or a power cycle brings the bus back. The PHY part is not chosen, so those registers are not known. |
 | Main image without a register bus | A main image that passes the configuration check but cannot answer requests is not replaced by the fallback; a power cycle is needed. No boot watchdog is built. |
 | Readout into a PHY in reset | Readout datagrams sent while the PHY is in reset or without link are lost and counted as sent (doc/interface.rst). |
