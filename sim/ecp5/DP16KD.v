@@ -113,6 +113,8 @@ module DP16KD (
   localparam A_WIDE = (DATA_WIDTH_A == 36);
   localparam B_WIDE = (DATA_WIDTH_B == 36);
   localparam TRUE_DUAL = !A_WIDE && !B_WIDE;
+  localparam A_NARROW = (DATA_WIDTH_A < 9);
+  localparam B_NARROW = (DATA_WIDTH_B < 9);
   localparam A_OUTREG = (REGMODE_A == "OUTREG");
   localparam B_OUTREG = (REGMODE_B == "OUTREG");
 
@@ -137,6 +139,9 @@ module DP16KD (
   localparam [2:0] SELECT_A = chip_select(CSDECODE_A);
   localparam [2:0] SELECT_B = chip_select(CSDECODE_B);
 
+  localparam [35:0] SHOW_A = A_NARROW ? (36'd1 << DATA_WIDTH_A) - 36'd1 : {36{1'b1}};
+  localparam [35:0] SHOW_B = B_NARROW ? (36'd1 << DATA_WIDTH_B) - 36'd1 : {36{1'b1}};
+
   // ADDRESS AND LANE DECODE
   function [3:0] read_lanes;
     input integer width;
@@ -158,11 +163,46 @@ module DP16KD (
     endcase
   endfunction
 
+  // A word of 1, 2 or 4 bits lies in lane AD[4:3] at bit AD[2:0], 2 AD[2:1] or 4 AD[2].
+  function integer narrow_offset;
+    input integer width;
+    input [13:0] address;
+    case (width)
+      1:       narrow_offset = 9 * {30'd0, address[4:3]} + {29'd0, address[2:0]};
+      2:       narrow_offset = 9 * {30'd0, address[4:3]} + 2 * {30'd0, address[2:1]};
+      default: narrow_offset = 9 * {30'd0, address[4:3]} + 4 * {31'd0, address[2]};
+    endcase
+  endfunction
+
+  function [35:0] lane_bits;
+    input [3:0] lanes;
+    integer lane;
+    begin
+      lane_bits = 36'd0;
+      for (lane = 0; lane < 4; lane = lane + 1)
+        if (lanes[lane])
+          lane_bits[9 * lane +: 9] = 9'h1FF;
+    end
+  endfunction
+
+  // bits of the word at an address, from its lanes at 9 bits and up
+  function [35:0] word_bits;
+    input integer width;
+    input [13:0] address;
+    input [3:0]  lanes;
+    if (width < 9)
+      word_bits = ((36'd1 << width) - 36'd1) << narrow_offset(width, address);
+    else
+      word_bits = lane_bits(lanes);
+  endfunction
+
   function [35:0] lane_data;
     input integer width;
+    input [13:0] address;
     input [17:0] low;
     input [17:0] high;
     case (width)
+      1, 2, 4: lane_data = ({18'd0, low} & ((36'd1 << width) - 36'd1)) << narrow_offset(width, address);
       9:       lane_data = {4{low[8:0]}};
       18:      lane_data = {2{low}};
       default: lane_data = {high, low};
@@ -172,14 +212,8 @@ module DP16KD (
   function [35:0] merge;
     input [35:0] base;
     input [35:0] data;
-    input [3:0]  lanes;
-    integer lane;
-    begin
-      merge = base;
-      for (lane = 0; lane < 4; lane = lane + 1)
-        if (lanes[lane])
-          merge[9 * lane +: 9] = data[9 * lane +: 9];
-    end
+    input [35:0] bits;
+    merge = (base & ~bits) | (data & bits);
   endfunction
 
   function [35:0] extract;
@@ -187,6 +221,7 @@ module DP16KD (
     input [13:0] address;
     input [35:0] group;
     case (width)
+      1, 2, 4: extract = (group >> narrow_offset(width, address)) & ((36'd1 << width) - 36'd1);
       9:       extract = {27'd0, group[9 * address[4:3] +: 9]};
       18:      extract = {18'd0, group[18 * address[4] +: 18]};
       default: extract = group;
@@ -237,10 +272,10 @@ module DP16KD (
   reg [8:0]  write_group_b;
   reg [8:0]  read_group_a;
   reg [8:0]  read_group_b;
-  reg [3:0]  write_lanes_a;
-  reg [3:0]  write_lanes_b;
-  reg [3:0]  read_lanes_a;
-  reg [3:0]  read_lanes_b;
+  reg [35:0] write_bits_a;
+  reg [35:0] write_bits_b;
+  reg [35:0] read_bits_a;
+  reg [35:0] read_bits_b;
   reg        warned_b;
 
   integer group_index;
@@ -262,15 +297,17 @@ module DP16KD (
     write_group_b = 9'd0;
     read_group_a = 9'd0;
     read_group_b = 9'd0;
-    write_lanes_a = 4'd0;
-    write_lanes_b = 4'd0;
-    read_lanes_a = 4'd0;
-    read_lanes_b = 4'd0;
+    write_bits_a = 36'd0;
+    write_bits_b = 36'd0;
+    read_bits_a = 36'd0;
+    read_bits_b = 36'd0;
     warned_b = 1'b0;
 
-    if ((DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18 && DATA_WIDTH_A != 36) ||
-        (DATA_WIDTH_B != 9 && DATA_WIDTH_B != 18 && DATA_WIDTH_B != 36)) begin
-      $display("%m: data widths %0d and %0d are not modelled (9, 18 and 36 are)", DATA_WIDTH_A, DATA_WIDTH_B);
+    if (!((DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36) &&
+          (DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18 || DATA_WIDTH_B == 36)) &&
+        !((DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4) && DATA_WIDTH_B == DATA_WIDTH_A)) begin
+      $display("%m: data widths %0d and %0d are not modelled (9, 18 and 36, or 1, 2 or 4 on both ports, are)",
+               DATA_WIDTH_A, DATA_WIDTH_B);
       $finish;
     end
     if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG")) begin
@@ -367,13 +404,13 @@ module DP16KD (
   wire selected_a = (csa == SELECT_A);
   wire selected_b = (csb == SELECT_B);
 
-  wire [35:0] shown_a = (spoiled_a == reads_a) ? COLLISION : {18'd0, latch_a};
-  wire [35:0] shown_b = (spoiled_b == reads_b) ? COLLISION : latch_b;
+  wire [35:0] shown_a = (spoiled_a == reads_a) ? COLLISION & SHOW_A : {18'd0, latch_a};
+  wire [35:0] shown_b = (spoiled_b == reads_b) ? COLLISION & SHOW_B : latch_b;
 
   // PORT A
   always @(posedge clock_a) begin : port_a
     reg [8:0]  group;
-    reg [3:0]  lanes;
+    reg [35:0] bits;
     reg [35:0] stored;
     reg [35:0] updated;
     group = ada[13:5];
@@ -381,20 +418,20 @@ module DP16KD (
     updated = stored;
 
     if (CEA && selected_a && WEA) begin
-      lanes = write_lanes(DATA_WIDTH_A, ada);
-      updated = merge(stored, lane_data(DATA_WIDTH_A, dia, dib), lanes);
-      if ($realtime - write_time_b < COLLISION_WINDOW && write_group_b == group && (write_lanes_b & lanes) != 4'd0) begin
+      bits = word_bits(DATA_WIDTH_A, ada, write_lanes(DATA_WIDTH_A, ada));
+      updated = merge(stored, lane_data(DATA_WIDTH_A, ada, dia, dib), bits);
+      if ($realtime - write_time_b < COLLISION_WINDOW && write_group_b == group && (write_bits_b & bits) != 36'd0) begin
         $display("%m: write collision on group %0d at %0t", group, $time);
-        updated = merge(updated, COLLISION, write_lanes_b & lanes);
+        updated = merge(updated, COLLISION, write_bits_b & bits);
       end
-      if ($realtime - read_time_b < COLLISION_WINDOW && read_group_b == group && (read_lanes_b & lanes) != 4'd0) begin
+      if ($realtime - read_time_b < COLLISION_WINDOW && read_group_b == group && (read_bits_b & bits) != 36'd0) begin
         $display("%m: port B read of group %0d collides with a port A write at %0t", group, $time);
         spoiled_b <= reads_b;
       end
       memory[group] = updated;
       write_time_a = $realtime;
       write_group_a = group;
-      write_lanes_a = lanes;
+      write_bits_a = bits;
     end
 
     if (RSTA) begin
@@ -404,18 +441,18 @@ module DP16KD (
       if (OCEA)
         register_a <= shown_a[17:0];
       if (TRUE_DUAL && CEA && selected_a && !(WEA && WRITEMODE_A == "NORMAL")) begin
-        lanes = read_lanes(DATA_WIDTH_A, ada);
+        bits = word_bits(DATA_WIDTH_A, ada, read_lanes(DATA_WIDTH_A, ada));
         if (WEA && WRITEMODE_A == "READBEFOREWRITE")
           latch_a <= narrow(extract(DATA_WIDTH_A, ada, stored));
-        else if ($realtime - write_time_b < COLLISION_WINDOW && write_group_b == group && (write_lanes_b & lanes) != 4'd0) begin
+        else if ($realtime - write_time_b < COLLISION_WINDOW && write_group_b == group && (write_bits_b & bits) != 36'd0) begin
           $display("%m: port A read of group %0d collides with a port B write at %0t", group, $time);
-          latch_a <= COLLISION[17:0];
+          latch_a <= COLLISION[17:0] & SHOW_A[17:0];
         end else
           latch_a <= narrow(extract(DATA_WIDTH_A, ada, updated));
         reads_a = reads_a + 1;
         read_time_a = $realtime;
         read_group_a = group;
-        read_lanes_a = lanes;
+        read_bits_a = bits;
       end
     end
   end
@@ -423,7 +460,7 @@ module DP16KD (
   // PORT B
   always @(posedge clock_b) begin : port_b
     reg [8:0]  group;
-    reg [3:0]  lanes;
+    reg [35:0] bits;
     reg [35:0] stored;
     reg [35:0] updated;
     group = adb[13:5];
@@ -436,20 +473,20 @@ module DP16KD (
           $display("%m: WEB asserted while port B is not a write port, write ignored");
         warned_b = 1'b1;
       end else begin
-        lanes = write_lanes(DATA_WIDTH_B, adb);
-        updated = merge(stored, lane_data(DATA_WIDTH_B, dib, dib), lanes);
-        if ($realtime - write_time_a < COLLISION_WINDOW && write_group_a == group && (write_lanes_a & lanes) != 4'd0) begin
+        bits = word_bits(DATA_WIDTH_B, adb, write_lanes(DATA_WIDTH_B, adb));
+        updated = merge(stored, lane_data(DATA_WIDTH_B, adb, dib, dib), bits);
+        if ($realtime - write_time_a < COLLISION_WINDOW && write_group_a == group && (write_bits_a & bits) != 36'd0) begin
           $display("%m: write collision on group %0d at %0t", group, $time);
-          updated = merge(updated, COLLISION, write_lanes_a & lanes);
+          updated = merge(updated, COLLISION, write_bits_a & bits);
         end
-        if ($realtime - read_time_a < COLLISION_WINDOW && read_group_a == group && (read_lanes_a & lanes) != 4'd0) begin
+        if ($realtime - read_time_a < COLLISION_WINDOW && read_group_a == group && (read_bits_a & bits) != 36'd0) begin
           $display("%m: port A read of group %0d collides with a port B write at %0t", group, $time);
           spoiled_a <= reads_a;
         end
         memory[group] = updated;
         write_time_b = $realtime;
         write_group_b = group;
-        write_lanes_b = lanes;
+        write_bits_b = bits;
       end
     end
 
@@ -460,18 +497,18 @@ module DP16KD (
       if (OCEB)
         register_b <= shown_b;
       if (CEB && selected_b && !(WEB && TRUE_DUAL && WRITEMODE_B == "NORMAL")) begin
-        lanes = read_lanes(DATA_WIDTH_B, adb);
+        bits = word_bits(DATA_WIDTH_B, adb, read_lanes(DATA_WIDTH_B, adb));
         if (WEB && TRUE_DUAL && WRITEMODE_B == "READBEFOREWRITE")
           latch_b <= extract(DATA_WIDTH_B, adb, stored);
-        else if ($realtime - write_time_a < COLLISION_WINDOW && write_group_a == group && (write_lanes_a & lanes) != 4'd0) begin
+        else if ($realtime - write_time_a < COLLISION_WINDOW && write_group_a == group && (write_bits_a & bits) != 36'd0) begin
           $display("%m: port B read of group %0d collides with a port A write at %0t", group, $time);
-          latch_b <= COLLISION;
+          latch_b <= COLLISION & SHOW_B;
         end else
           latch_b <= extract(DATA_WIDTH_B, adb, updated);
         reads_b = reads_b + 1;
         read_time_b = $realtime;
         read_group_b = group;
-        read_lanes_b = lanes;
+        read_bits_b = bits;
       end
     end
   end

@@ -19,7 +19,7 @@ shift $((OPTIND - 1))
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(tb_ehxplll tb_eclksyncb tb_eclkbridgecs tb_clkdivf tb_delayf tb_iddrx1f tb_oddrx1f tb_iddrx2f tb_oddrx2f
-         tb_gearbox_loopback tb_dp16kd tb_mult18x18d tb_usrmclk tb_ccu2c)
+         tb_gearbox_loopback tb_dp16kd tb_dp16kd_narrow tb_mult18x18d tb_usrmclk tb_ccu2c)
 fi
 
 # TOOLS AND FILES
