@@ -1343,10 +1343,9 @@ The smoke test does not cover the following:
   is common to both runs.
 - ``make smoke`` is not part of CI, because of its build time.
 
-On ``b27c878`` the smoke test fails: synthesis maps the readout's own flags into a DP16KD in
-16384 x 1 mode, and the block RAM model of ``sim/ecp5`` models data widths 9, 18 and 36 only,
-so the simulation stops at time zero and no record is compared (0 passed, 11 failed, 27 min
-with the build).
+Synthesis of ``b27c878`` maps the readout's own flags into a DP16KD in 16384 x 1 mode. With
+the block RAM model of ``0617e5e``, which models that mode, the smoke test passes on that RTL:
+8 passed, 0 failed, 8 records compared, 29 min with the Verilator build.
 
 Not covered
 -----------

@@ -129,14 +129,15 @@ Proc stays where the seed finder's rank sets it. Seed 1::
 The readout (``accept_pipeline``) has 12 failing endpoints against 28 on seed 1 of
 ``793ab4e``, and its worst slack is -1.677 ns against -1.830 ns.
 
+The netlist smoke test (``make smoke``) first failed on ``b27c878``: the behavioural DP16KD
+model in ``sim/ecp5`` modelled data widths 9, 18 and 36 only and stopped at time zero on the
+own-flag block, which synthesis maps in 16384 x 1 mode. With the model of ``0617e5e``, which
+has the narrow widths, it passes: 8 of 8 records. The RTL simulations infer that memory from a
+Verilog array and were not affected.
+
 Not checked
 -----------
 
 The OUTREG, crossing and packing checks ran on seed 1 only. The grade-7 device was not placed.
 No bitstream was loaded on a board. Icarus ran the readout unit scenarios but not the
 top-level set.
-
-The netlist smoke test (``make smoke``) fails on ``b27c878``: the behavioural DP16KD model in
-``sim/ecp5`` models data widths 9, 18 and 36 only and stops the simulation at time zero on the
-own-flag block, which synthesis maps in 16384 x 1 mode, so no record is compared. The RTL
-simulations are not affected, since they infer that memory from a Verilog array.

@@ -98,9 +98,10 @@ RTL is that of `b27c878`, placed and routed in `runs/2026-12-22-lost-type-messag
 - The short set covers 96.1% of the RTL's lines (3,445 of 3,586, `make coverage` on
   `dfaa7f4`), against the 90% asked for; most missed lines are constant functions that only
   elaboration runs (the per-file table in `doc/verification.rst` is of `54fbd74`).
-- The smoke test passed on the synthesized netlist of `793ab4e` (`make smoke`, `tb_traffic`
-  in Verilator with the yosys cell models, 8 of 8 records); it is outside CI because the
-  Verilator build of the netlist takes 22 to 30 minutes. On `b27c878` it fails, see Open.
+- The smoke test passes on the synthesized netlist (`make smoke`, `tb_traffic` in Verilator
+  with the yosys cell models, 8 of 8 records on the RTL of `b27c878` with the block RAM model
+  of `0617e5e`); it is outside CI because the Verilator build of the netlist takes 22 to 30
+  minutes.
 - A link whose tower data repeat the marker and link number in every frame still locks, after
   power-up and after a group reset, and the tests that came with the receive, register and
   handshake mends fail on the RTL before them (`runs/2026-12-22-fault-mends/`).
@@ -144,8 +145,6 @@ RTL is that of `b27c878`, placed and routed in `runs/2026-12-22-lost-type-messag
   endpoints, and its cycle-81 rank, spread over a third of the die, is the worst path on
   every seed. Router1 stalled on seed 4 of `b27c878`, one seed of `e282894` and one of
   `1a5d46c`.
-- The netlist smoke test fails on `b27c878`, because the DP16KD model of `sim/ecp5` does not
-  model the 16384 x 1 mode of the own-flag block and stops at time zero.
 - Out of context at grade 8 the seed finder reaches 96.8 to 105.3 MHz (`2d3c83c`), the gather
   127.8 MHz (`e282894`), the record unit 150.6 MHz (`b928625`) and the readout 132.2 to
   135.0 MHz (`b27c878`)
