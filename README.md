@@ -33,9 +33,9 @@ The CI test command is
 It runs the model tests, the flow tests, Verilator lint, the unit testbenches, the short
 top-level testbench set and the planted faults of `tests/mutations/table.csv`. `.ci/run` installs
 what it needs and then runs `make test`, synthesis of the whole design and packing for the
-device. On this machine `.ci/run` passed in 30.1 minutes on a clean clone of commit `59e1573`,
-beside a full-size layout run, over the twenty minutes that we aim at (24.3 minutes on an idle
-machine for `1bcadfe`). The time
+device. On this machine `.ci/run` passed in 34.6 minutes on a clean clone of commit `0617e5e`,
+beside a netlist smoke run (30.1 minutes for `59e1573` beside a full-size layout run), over
+the twenty minutes that we aim at (24.3 minutes on an idle machine for `1bcadfe`). The time
 of each step was not measured. The top-level runner takes up to six simulations at once, and
 each planted fault runs its unit's testbench in Verilator first and the top-level short set
 only when that passes. The protocol
@@ -93,7 +93,7 @@ RTL is that of `b27c878`, placed and routed in `runs/2026-12-22-lost-type-messag
   as the PHY around a PHY_CONTROL reset, and one flips READOUT_PORT under readout traffic.
   Two scenarios lose the first 66 trigger type messages to parity errors or send none, and
   every own accept must still be read out. The short set passes 2,853 of 2,853 results in the
-  CI run of `59e1573`, and Verilator `--all` passed 5,020 of 5,020 on `59e1573`
+  CI runs of `59e1573` and `0617e5e`, and Verilator `--all` passed 5,020 of 5,020 on `59e1573`
   (`doc/verification.rst`).
 - The short set covers 96.1% of the RTL's lines (3,445 of 3,586, `make coverage` on
   `dfaa7f4`), against the 90% asked for; most missed lines are constant functions that only
@@ -154,8 +154,8 @@ RTL is that of `b27c878`, placed and routed in `runs/2026-12-22-lost-type-messag
 - `tb_reset_eth` misses its eth placement check in Icarus, because the PLL model releases eth
   8 ns later there than in Verilator (`doc/verification.rst`).
 - Release 2 (grade 7, 100 MHz) is not built; the main path has its stage count.
-- CI took 30.1 minutes on a clean clone of `59e1573` beside a full-size layout run, against
-  the twenty minutes that we aim at.
+- CI took 34.6 minutes on a clean clone of `0617e5e` beside a netlist smoke run, against the
+  twenty minutes that we aim at.
 
 ### Known issues
 
